@@ -1,0 +1,435 @@
+Interface of Hazel-DBC
+======================
+
+Hazel-DBC watches eight DDR5 subchannels, matches every data burst to the column command that caused it, signs the
+burst with a CRC-32 and streams one 128-bit record per burst to a 512-bit trace port. This page gives what is seen at
+the ports and registers of the partition (``dbc_part``) and the top (``dbc_top``). It is written so that a testbench can
+be built from it alone. Every clock edge below is a rising edge of ``clk`` unless another clock is named.
+
+Conventions
+-----------
+
+- A cycle is one period of ``clk`` (1.0 ns in the functional mode). "Cycle c at the pin" means the value sampled at
+  the pin by the rising edge that ends cycle c.
+- A unit interval (UI) is one eighth of a cycle. DDR5-8000 has a 4 GHz CK, so one cycle holds four CK and eight UI.
+- Bus bit fields are written high to low. Register offsets are byte addresses of 32-bit words.
+- All resets are active low. Unless stated otherwise, a register resets to zero.
+
+Partition ports
+---------------
+
+Every partition port is synchronous to ``clk``.
+
+================== ===== ===== ==============================================================================
+Port               Dir   Width Function
+================== ===== ===== ==============================================================================
+``clk``            in    1     Core clock
+``rst_n``          in    1     Synchronous reset from the top, registered there
+``fe_valid``       in    1     The front end delivers a captured cycle. When low, the cycle is taken as one
+                               with no strobe driven and no chip select low, and the data is ignored
+``fe_dq``          in    320   Eight UI of 40 DQ bits. UI u is ``fe_dq[40u+39:40u]``, u = 0 is the earliest
+``fe_dqs``         in    16    Strobe flags, two per UI: ``fe_dqs[2u]`` is *driven* (the strobe is not
+                               tri-stated in UI u) and ``fe_dqs[2u+1]`` is *edge* (a data edge in UI u)
+``fe_ca``          in    56    Four CK slots of the 14-bit CA bus. Slot s is ``fe_ca[14s+13:14s]``, s = 0 is
+                               the earliest
+``fe_cs_n``        in    8     Chip selects. ``fe_cs_n[2s+r]`` is the chip select of rank r in slot s
+``rec_valid``      out   1     A record is offered on ``rec_data``
+``rec_ready``      in    1     The top accepts the record. A transfer takes place in a cycle in which
+                               both are high
+``rec_data``       out   128   Record, see `Record format`_
+``cfg_req``        in    1     Configuration request, high for exactly one cycle
+``cfg_we``         in    1     The request is a write
+``cfg_addr``       in    12    Byte address inside the partition; bits 1:0 are ignored
+``cfg_wdata``      in    32    Write data
+``cfg_ack``        out   1     Acknowledge, high for exactly one cycle
+``cfg_rdata``      out   32    Read data, valid in the ``cfg_ack`` cycle, zero for writes
+``cfg_ready``      out   1     The partition accepts configuration requests
+``evt_cmd``        out   3     Commands decoded in the cycle (0 to 4)
+``evt_burst``      out   2     Records made in the cycle (0 to 2)
+``evt_viol``       out   2     Offending column commands found in the cycle (0 to 2)
+``evt_drop``       out   2     Records dropped in the cycle (0 to 2)
+``evt_err``        out   1     A record with status MISSING or ORPHAN was made in the cycle
+``trig_stop``      in    1     Cross-trigger stop: while high, the violation log is frozen
+``ts_sync``        in    1     Timestamp restart, see `Local time`_
+``mbist_en``       in    1     MBIST owns the macros, see `MBIST`_
+``mbist_clear``    in    1     Clears the three sticky fail bits
+``mbist_we``       in    1     MBIST write of ``{64{mbist_data}}`` at ``mbist_addr``
+``mbist_re``       in    1     MBIST read at ``mbist_addr``, compared with ``{64{mbist_data}}``
+``mbist_addr``     in    7     MBIST word address
+``mbist_data``     in    1     Write data or expected read data, replicated over the word
+``mbist_fail``     out   3     Sticky fail bits: 0 record FIFO low half, 1 record FIFO high half, 2 violation log
+``scan_en``        in    1     Scan shift enable
+``test_mode``      in    1     Test mode
+``scan_in``        in    4     Scan chain inputs
+``scan_out``       out   4     Scan chain outputs, low unless ``test_mode`` is high
+================== ===== ===== ==============================================================================
+
+Partition reset
+^^^^^^^^^^^^^^^
+
+``rst_n`` is registered once more inside the partition. While that registered reset is asserted, every register of the
+partition is cleared or set to its reset value, ``rec_valid``, ``cfg_ack``, ``cfg_ready``, every ``evt_*`` output and
+``mbist_fail`` are low, and requests are not accepted. ``cfg_ready`` rises in the second cycle after the first cycle in
+which ``rst_n`` is high at the pin. A request that is outstanding when ``rst_n`` falls is never acknowledged. The
+record FIFO and the violation log are empty after reset. The macros keep their contents, but nothing reads them
+before it has been written again.
+
+Local time
+^^^^^^^^^^
+
+Each partition keeps a local time T, counted in cycles of its fe pins. The data present at the fe pins in cycle c is
+stamped with T(c), and T(c+1) = 0 if ``rst_n`` is low or ``ts_sync`` is high at the pin in cycle c, else T(c) + 1
+(modulo 2^29). The UI time of UI u of cycle c is 8 T(c) + u, and record timestamps are UI times modulo 2^32.
+
+Command decoding
+----------------
+
+A command starts in slot s when the chip select of rank r is low there; if both ranks' chip selects are low, the
+command is taken for rank 0. Let ``op`` be ``CA[4:0]`` of that slot. A two-cycle command takes the following slot as
+its second half, whatever the chip selects there, including slot 0 of the next cycle. The CK index of a command is
+4 T + s of its first slot, and its UI time is twice that.
+
+================ ========================= ======= ============================================================
+Command          ``op`` (CA4 to CA0)       Slots   Fields
+================ ========================= ======= ============================================================
+ACT              ``xxx00``                 2       none used
+WR               ``01101``                 2       first slot: BA = CA[7:6], BG = CA[10:8]; second slot:
+                                                   column C = CA[10:0]
+RD               ``11101``                 2       as WR
+MRW              ``00101``                 2       first slot: MRA = CA[12:5]; second slot: OP = CA[7:0]
+MRR              ``10101``                 2       none used
+other two-slot   ``xx001``                 2       none used
+PRE              ``01011``                 1       none used
+REF              ``00111``                 1       none used
+NOP              ``11111``                 1       none used
+other one-slot   any other with CA0 = 1    1       none used
+reserved         ``xxx10``                 1       none used
+================ ========================= ======= ============================================================
+
+``evt_cmd`` counts the commands whose first slot lies in the cycle. Column commands are RD and WR.
+
+Mode-register snooping, when CTRL.snoop is set:
+
+- MRW with MRA = 0 sets LATENCY.rl = 22 + 2 OP[6:2] and LATENCY.wl = LATENCY.rl - 2 (CK), each clamped to the
+  supported range (`Delay lines`_). The new values apply to column commands whose first slot comes after
+  the second slot of the MRW.
+- MRW with MRA = 2 sets write leveling of the addressed rank to OP[1].
+
+Delay lines
+-----------
+
+Each RD is delayed by the read latency RL and each WR by the write latency WL, both in CK and both taken from the
+LATENCY register as it stands when the command is decoded. The expected data start of a column command at CK index k
+is E = 2 (k + L) in UI. Supported latencies run from 40 CK to 4 DELAY_DEPTH - 8 CK (88 CK at the planned DELAY_DEPTH of 24). A write to
+LATENCY, or a snooped MRW, outside that range stores the nearest supported value.
+
+Burst tracking
+--------------
+
+The tracker keeps a signed offset O, in UI, between expected and seen data starts. O is zero after reset and
+saturates at -16 and +15. The window half-width W (TRACK.window, 0 to 7 UI) and the short-gap limit G (TRACK.gap,
+0 to 7 UI) are programmed. Column commands are taken in order of E, reads before writes at equal E. A burst is 16 UI
+long and its data is the DQ of those 16 UI, whatever the strobe flags say.
+
+A **preamble start** at UI t is a UI with *edge* set whose two preceding UI have *driven* set and *edge* clear.
+
+The tracker keeps S_prev, the start of the burst of the last command that it matched or chained (cleared when a
+command is reported MISSING), and B_end, the UI after the last burst that it captured (matched, chained or orphan).
+For each column command, in order, with expected start E and P = E + O:
+
+1. **Collision.** If P < B_end, the command is reported MISSING at once. The earlier burst is kept.
+2. **Chained.** Otherwise, if S_prev is set and 0 <= P - (S_prev + 16) < G, the burst starts at S = P without a
+   preamble search. This covers gapless trains (a distance of exactly zero) and gaps too short to hold a postamble
+   and a preamble. The command is matched with status OK if UI S has *edge* set. Otherwise it is reported MISSING.
+3. **Search.** Otherwise the tracker searches the UI from max(P - W, B_end) to P + W for the first preamble start S.
+   If one is found, the command is matched, its deviation is D = S - P, its status is OK for D = 0, EARLY for D < 0
+   and LATE for D > 0, and O becomes S - E (saturated). The next command uses the new O. If none is found, the
+   command is reported MISSING with O unchanged.
+
+A matched command gives a record whose timestamp is S. A MISSING one gives a record whose timestamp is P and whose
+signature is zero. A command is *waiting* from the UI time of its first slot until it is resolved: at S when matched,
+at P + W after a failed search, and at P for a failed chain or a collision.
+
+**Orphans.** When CTRL.orphan is set, a preamble start at UI t with t >= B_end, while no column command is waiting,
+begins an orphan burst of 16 UI at t. It gives a record with status ORPHAN and command fields zero, and sets B_end.
+
+If two commands of one direction get the same E (possible only after a latency change), the later one replaces the
+earlier, which gives no record. Records are made in the order in which commands and orphan bursts are resolved
+(an orphan at its start), which for commands is the order of E. At most one record is made for each
+column command and one for each orphan burst. Consecutive windows never overlap when column commands are at least
+16 UI apart (W is at most 7).
+
+Burst signature
+^^^^^^^^^^^^^^^
+
+The signature is CRC-32 with polynomial 0x04C11DB7, initial value 0xFFFFFFFF, no reflection and a final XOR of
+0xFFFFFFFF (the CRC-32/BZIP2 parameters; the check value of the ASCII string "123456789" is 0xFC891918). It is taken
+over the 80 bytes of the burst vector {UI0, UI1, ..., UI15} (640 bits, UI0 in the high bits), most significant byte
+first, so byte 0 is bits 39:32 of UI0.
+
+Record format
+-------------
+
+============ ======= =================================================================================
+Bits         Field   Meaning
+============ ======= =================================================================================
+31:0         crc     Burst signature; zero for MISSING
+63:32        time    UI time of the burst start (S, or E + O for MISSING)
+64           dir     0 read, 1 write; 0 for ORPHAN
+65           rank    Rank of the command
+68:66        bg      Bank group
+70:69        ba      Bank
+81:71        col     Column address C
+84:82        status  0 OK, 1 EARLY, 2 LATE, 3 MISSING, 4 ORPHAN
+89:85        dev     Deviation D, signed, in UI (zero unless EARLY or LATE)
+95:90        offset  O after this record, signed, in UI
+103:96       drops   Records dropped since the previous record entered the FIFO, saturating at 255
+108:104      viol    Turnaround checks that the command failed, as in the violation log entry
+126:109      zero    Zero
+127          row     Zero at the partition; at the trace port, 0 for u_part0 to 3 and 1 for u_part4 to 7
+============ ======= =================================================================================
+
+Record FIFO
+^^^^^^^^^^^
+
+Records enter a FIFO of 128 entries and leave on ``rec_*`` in order. When the FIFO is empty, a record reaches
+``rec_data`` at most 7 cycles after the cycle that holds UI time + 15 of the record at the fe pins, which for a burst is
+its last UI. A record that finds the FIFO full is dropped and counted in DROPS, in
+``evt_drop`` and in the drops field of the next record that enters. While CTRL.capture is clear, new records are
+discarded without being counted as dropped, and records already in the FIFO still leave. ``rec_valid`` is low while
+``mbist_en`` is high and during reset. A partition that always sees ``rec_ready`` high never drops a record at
+one burst every two cycles. Nothing in the partition ever waits for ``rec_ready`` other than the FIFO read side.
+
+Turnaround checks
+-----------------
+
+All times are CK indices of the first slot of column commands. A check compares the distance from an earlier command
+with a programmed limit in TURN_RW or TURN_ODT; an earlier access more than 255 CK back never fails a check. Two
+column commands in one cycle are checked in slot order, so the second sees the first.
+
+======= ===== ==================================================================================================
+Check   Bit   Fails when
+======= ===== ==================================================================================================
+r2r     0     the previous column command went to the other rank and is less than tR2R CK back
+rtw     1     the command is WR and a RD to any rank is less than tRTW CK back
+wtr     2     the command is RD and a WR to the same rank and bank group is less than tWTR_L CK back, or a WR to
+                the same rank and another bank group is less than tWTR_S CK back
+odt     3     the previous column command went to the other rank and the gap between the end of its expected
+                burst and the start of this one's is less than tODT UI (negative gaps count as less)
+wlvl    4     the rank is in write leveling, or left it less than tWLEXIT CK back
+======= ===== ==================================================================================================
+
+A command that fails one or more checks is an **offending command**. It is counted in ``evt_viol`` and gets one
+violation log entry with a bit for each failed check. Its record carries the same bits.
+
+Violation log
+^^^^^^^^^^^^^
+
+The log holds the 64 most recent offending commands in a circular buffer of 64-bit entries. Entries are written in
+command order through a queue of four entries ahead of the macro. An entry that finds the queue full, or that comes
+while the log is frozen (CTRL.freeze set or ``trig_stop`` high), is not written and increments VLOG_MISSED.
+
+========= ======== ==========================================================================================
+Bits      Field    Meaning
+========= ======== ==========================================================================================
+31:0      time     Local time T of the cycle that held the command's first slot
+32        dir      0 read, 1 write
+33        rank     Rank
+36:34     bg       Bank group
+38:37     ba       Bank
+43:39     checks   Failed checks, bits as in the table above
+51:44     gap      Distance in CK from the earlier command of the lowest failed check, saturating at 255
+                   (for wlvl, zero while in write leveling)
+63:52     seq      Sequence number of the offending command, counting every offending command from reset
+                   (modulo 4096), logged or not
+========= ======== ==========================================================================================
+
+A read of VLOG_LO[i] returns the low word of entry i and latches the entry's high word, which the next read of
+VLOG_HI returns. A read of an entry in the same cycle as the checker writes it returns the old entry.
+
+Partition registers
+-------------------
+
+Offsets are bytes. Unmapped offsets read as zero and ignore writes. Every request is acknowledged with ``cfg_ack``
+between 2 and 6 cycles after its ``cfg_req`` cycle; the requester issues no new request before the acknowledge.
+
+=========== ============ ====== ======================================================================== ============
+Offset      Name         Access Fields                                                                   Reset
+=========== ============ ====== ======================================================================== ============
+0x000       ID           RO     0xDBC0_0100                                                              
+0x004       CTRL         RW     [0] capture, [1] freeze, [2] snoop, [3] orphan                           0x0000_000D
+0x008       STATUS       RO     [7:0] FIFO level, [8] log frozen, [9] ``trig_stop``, [10] ``mbist_en``,
+                                [12:11] write leveling of rank 1 and 0 (bit 12 is rank 1)
+0x00C       LATENCY      RW     [6:0] rl (CK), [14:8] wl (CK)                                            rl 64, wl 62
+0x010       TRACK        RW     [2:0] window W (UI), [10:8] gap G (UI)                                   W 4, G 5
+0x014       TURN_RW      RW     [7:0] tR2R, [15:8] tRTW, [23:16] tWTR_L, [31:24] tWTR_S (CK)             0x0C28_1008
+0x018       TURN_ODT     RW     [7:0] tODT (UI), [15:8] tWLEXIT (CK)                                     0x0000_2002
+0x01C       DROPS        RO     Records dropped since reset, saturating
+0x020       VLOG_MISSED  RC     Offending commands not logged since the last read; cleared by the read
+0x024       VLOG_PTR     RO     [5:0] index of the next entry to be written, [6] the log has wrapped
+0x028       TIME         RO     Local time T
+0x02C       OFFSET       RO     [5:0] tracked offset O, signed
+0x800+8i    VLOG_LO[i]   RO     Low word of entry i (i = 0 to 63); latches the high word
+0x804+8i    VLOG_HI      RO     High word latched by the last VLOG_LO read, whatever i
+=========== ============ ====== ======================================================================== ============
+
+The reset value of TURN_RW gives tR2R 8, tRTW 16, tWTR_L 40 and tWTR_S 12 CK; that of TURN_ODT gives tODT 2 UI and
+tWLEXIT 32 CK. A write to CTRL.freeze takes effect for offending commands decoded after the write's acknowledge.
+
+MBIST
+^^^^^
+
+While ``mbist_en`` is high, the three macros are driven from the ``mbist_*`` inputs, the record FIFO and the violation
+log are emptied (both are empty when ``mbist_en`` falls), ``rec_valid`` is low, new records and log entries are
+discarded without being counted as dropped or missed, and reads of the VLOG window return zero. Decoding, tracking,
+the turnaround checks and the ``evt_*`` outputs keep running. Configuration requests are still acknowledged.
+
+``mbist_we`` writes ``{64{mbist_data}}`` at ``mbist_addr`` into all three macros; ``mbist_re`` reads there and, three
+cycles later, compares each macro's word with ``{64{mbist_data}}`` as it was in the read cycle. A mismatch sets that
+macro's sticky bit in ``mbist_fail``. The violation log holds 64 words, so accesses and compares with
+``mbist_addr[6]`` set are blocked for it. ``mbist_clear`` clears the sticky bits. ``mbist_we`` and ``mbist_re`` are
+never high together.
+
+Top ports
+---------
+
+=================================== ===== ======== ======================================================================
+Port                                Dir   Width    Function
+=================================== ===== ======== ======================================================================
+``clk``                             in    1        Core clock
+``rst_n``                           in    1        Core reset, asynchronous assertion, synchronized inside
+``feN_valid``, ``feN_dq``,           in    as the   Front end of subchannel N (N = 0 to 7), passed straight to u_partN's
+``feN_dqs``, ``feN_ca``,                   partition fe pins, so fe cycles at the top pins are those of the partition
+``feN_cs_n``
+``trace_data``                      out   512      Lane k is ``trace_data[128k+127:128k]``
+``trace_valid``                     out   4        Lane k holds a record
+``trace_ready``                     in    1        The capture side accepts every lane whose valid is high
+``trace_trig_in``                   in    2        Trigger inputs from the capture side
+``trace_trig_out``                  out   2        Trigger outputs to the capture side
+``trace_ts_sync``                   in    1        A rising edge restarts every partition's local time
+``s_axi_awaddr``                    in    16       AXI4-Lite write address
+``s_axi_awvalid``, ``s_axi_awready`` in/out 1      
+``s_axi_wdata``                     in    32       
+``s_axi_wstrb``                     in    4        
+``s_axi_wvalid``, ``s_axi_wready``  in/out 1       
+``s_axi_bresp``                     out   2        OKAY 0, SLVERR 2, DECERR 3
+``s_axi_bvalid``, ``s_axi_bready``  out/in 1       
+``s_axi_araddr``                    in    16       
+``s_axi_arvalid``, ``s_axi_arready`` in/out 1      
+``s_axi_rdata``                     out   32       
+``s_axi_rresp``                     out   2        
+``s_axi_rvalid``, ``s_axi_rready``  out/in 1       
+``s_axi_aresetn``                   in    1        AXI reset, asynchronous assertion, synchronized inside
+``axi_clk_out``                     out   1        AXI clock (``clk`` divided by two), the host's clock; every s_axi_*
+                                                   signal is timed against its rising edge
+``tck``, ``tms``, ``tdi``, ``tdo``  in/out 1       IEEE 1149.1 test access port
+``trst_n``                          in    1        TAP reset, asynchronous
+``scan_en``, ``test_mode``          in    1        Scan shift enable and test mode
+``scan_in``, ``scan_out``           in/out 36      Chains 4p to 4p+3 belong to u_partp, 32 to 35 to the top
+=================================== ===== ======== ======================================================================
+
+Clocks and resets at the top
+----------------------------
+
+``axi_clk`` is ``clk`` divided by two. Its rising edges fall on rising edges of ``clk``; ``axi_clk_out`` is
+``axi_clk`` forwarded to the pin. The AXI host samples and drives the s_axi_* signals on rising edges of
+``axi_clk_out``.
+
+``rst_n`` and ``s_axi_aresetn`` are each synchronized on ``clk`` by two registers. The synchronized core reset
+drives each partition's ``rst_n`` through one more register. The reset that acts in each domain:
+
+- **Core reset alone** (``rst_n`` low). Partitions, trace merge, counters, cross-trigger logic, timestamp and MBIST
+  sequencer are reset. ``trace_valid`` is low. The AXI slave ends every outstanding transfer to a core address (see
+  `Top address map`_) with SLVERR and holds AWREADY and ARREADY low for core addresses until every partition reports
+  ``cfg_ready``; AXI-domain registers keep their contents and are still served.
+- **AXI reset alone** (``s_axi_aresetn`` low). The AXI slave and the AXI-domain registers are reset. An acknowledge
+  from the core that returns after the reset is dropped and never completes a later transfer. Partitions keep
+  running and the trace port keeps draining. ``axi_clk`` keeps running.
+- **Both resets.** The divider is held in reset, so ``axi_clk`` and ``axi_clk_out`` stop low. When either reset ends,
+  the divider restarts, and the AXI domain stays in reset for at least four ``axi_clk`` edges after the restart.
+  While the AXI domain is in reset, s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid and s_axi_rvalid are low.
+- **TAP reset** (``trst_n`` low, or the Test-Logic-Reset state). The TAP returns to Test-Logic-Reset with IDCODE
+  selected and clears MBIST_CTRL. A running MBIST stops at the end of its current March element and reports not done.
+
+While a domain is in reset, no port in front of it accepts a transfer.
+
+Top address map
+---------------
+
+The AXI4-Lite slave serves one transfer at a time. When a write (AW and W) and a read (AR) are both waiting in the same
+cycle, the write is served first, so a read of the register that the write targets returns the new value. AW and W
+are accepted together. Writes to AXI-domain registers honour ``s_axi_wstrb``. A write to a core address with a strobe
+other than 0xF is answered SLVERR and not performed. Unmapped addresses are answered DECERR, read data zero.
+
+AXI-domain registers (served on ``axi_clk``, kept through a core reset):
+
+======== =============== ====== ======================================================================= ===========
+Address  Name            Access Fields                                                                  Reset
+======== =============== ====== ======================================================================= ===========
+0x0000   TOP_ID          RO     0xDBC0_0700
+0x0004   SCRATCH         RW     Free for software
+0x0008   CORE_STATUS     RO     [7:0] ``cfg_ready`` of partitions 7 to 0, [8] core reset active
+0x0010   XTRIG_OUT0      RW     [9:0] sources of ``trace_trig_out[0]``: bit p is partition p's error,
+                                bits 8 and 9 are ``trace_trig_in[0]`` and ``[1]``
+0x0014   XTRIG_OUT1      RW     Sources of ``trace_trig_out[1]``, as above
+0x0018   XTRIG_STOP      RW     Sources of the stop latch, as above
+0x001C   TS_CTRL         RW     [0] ``trace_ts_sync`` enable                                            0x1
+======== =============== ====== ======================================================================= ===========
+
+Core registers (served through the configuration bridge on ``clk``):
+
+=================== =============== ====== =================================================================
+Address             Name            Access Fields
+=================== =============== ====== =================================================================
+0x1000+0x10p        CNT_CMD[p]      RO     Commands of subchannel p (sum of ``evt_cmd``), modulo 2^32
+0x1004+0x10p        CNT_BURST[p]    RO     Records made (sum of ``evt_burst``)
+0x1008+0x10p        CNT_VIOL[p]     RO     Offending commands (sum of ``evt_viol``)
+0x100C+0x10p        CNT_DROP[p]     RO     Dropped records (sum of ``evt_drop``)
+0x1080              CNT_CLEAR       WO     Writing 1 to bit 0 clears every counter
+0x1084              TIME            RO     Global time, cycles since the last timestamp restart
+0x1088              XTRIG_STATUS    RC     [9:0] sources seen since the last read, [16] stop latch;
+                                           the read clears bits 9:0
+0x108C              XTRIG_CTRL      WO     Writing 1 to bit 0 clears the stop latch; bit 1 restarts time
+0x8000+0x1000p+off  partition p     as     Partition p's register at offset off (0x000 to 0xFFF)
+=================== =============== ====== =================================================================
+
+Partition p's error is ``evt_err`` or a nonzero ``evt_viol`` of u_partp. Cross-trigger outputs are registered ORs of
+their enabled sources; the stop latch is set by any enabled source and drives every partition's ``trig_stop`` until
+cleared.
+
+A restart of time (a rising edge of ``trace_ts_sync`` while TS_CTRL enables it, or XTRIG_CTRL bit 1) reaches every
+partition's ``ts_sync`` in the same cycle. A rising edge of ``trace_ts_sync`` at the pin in cycle c (low in c-1, high in
+c) gives T(c+4) = 0 in every partition and TIME reads zero in the same cycle.
+
+Trace port
+----------
+
+Lane k carries the records of u_partk and u_part(k+4), with the ``row`` bit set for the second. Within a lane the two
+partitions are served alternately when both have records, so each gets half the lane. A lane transfers a record in a
+cycle in which its ``trace_valid`` bit and ``trace_ready`` are high. When ``trace_ready`` is low every lane holds its
+record, and the partitions' FIFOs fill. Records of one partition leave in the order the partition made them. Without
+contention a record reaches the trace port at most 12 cycles after the cycle that holds the last UI of its burst at
+the fe pins.
+
+Test access port
+----------------
+
+The instruction register is four bits long and captures 0b0001.
+
+============ ========= =============================================================================================
+Instruction  Code      Data register
+============ ========= =============================================================================================
+IDCODE       0b0001    32 bits, 0x1DBC_0001 (version 1, part 0xDBC0, manufacturer field zero, set at integration)
+MBIST_CTRL   0b1000    1 bit, run. Update-DR loads it; Test-Logic-Reset clears it
+MBIST_STATUS 0b1001    26 bits, captured: [0] done, [1] busy, [25:2] fail bit of macro 3p+m at bit 2+3p+m, m as in
+                       ``mbist_fail``
+BYPASS       0b1111    1 bit; every other code selects it too
+============ ========= =============================================================================================
+
+``tdo`` changes on the falling edge of ``tck`` and is driven only in Shift-IR and Shift-DR.
+
+A rising edge of MBIST_CTRL.run starts a run: the sequencer clears every sticky fail bit, raises ``mbist_en`` at every
+partition, runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) over addresses 0 to 127, lowers
+``mbist_en`` between elements only, and then sets done with the 24 fail bits. Clearing run during a run stops it at the
+end of the current element, with done low. MBIST_STATUS shows fail bits only while done is set; a fail bit is 1 for
+a failing macro.

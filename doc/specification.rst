@@ -1,0 +1,300 @@
+Hazel-DBC specification
+=======================
+
+Hazel-DBC is the command-to-data correlator of a DDR5 protocol analyzer. It watches four DIMM channels, which are
+eight subchannels, and matches every data burst on a subchannel to the column command that caused it. Each burst is
+signed with a CRC-32, its timing against the command and against the bus turnaround rules is checked, and one
+128-bit record per burst is streamed to a 512-bit trace port. The PHY capture front ends and the capture memory
+controller are neighbours outside this block.
+
+We build it in ASAP7 at 1.0 GHz as one hardened partition, ``dbc_part``, placed eight times, plus a top, ``dbc_top``,
+that holds the shared logic. Ports, registers, the record format and the exact behaviour seen at the pins are given in
+*Interface of Hazel-DBC*. This page gives the structure, clocking, test architecture, floorplan and budgets, and
+derives the main sizes.
+
+Levels and units
+----------------
+
+========== ========== ======== ================================ ======================================
+Level      Module     Placed   Planned size                     Macros
+========== ========== ======== ================================ ======================================
+partition  dbc_part   8        26,000 instances                 2 x fakeregfile_128x64, 1 x fakeregfile_64x64
+top        dbc_top    1        18,000 instances of its own      none of its own
+========== ========== ======== ================================ ======================================
+
+Partition i serves subchannel i, and DIMM channel k owns partitions 2k and 2k+1. The south row holds u_part0 to
+u_part3 from west to east, the north row u_part4 to u_part7.
+
+Partition units, in data-flow order:
+
+===================== =================================================================================
+Module                Function
+===================== =================================================================================
+dbc_fe_capture        Registers every fe_* input at the outer edge and stamps it with the local time
+dbc_cmd_decode        Decodes the four CK slots of a cycle, including two-slot commands that straddle a
+                      cycle, and snoops MRW for read and write latency and write leveling
+dbc_turn_check        Keeps per-rank, per-bank-group access ages and checks rank-to-rank, read-to-write
+                      and write-to-read gaps, ODT and write-leveling windows
+dbc_delay_line        Read and write instances; carry each column command to its expected data slot
+dbc_burst_track       Finds preambles after a gap, follows gapless trains, aligns each burst to its
+                      command inside the tracking window, flags MISSING, EARLY, LATE and ORPHAN
+dbc_track_offset      The expected-offset register and the window compare of the alignment loop
+dbc_crc32             CRC-32 of the 640-bit burst, 320 bits per cycle, pipelined
+dbc_record_fifo       Record FIFO of 128 entries in two macros, with a bypass when empty
+dbc_viol_log          The 64 most recent offending commands in one macro
+dbc_part_regs         Configuration and status registers, the configuration bus protocol
+dbc_mbist_collar      One per macro: port mux, compare, sticky fail bit, depth blocking
+dbc_rf_128x64,        Wrappers of the SRAM macros
+dbc_rf_64x64
+===================== =================================================================================
+
+Top units:
+
+===================== =================================================================================
+Module                Function
+===================== =================================================================================
+dbc_clock_reset       axi_clk divider, test clock mux, forwarded clock, reset synchronizers
+dbc_axi_slave         AXI4-Lite slave, AXI-domain register file, bridge to the core clock
+dbc_cfg_fabric        Pipelined configuration buses to the partitions, read return, core registers
+dbc_trace_merge       Eight record streams into four 128-bit lanes, one lane per column
+dbc_xtrig             Cross-trigger matrix
+dbc_sc_counters       Per-subchannel counters of commands, bursts, violations and drops
+dbc_ts_sync           Global time base and the timestamp restart broadcast
+dbc_tap               IEEE 1149.1 TAP with IDCODE, BYPASS and the MBIST registers
+dbc_mbist_seq         March C- sequencer for all 24 macros
+===================== =================================================================================
+
+SRAMs, clock gates and synchronizers are always instantiated through wrappers (dbc_rf_128x64, dbc_rf_64x64,
+dbc_clock_gate, dbc_sync).
+
+Clocks and modes
+----------------
+
+=============== ====================================================== ======== =========================================
+Clock           Source                                                 Period   Domain
+=============== ====================================================== ======== =========================================
+``clk``         top port ``clk``                                       1.0 ns   every partition register and the top's
+                                                                       (10 ns   core logic
+                                                                       in shift
+                                                                       and
+                                                                       capture)
+``axi_clk``     divide-by-2 of clk in dbc_clock_reset, defined on the  2.0 ns   AXI slave, AXI-domain registers, the
+                buffer after the divider register                               AXI side of the bridge
+``axi_clk_out`` axi_clk forwarded to the top port                      2.0 ns   the external AXI4-Lite host
+``tck``         top port ``tck``, asynchronous                         20 ns    TAP controller and its data registers
+=============== ====================================================== ======== =========================================
+
+The partition has the single clock ``clk``, and every partition port is synchronous to it. axi_clk and clk are
+synchronous, so crossings between them are timed paths. Only tck crosses asynchronously, through synchronizers.
+
+The divider register is clocked from a tap near the root of the clk trunk, early enough that the registers behind the
+divider, its buffer and the test clock mux land within 40 ps of the partitions' mean register arrival at SS and FF.
+The divider is a clock generator and is exempt from the register skew rule.
+
+In shift and capture the test clock mux replaces axi_clk with clk, so the whole scan array runs on one clock, and
+axi_clk_out is held low. The SDC of those modes defines no axi_clk or axi_clk_out.
+
+======== ====================================== ========= ===============================================
+Mode     Case analysis                          clk       Purpose
+======== ====================================== ========= ===============================================
+func     test_mode = 0, scan_en = 0             1.0 ns    normal operation; the MBIST enable is timed
+shift    test_mode = 1, scan_en = 1             10 ns     scan shift
+capture  test_mode = 1, scan_en = 0             10 ns     scan capture
+mbist    test_mode = 0, scan_en = 0,            1.0 ns    March C- at speed
+         MBIST enable = 1
+======== ====================================== ========= ===============================================
+
+In func the MBIST enable carries no case value at either level. It changes on the running clock, crosses the spine
+to eight partitions and releases their FIFO and log state, so every path from it is timed at 1.0 ns. In mbist the
+case value is set on the output pin of the sequencer's enable register, because case analysis does not pass through
+the synchronizer in front of it.
+
+Resets
+------
+
+Each clock domain has its own reset. ``rst_n`` (core) and ``s_axi_aresetn`` (AXI) are asynchronous inputs, each
+synchronized on clk by two registers and then used as synchronous resets. ``trst_n`` resets the TAP, which is the only
+logic with an asynchronous reset, because ASAP7 has no scan flip-flop with one. The partition sees a registered,
+synchronous ``rst_n`` from the top and registers it once more.
+
+What each reset does alone is stated in *Interface of Hazel-DBC*, section Clocks and resets at the top. In short:
+
+- Core reset alone ends every outstanding AXI transfer to a core address with SLVERR and refuses new ones until every
+  partition reports ``cfg_ready``. The trace port goes idle and the AXI-domain registers keep their contents.
+- AXI reset alone leaves the partitions and the trace port running. The bridge drops any acknowledge that returns
+  after the reset, so it never completes a new transfer.
+- Both resets hold the divider in reset, so axi_clk stops. Because the AXI registers have synchronous resets, a
+  counter on clk keeps the AXI domain in reset for at least four axi_clk edges after the divider restarts, and the AXI
+  valid and ready outputs are held low until then.
+- TAP reset returns the TAP to Test-Logic-Reset. A running MBIST stops at the end of its current March element and
+  reports not done.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Data flow and record latency
+----------------------------
+
+Each cycle a partition receives eight UI of 40 DQ bits with two strobe flags per UI, four CK slots of the 14-bit CA
+bus and the chip selects of two ranks. DDR5-8000 has a 4 GHz CK, so one core cycle is four CK and eight UI, and a BL16
+burst fills two cycles. The decoder places each column command into a delay line at its CK index plus the latency,
+and the tracker matches the expected slots that come out against the preambles and data edges that come in.
+
+Record latency is counted from the cycle in which a burst's last UI is on the top's fe pins. The fe pins of the top
+connect straight to the partition's, so that cycle is the same at both levels.
+
+====== ========== ==================================================================================
+Stage  Level      Work
+====== ========== ==================================================================================
+1      partition  front-end register
+2      partition  UI alignment of the last half burst
+3, 4   partition  CRC data term, then combination with the first half and finalization
+5      partition  record assembly
+6      partition  FIFO write, or the bypass register when the FIFO is empty
+7      partition  rec_* output register at the inner edge
+8      top        column merge register in the column's spine segment
+9      top        lane register in the column's spine segment
+10     top        transit along the spine into the trace output register at the east edge
+====== ========== ==================================================================================
+
+The limit is 12 cycles, so two cycles are spare. The cross-trigger path depends on this, because the capture side
+must stop while the triggering record is still in flight.
+
+Throughput
+^^^^^^^^^^
+
+At full bus use a subchannel carries one BL16 burst every two cycles (tCCD of 8 CK), so each partition makes 500
+records per 1000 cycles and the trace port must carry exactly four records every cycle (4000 per 1000 cycles). Two
+partitions of one column together fill one 128-bit lane. Each lane is merged in its own column's spine segment, so no
+record crosses the spine outside its lane and the widest cut carries three lanes.
+
+Records that find the partition FIFO full are dropped and counted, and the next record carries the count. The
+analyzer never stalls the bus that it watches.
+
+Memories
+--------
+
+============== ========================= ====== =====================================================================
+Memory         Macro                     Count  Use
+============== ========================= ====== =====================================================================
+record FIFO    fakeregfile_128x64        2      128 records of 128 bits, low and high halves side by side, both
+                                                ports on clk
+violation log  fakeregfile_64x64         1      64 entries of 64 bits, written by the checker, read over the
+                                                configuration bus and by MBIST
+============== ========================= ====== =====================================================================
+
+The kit's simulation models of these macros have the wrong ports, so we use our own behavioural models, which have
+the LEF's pins. A read and a write of one address in the same cycle return the old word. The Liberty of both macros is
+a single typical view, so sign-off derates the macros by 10%, and every timing figure on a macro path is an estimate.
+
+Test architecture
+-----------------
+
+- Full scan with clock gating. Clock gates are instances of dbc_clock_gate, an ICG cell whose SE pin is driven by
+  scan_en.
+- 36 chains: four per partition and four in the top, each from its own scan_in to its own scan_out. Chains are
+  ordered by placement. Within each level every chain is within 5% of that level's longest, and none holds more
+  than 2,500 flip-flops, which is the tester's vector memory.
+- A lockup latch stands at every clock-domain crossing of a chain and at the end of every partition chain before
+  scan_out.
+- The TAP and its data registers are left out of scan, because they control the test. No other register is left
+  out.
+- Scan outputs are gated by test_mode, so they are constant in func and mbist.
+- MBIST is started through the TAP. The sequencer runs March C- on all 24 macros at 1.0 GHz, broadcasting commands to
+  the collars. Each collar compares in its partition, so only commands go out and sticky fail bits come back. The
+  64-word macros block accesses and compares at addresses 64 to 127. While MBIST is enabled the partitions flush
+  their FIFOs and logs and hold rec_valid low.
+
+Floorplan
+---------
+
+Partition
+^^^^^^^^^
+
+The partition area follows from the planned cell mix: 7,500 scan flip-flops at 0.36 um2 and 18,500 other cells at
+0.085 um2 give 4,270 um2, about 4,400 um2 with taps. The macros add 2 x 8.36 x 33.6 + 8.36 x 28.0 = 796 um2. At 54%
+utilization (cells, taps and macros over the core) the core is 9,630 um2, which at an aspect of 1.1 to 1 is about
+103 x 94 um.
+
+- Data flows from south to north: front-end registers along the south (outer) edge, decoder and delay lines, tracker
+  and CRC in the middle, record assembly below the FIFO, rec_* pins above it on the north (inner) edge.
+- The two 128x64 macros form one column of 2 x 33.6 = 67.2 um, flush with the east edge of the core from the north
+  edge down, pins facing west into the logic.
+- The 64x64 stands apart near the turnaround checker, flush with a core edge, pins facing the logic. The three
+  macros together would be 95.2 um tall, more than the 94 um core, so they never share a column.
+- Signals use M1 to M6. The grid has M1/M2 rails and M5/M6 straps, with its pins on M6.
+
+Top
+^^^
+
+The top is a 2:1 rectangle with two rows of four partitions. The north row is mirrored about the x axis, so both rows
+face the spine with their inner edge and the die edge with their outer edge. With partitions of w x h, channels of
+10 um between columns, margins of 12 um east and west and 4 um north and south:
+
+- die width = 4 w + 3 x 10 + 2 x 12 = 4 w + 54 um, and die height = width / 2;
+- spine height = width / 2 - 2 h - 8 = 2 (w - h) + 19 um.
+
+For 103 x 94 um this gives a die of 466 x 233 um and a spine of 37 um. The partition's aspect therefore sets the
+spine. The spine carries at most three 130-bit lanes at its widest cut, the shared configuration write bus, the read
+returns of the partitions east of the cut, scan and MBIST: about 520 wires. Its 37 um hold 770 M4 tracks (48 nm pitch)
+and 578 M6 tracks (64 nm pitch), so the cut uses under 40% of them. Plain channels stay at 12 um or less.
+
+- The spine holds the shared logic. Lane k is merged in the spine segment of column k.
+- The east margin holds the trace output registers, the west margin the AXI, TAP and scan interface registers.
+- Front-end pins sit on the die edge straight over their partition's fe_* pins. The clk port enters at the south
+  edge in the centre channel.
+- Top signals use M1 to M7, and M7 crosses the partitions. M8 and M9 carry only power.
+- Bumps stand on a 50 um grid over the die, VDD and VSS alternating, and are the power sources in sign-off.
+
+Clock tree
+^^^^^^^^^^
+
+The clk port feeds a balanced trunk built by script along the spine, with one tap at each partition's clk pin and
+taps for the top's own sinks. The SRAM clock pins are taken off the macro tree and hung on the register tree. The only
+test clock mux is at the root of the axi_clk branch, and lockup latches sit at chain ends, not in the tree.
+
+Budgets
+-------
+
+================================= ==================================================================================
+Budget                            Value and split
+================================= ==================================================================================
+clk insertion, top port to every  at most 595 ps at SS: top trunk 260 ps, partition pin to register 290 ps, 45 ps
+register                          spare; the axi_clk branch has its own row and lands with the rest
+clk skew through the hierarchy    100 ps: partition 50 ps, top sinks within 40 ps of the partitions' mean
+static IR drop                    3% at 1.25 times peak power, so 2.4% at peak: top 1.9%, partition 0.5%, because the
+                                  drops of the levels add
+record latency                    12 cycles: partition 7, top 3, spare 2
+throughput                        one burst per subchannel every two cycles
+SLVT share                        at most 25% of the instances of each level
+macro power                       3 mW per 128x64, 2 mW per 64x64
+uncertainty                       setup 30 ps, hold 8 ps, in every mode
+================================= ==================================================================================
+
+Peak power is estimated at 30 mW per partition (8 mW of it in macros) and 25 mW in the top, about 265 mW on 0.109 mm2,
+near 2.4 W/mm2. With VDD and VSS bumps alternating on the 50 um grid, each VDD bump feeds about 5,000 um2. The first
+power run replaces this estimate.
+
+Port budgets
+^^^^^^^^^^^^
+
+At the top, the outside delay of each port is: front end 400 ps, trace port 500 ps, AXI4-Lite 900 ps of its 2 ns
+(against axi_clk_out at its pin), TAP and scan 40% of their period. In shift and capture every port is held to 40% of
+the 10 ns period. The partition's own budgets are derived from these with the top's share taken out; the derivation
+is kept with the constraints in the run notes on budgets.
+
+Verification
+------------
+
+- Each level has a self-checking testbench written from *Interface of Hazel-DBC* by an engineer who did not write
+  the RTL: tb/dbc_part_tb.sv and tb/dbc_top_tb.sv, at most twelve runs each, under 40 seconds together.
+- The partition workload runs back-to-back reads and writes with random data while rec_ready stays high and prints
+  the figure bursts_per_kcycle. The top workload runs all eight subchannels so and prints records_per_kcycle. A top
+  run with one active subchannel prints record_latency_cycles, the worst latency seen.
+- MBIST runs include a fault-free run, in which all 24 bits pass, and a run with one planted macro fault, in which
+  only that bit fails.
+- A Python reference model in model/ gives the expected records, signatures and violations for a directed run of the
+  partition bench. The command-to-data ordering and the alignment loop are model-checked in Murphi (make model);
+  the results are in *Model checking of the burst tracker*.
+- Own scripts cover what the sign-off command does not: flat timing across the hierarchy with insertion and skew,
+  chain lengths and a shift simulation of every chain, the MBIST simulation on the final netlists, a four-state reset
+  simulation in Icarus, the SLVT share, and a floorplan check that runs in CI.
