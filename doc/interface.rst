@@ -106,22 +106,27 @@ other one-slot   any other with CA0 = 1    1       none used
 reserved         ``xxx10``                 1       none used
 ================ ========================= ======= ============================================================
 
-``evt_cmd`` counts the commands whose first slot lies in the cycle. Column commands are RD and WR.
+``evt_cmd`` counts the commands whose first slot lies in the cycle, NOP included. Column commands are RD and WR.
+A two-slot command takes its second half even from a cycle with ``fe_valid`` low.
 
 Mode-register snooping, when CTRL.snoop is set:
 
 - MRW with MRA = 0 sets LATENCY.rl = 22 + 2 OP[6:2] and LATENCY.wl = LATENCY.rl - 2 (CK), each clamped to the
   supported range (`Delay lines`_). The new values apply to column commands whose first slot comes after
   the second slot of the MRW.
-- MRW with MRA = 2 sets write leveling of the addressed rank to OP[1].
+- MRW with MRA = 2 sets write leveling of the addressed rank to OP[1]. The rank leaves write leveling at the first
+  slot of an MRW that clears OP[1] while it is set.
 
 Delay lines
 -----------
 
 Each RD is delayed by the read latency RL and each WR by the write latency WL, both in CK and both taken from the
 LATENCY register as it stands when the command is decoded. The expected data start of a column command at CK index k
-is E = 2 (k + L) in UI. Supported latencies run from 40 CK to 4 DELAY_DEPTH - 8 CK (88 CK at the planned DELAY_DEPTH of 24). A write to
-LATENCY, or a snooped MRW, outside that range stores the nearest supported value.
+is E = 2 (k + L) in UI. A restart of local time does not move a command that is already in a delay line: its data is
+expected the same number of cycles after its command as before, and E is counted in the new time.
+
+Supported latencies run from 40 CK to 4 DELAY_DEPTH - 8 CK, which is 72 CK at the DELAY_DEPTH of 20 that the
+partition is built with. A write to LATENCY, or a snooped MRW, outside that range stores the nearest supported value.
 
 Burst tracking
 --------------
@@ -147,14 +152,19 @@ For each column command, in order, with expected start E and P = E + O:
    command is reported MISSING with O unchanged.
 
 A matched command gives a record whose timestamp is S. A MISSING one gives a record whose timestamp is P and whose
-signature is zero. A command is *waiting* from the UI time of its first slot until it is resolved: at S when matched,
-at P + W after a failed search, and at P for a failed chain or a collision.
+signature is zero. A command is *waiting* from the UI time of its first slot (inclusive) until it is resolved: at S
+when matched, at P + W after a failed search, and at P for a failed chain or a collision.
+
+W and G are read when a command comes up for resolution, so change TRACK only while no column command is waiting.
+The tracker holds up to 16 column commands between decode and resolution, which covers one column command per cycle
+sustained (full bus use needs one per two cycles). A command that arrives when all 16 are taken gives no record and is
+counted as a dropped record.
 
 **Orphans.** When CTRL.orphan is set, a preamble start at UI t with t >= B_end, while no column command is waiting,
 begins an orphan burst of 16 UI at t. It gives a record with status ORPHAN and command fields zero, and sets B_end.
 
 If two commands of one direction get the same E (possible only after a latency change), the later one replaces the
-earlier, which gives no record. Records are made in the order in which commands and orphan bursts are resolved
+earlier, which gives no record, is counted as a dropped record and stops waiting at once. Records are made in the order in which commands and orphan bursts are resolved
 (an orphan at its start), which for commands is the order of E. At most one record is made for each
 column command and one for each orphan burst. Consecutive windows never overlap when column commands are at least
 16 UI apart (W is at most 7).
@@ -194,11 +204,15 @@ Record FIFO
 
 Records enter a FIFO of 128 entries and leave on ``rec_*`` in order. When the FIFO is empty, a record reaches
 ``rec_data`` at most 7 cycles after the cycle that holds UI time + 15 of the record at the fe pins, which for a burst is
-its last UI. A record that finds the FIFO full is dropped and counted in DROPS, in
-``evt_drop`` and in the drops field of the next record that enters. While CTRL.capture is clear, new records are
-discarded without being counted as dropped, and records already in the FIFO still leave. ``rec_valid`` is low while
-``mbist_en`` is high and during reset. A partition that always sees ``rec_ready`` high never drops a record at
-one burst every two cycles. Nothing in the partition ever waits for ``rec_ready`` other than the FIFO read side.
+its last UI. A MISSING record that is resolved in the same cycle as another record follows it one cycle later.
+
+A record that finds the FIFO full is dropped and counted in DROPS, in ``evt_drop`` and in the drops field of the next
+record that enters. Commands that the tracker cannot hold, or that are replaced in a delay line, are counted the same
+way. While CTRL.capture is clear, new records are discarded without being counted as dropped, and records already in
+the FIFO still leave. ``rec_valid`` is low during reset and in every cycle after one in which ``mbist_en`` is high at the pin, so a
+record offered in the first cycle of ``mbist_en`` can still be transferred. A partition that always sees
+``rec_ready`` high never drops a record at one burst every two cycles. Nothing in the partition waits for
+``rec_ready`` other than the FIFO read side.
 
 Turnaround checks
 -----------------
@@ -239,7 +253,8 @@ Bits      Field    Meaning
 38:37     ba       Bank
 43:39     checks   Failed checks, bits as in the table above
 51:44     gap      Distance in CK from the earlier command of the lowest failed check, saturating at 255
-                   (for wlvl, zero while in write leveling)
+                   (for wtr, the nearer failing write; for wlvl, from the MRW that ended leveling, or zero
+                   while in write leveling)
 63:52     seq      Sequence number of the offending command, counting every offending command from reset
                    (modulo 4096), logged or not
 ========= ======== ==========================================================================================
@@ -274,13 +289,15 @@ Offset      Name         Access Fields                                          
 =========== ============ ====== ======================================================================== ============
 
 The reset value of TURN_RW gives tR2R 8, tRTW 16, tWTR_L 40 and tWTR_S 12 CK; that of TURN_ODT gives tODT 2 UI and
-tWLEXIT 32 CK. A write to CTRL.freeze takes effect for offending commands decoded after the write's acknowledge.
+tWLEXIT 32 CK. A write to CTRL.freeze, and a change of ``trig_stop``, takes effect within 8 cycles. An offending command
+decoded in that interval may or may not be logged, and every offending command that is not logged is counted in
+VLOG_MISSED, so the logged entries plus the missed count always equal the offending commands.
 
 MBIST
 ^^^^^
 
 While ``mbist_en`` is high, the three macros are driven from the ``mbist_*`` inputs, the record FIFO and the violation
-log are emptied (both are empty when ``mbist_en`` falls), ``rec_valid`` is low, new records and log entries are
+log are emptied (both are empty when ``mbist_en`` falls), ``rec_valid`` is low from the second cycle on, new records and log entries are
 discarded without being counted as dropped or missed, and reads of the VLOG window return zero. Decoding, tracking,
 the turnaround checks and the ``evt_*`` outputs keep running. Configuration requests are still acknowledged.
 
@@ -359,7 +376,8 @@ Top address map
 The AXI4-Lite slave serves one transfer at a time. When a write (AW and W) and a read (AR) are both waiting in the same
 cycle, the write is served first, so a read of the register that the write targets returns the new value. AW and W
 are accepted together. Writes to AXI-domain registers honour ``s_axi_wstrb``. A write to a core address with a strobe
-other than 0xF is answered SLVERR and not performed. Unmapped addresses are answered DECERR, read data zero.
+other than 0xF is answered SLVERR and not performed. Unmapped addresses are answered DECERR, read data zero, whatever
+the strobes. Writes to read-only registers are answered OKAY and ignored, and write-only registers read as zero.
 
 AXI-domain registers (served on ``axi_clk``, kept through a core reset):
 
@@ -426,10 +444,11 @@ MBIST_STATUS 0b1001    26 bits, captured: [0] done, [1] busy, [25:2] fail bit of
 BYPASS       0b1111    1 bit; every other code selects it too
 ============ ========= =============================================================================================
 
-``tdo`` changes on the falling edge of ``tck`` and is driven only in Shift-IR and Shift-DR.
+``tdo`` changes on the falling edge of ``tck``. The kit has no three-state cell, so ``tdo`` is low outside Shift-IR and
+Shift-DR, and a board that chains several devices needs its own buffer.
 
 A rising edge of MBIST_CTRL.run starts a run: the sequencer clears every sticky fail bit, raises ``mbist_en`` at every
 partition, runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) over addresses 0 to 127, lowers
 ``mbist_en`` between elements only, and then sets done with the 24 fail bits. Clearing run during a run stops it at the
-end of the current element, with done low. MBIST_STATUS shows fail bits only while done is set; a fail bit is 1 for
-a failing macro.
+end of the current element, with done low. Done stays set until the next start or a core reset. MBIST_STATUS shows
+fail bits only while done is set; a fail bit is 1 for a failing macro.
