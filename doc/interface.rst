@@ -142,10 +142,12 @@ The tracker keeps S_prev, the start of the burst of the last command that it mat
 command is reported MISSING), and B_end, the UI after the last burst that it captured (matched, chained or orphan).
 For each column command, in order, with expected start E and P = E + O:
 
-1. **Collision.** If P < B_end, the command is reported MISSING at once. The earlier burst is kept.
+1. **Collision.** If P < B_end, the command is reported MISSING. The earlier burst is kept.
 2. **Chained.** Otherwise, if S_prev is set and 0 <= P - (S_prev + 16) < G, the burst starts at S = P without a
    preamble search. This covers gapless trains (a distance of exactly zero) and gaps too short to hold a postamble
    and a preamble. The command is matched with status OK if UI S has *edge* set. Otherwise it is reported MISSING.
+   Note that a burst that starts early inside a short gap also has *edge* set at S, so it is taken at P with a
+   shifted signature. No preamble marks its real start, and the tracker does not look for one.
 3. **Search.** Otherwise the tracker searches the UI from max(P - W, B_end) to P + W for the first preamble start S.
    If one is found, the command is matched, its deviation is D = S - P, its status is OK for D = 0, EARLY for D < 0
    and LATE for D > 0, and O becomes S - E (saturated). The next command uses the new O. If none is found, the
@@ -162,10 +164,13 @@ counted as a dropped record.
 
 **Orphans.** When CTRL.orphan is set, a preamble start at UI t with t >= B_end, while no column command is waiting,
 begins an orphan burst of 16 UI at t. It gives a record with status ORPHAN and command fields zero, and sets B_end.
+Orphans are therefore found only while the bus is otherwise idle. A burst that arrives while a command is waiting and
+that no command matches gives no record.
 
 If two commands of one direction get the same E (possible only after a latency change), the later one replaces the
-earlier, which gives no record, is counted as a dropped record and stops waiting at once. Records are made in the order in which commands and orphan bursts are resolved
-(an orphan at its start), which for commands is the order of E. At most one record is made for each
+earlier, which gives no record, is counted as a dropped record and stops waiting at once. Records of column commands
+are made in the order of E. An orphan's record takes its place among them by its start, since no command waits then.
+Records that become ready in one cycle leave one per cycle in that order. At most one record is made for each
 column command and one for each orphan burst. Consecutive windows never overlap when column commands are at least
 16 UI apart (W is at most 7).
 
