@@ -1,0 +1,10 @@
+set clk_period 10000
+source constraints/dbc_part/clocks.sdc
+
+# CASE ANALYSIS
+# Scan shift: every scan flop takes its scan input.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/dbc_part/drive.sdc
+source constraints/dbc_part/test_ports.sdc

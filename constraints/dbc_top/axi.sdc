@@ -1,0 +1,25 @@
+# AXI CLOCKS
+# axi_clk is created on the buffer after the divider register, because a generated clock on the register's own
+# output stops the tree builder. axi_clk_out is a combinational copy of it at the port, so its latency follows the
+# test clock mux and the output gate without passing the divider again.
+create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 [get_pins u_clock_reset/u_axi_clk_buf/Y]
+create_generated_clock -name axi_clk_out -source [get_pins u_clock_reset/u_axi_clk_buf/Y] -combinational \
+  [get_ports axi_clk_out]
+set_clock_uncertainty -setup 30 [get_clocks {axi_clk axi_clk_out}]
+set_clock_uncertainty -hold 8 [get_clocks {axi_clk axi_clk_out}]
+
+# TEST CLOCK MUX
+# test_mode deselects the mux's clk leg here, but clock tracing does not follow case analysis and would put clk
+# beside axi_clk on every AXI register. The leg is disabled for the same reason as the case analysis.
+set_disable_timing -from B1 -to Y [get_cells u_clock_reset/u_test_clk_mux/u_mux_gate]
+
+# AXI4-LITE PORTS
+# The host samples and drives every s_axi_* signal on axi_clk_out at the pin.
+set axi_inputs [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready
+  s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*]
+  s_axi_rresp[*] s_axi_rvalid}]
+set_input_delay -clock axi_clk_out -max 900 $axi_inputs
+set_input_delay -clock axi_clk_out -min 100 $axi_inputs
+set_output_delay -clock axi_clk_out -max 900 $axi_outputs
+set_output_delay -clock axi_clk_out -min 0 $axi_outputs

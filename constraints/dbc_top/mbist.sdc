@@ -1,0 +1,14 @@
+set clk_period 1000
+source constraints/dbc_top/clocks.sdc
+
+# CASE ANALYSIS
+# MBIST mode: scan and test mode are off. The collar enable is set on the sequencer's register, because case
+# analysis does not pass a synchronizer. The register maps to a flop with only an inverted output, so QN is 0.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_pins u_mbist_seq/mbist_en_q_reg/QN]
+
+source constraints/dbc_top/drive.sdc
+source constraints/dbc_top/axi.sdc
+source constraints/dbc_top/ports.sdc
+source constraints/dbc_top/crossings.sdc

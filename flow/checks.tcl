@@ -1,0 +1,114 @@
+# CONSTRAINTS
+# read_sdc only warns about an object that matches nothing, so any STA warning while reading fails the stage.
+proc read_constraints {sdc} {
+  utl::redirectStringBegin
+  set failed [catch {read_sdc $sdc} message]
+  set output [utl::redirectStringEnd]
+  puts -nonewline $output
+  if {$failed} {
+    error "$sdc: $message"
+  }
+  set warnings [regexp -all -inline -line {^\[WARNING STA-[0-9]+\].*$} $output]
+  if {[llength $warnings]} {
+    error "$sdc: [llength $warnings] warnings while reading, first: [lindex $warnings 0]"
+  }
+}
+
+# An endpoint that only a set_max_delay bounds (a synchronizer behind an asynchronous input) and a port that carries
+# a forwarded clock are listed as unconstrained by check_setup. Both are left out here.
+proc check_constraints {} {
+  utl::redirectStringBegin
+  check_setup -verbose -unconstrained_endpoints
+  set output [utl::redirectStringEnd]
+  set clock_sources {}
+  foreach clock [all_clocks] {
+    lappend clock_sources {*}[get_full_name [get_property $clock sources]]
+  }
+  set unconstrained {}
+  foreach line [split $output "\n"] {
+    if {![regexp {^  (\S+)$} $line -> name] || $name in $clock_sources} {
+      continue
+    }
+    set object [get_pins -quiet $name]
+    if {![llength $object]} {
+      set object [get_ports -quiet $name]
+    }
+    if {[llength $object] && [llength [find_timing_paths -to $object -path_delay max]]} {
+      continue
+    }
+    lappend unconstrained $name
+  }
+  if {[llength $unconstrained]} {
+    error "check_setup: [llength $unconstrained] unconstrained endpoints, first: [lrange $unconstrained 0 4]"
+  }
+
+  utl::redirectStringBegin
+  check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks
+  set output [utl::redirectStringEnd]
+  puts -nonewline $output
+  set findings [regexp -all -inline -line {^Warning: There (is|are) .*$} $output]
+  if {[llength $findings]} {
+    error "check_setup: [join [lmap {line verb} $findings {set line}] {; }]"
+  }
+}
+
+# MACROS
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+      error "macro $name is not placed"
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "macro $name lies outside the core"
+    }
+    foreach {other other_box} $placed {
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        error "macro $name overlaps $other"
+      }
+    }
+    lappend placed $name $box
+  }
+}
+
+# SUPPLIES
+# The grid is checked alone until the cells are legal, then with every cell's supply pins on its rails.
+proc check_supplies {grid} {
+  set block [ord::get_db_block]
+  set loose {}
+  foreach inst [$block getInsts] {
+    foreach term [$inst getITerms] {
+      if {[$term getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      set net [$term getNet]
+      if {$net eq "NULL" || ![$net isSpecial]} {
+        lappend loose "[$inst getName]/[[$term getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $loose]} {
+    error "[llength $loose] supply pins are unconnected, first: [lindex $loose 0]"
+  }
+  foreach net {VDD VSS} {
+    switch $grid {
+      none {}
+      floorplan { check_power_grid -net $net -floorplanning }
+      cells { check_power_grid -net $net }
+    }
+  }
+}
+
+proc check_stage {grid} {
+  check_constraints
+  check_macros
+  check_supplies $grid
+}

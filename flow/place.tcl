@@ -1,0 +1,29 @@
+source flow/kit.tcl
+source flow/checks.tcl
+set build $::env(LEVEL_DIR)
+read_db $build/gpl.odb
+read_constraints $::env(SDC)
+
+source $platform/setRC.tcl
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+
+# TIE CELLS
+# Only the logic's tie cells are split up. The scan-in ties are RVT cells shared by a register bus until stitching.
+repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
+repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
+
+# ELECTRICAL AND SETUP REPAIR
+estimate_parasitics -placement
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10 -skip_last_gasp
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+check_stage cells
+write_db $build/place.odb

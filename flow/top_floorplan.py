@@ -1,0 +1,193 @@
+import os
+import re
+import sys
+
+import odb
+
+sys.path.insert(0, os.path.dirname(__file__))
+from pins import ordered_terms, pin_at, place_on_edge
+from scan_swap import swap_scan_flops
+from session import Session
+
+CHANNEL = 10.0                 # between partition columns
+MARGIN_EAST_WEST = 12.0
+MARGIN_NORTH_SOUTH = 4.0
+CORE_MARGIN = 0.54
+HALO = 1.08
+ROW = 0.27
+TRACK_X = 0.432                # common multiple of the site and the M5 pitch
+COLUMNS = 4
+
+build = os.environ["LEVEL_DIR"]
+session = Session()
+session.run("source flow/kit.tcl")
+session.run(f"read_verilog {build}/synth.v")
+session.run("link_design dbc_top")
+block = session.block
+db = session.db
+units = block.getDbUnitsPerMicron()
+
+
+def microns(value):
+    return value / units
+
+
+def dbu(value):
+    return int(round(value * units))
+
+
+def snap(value, step):
+    return round(value / step) * step
+
+
+# SCAN FLOPS
+# The TAP and its data registers control the test and stay out of the chains.
+flops, ties = swap_scan_flops(db, block, "scan_en", exclude=("u_tap\\/",))
+
+# DIE
+# Two rows of four partitions on a 2:1 die. The spine between the rows takes what the 2:1 rule leaves, which is
+# 2 (width - height) + 19 um for a partition of that outline with these margins.
+parts = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "dbc_part"),
+               key=lambda inst: int(re.search(r"[0-9]+$", inst.getName()).group()))
+if [inst.getName() for inst in parts] != [f"u_part{index}" for index in range(2 * COLUMNS)]:
+    raise RuntimeError(f"expected u_part0 to u_part7, found {[inst.getName() for inst in parts]}")
+part_width = microns(parts[0].getMaster().getWidth())
+part_height = microns(parts[0].getMaster().getHeight())
+
+die_width = snap(2 * MARGIN_EAST_WEST + COLUMNS * part_width + (COLUMNS - 1) * CHANNEL, TRACK_X)
+die_height = snap(die_width / 2, 2 * ROW)
+spine = die_height - 2 * MARGIN_NORTH_SOUTH - 2 * part_height
+
+session.run(
+    f"initialize_floorplan -site asap7sc7p5t -die_area {{0 0 {die_width:.3f} {die_height:.3f}}} "
+    f"-core_area {{{CORE_MARGIN} {CORE_MARGIN} {die_width - CORE_MARGIN:.3f} {die_height - CORE_MARGIN:.3f}}}")
+session.run("source $platform/openRoad/make_tracks.tcl")
+
+# PARTITIONS
+# The south row stands as drawn and the north row is mirrored about x, so both face the spine with their inner
+# edge. Origins sit on the M5 track pitch and the row pitch, so every partition pin stays on a top track.
+column_x = [snap(MARGIN_EAST_WEST + column * (part_width + CHANNEL), TRACK_X) for column in range(COLUMNS)]
+south_y = snap(MARGIN_NORTH_SOUTH, 2 * ROW)
+north_y = snap(die_height - MARGIN_NORTH_SOUTH - part_height, 2 * ROW)
+for index, inst in enumerate(parts):
+    column = index % COLUMNS
+    north = index >= COLUMNS
+    inst.setOrient("MX" if north else "R0")
+    inst.setLocation(dbu(column_x[column]), dbu(north_y if north else south_y))
+    inst.setPlacementStatus("FIRM")
+spine_low = south_y + part_height
+spine_high = north_y
+
+session.run(f"cut_rows -halo_width_x {HALO} -halo_width_y {HALO}")
+
+# KEEP-OUTS
+# The channels between columns and the strips between the rows and the die edge stay plain: the top's logic goes in
+# the spine and in the east and west margins. The rows are cut there rather than covered by placement blockages,
+# which the global placer counts against every region and so overfills the lane regions.
+west_edge = column_x[0]
+east_edge = column_x[-1] + part_width
+plain = [(west_edge, 0, east_edge, south_y), (west_edge, north_y + part_height, east_edge, die_height)]
+for column in range(COLUMNS - 1):
+    left = column_x[column] + part_width
+    right = column_x[column + 1]
+    plain += [(left, 0, right, spine_low), (left, spine_high, right, die_height)]
+
+for row in list(block.getRows()):
+    box = row.getBBox()
+    site = row.getSite()
+    step = site.getWidth()
+    kept = [(box.xMin(), box.xMax())]
+    for x_low, y_low, x_high, y_high in plain:
+        if box.yMax() <= dbu(y_low) or box.yMin() >= dbu(y_high):
+            continue
+        pieces = []
+        for start, end in kept:
+            pieces += [(start, min(end, dbu(x_low))), (max(start, dbu(x_high)), end)]
+        kept = [(start, end) for start, end in pieces if end - start >= step]
+    if kept == [(box.xMin(), box.xMax())]:
+        continue
+    name, origin_y, orient = row.getName(), row.getOrigin()[1], row.getOrient()
+    odb.dbRow_destroy(row)
+    for number, (start, end) in enumerate(kept):
+        start = box.xMin() + -(-(start - box.xMin()) // step) * step
+        sites = (end - start) // step
+        if sites > 0:
+            odb.dbRow_create(block, f"{name}_{number}", site, start, origin_y, orient, "HORIZONTAL", sites, step)
+
+# TRACE LANES
+# Lane k merges the records of column k in that column's spine segment, under the east half of the column where the
+# partitions' record pins are. Its output stage is left free, so the placer takes it to the trace pins on the east
+# edge. The global placer keeps all other cells out of a region, so the regions leave the west half of each segment
+# to the rest of the top.
+for column in range(COLUMNS):
+    lane = re.compile(rf"^u_trace_merge\\?/g_lane\\?\[{column}\\?\]")
+    output = re.compile(r"g_stage\\?\[3\\?\]")
+    members = [inst for inst in block.getInsts() if lane.match(inst.getName()) and not output.search(inst.getName())]
+    if not members:
+        raise RuntimeError(f"no instances found for trace lane {column}")
+    region = odb.dbRegion_create(block, f"lane{column}")
+    region.setRegionType("INCLUSIVE")
+    odb.dbBox_create(region, dbu(column_x[column] + part_width / 2), dbu(spine_low + HALO),
+                     dbu(column_x[column] + part_width + CHANNEL / 2), dbu(spine_high - HALO))
+    group = odb.dbGroup_create(region, f"lane{column}")
+    for inst in members:
+        group.addInst(inst)
+
+# FRONT-END PINS
+# Each feN_* pin sits on the die edge straight above or below the partition pin that it feeds.
+layer = block.getTech().findLayer("M5")
+for index, inst in enumerate(parts):
+    edge = "north" if index >= COLUMNS else "south"
+    for iterm in inst.getITerms():
+        name = iterm.getMTerm().getName()
+        if not name.startswith("fe_"):
+            continue
+        term = block.findBTerm(f"fe{index}{name[2:]}")
+        if term is None:
+            raise RuntimeError(f"no top port for {inst.getName()}/{name}")
+        box = iterm.getBBox()
+        pin_at(block, term, edge, (box.xMin() + box.xMax()) // 2, layer)
+
+# OTHER PINS
+# The trace port leaves on the east edge around the spine, lane 0 lowest. AXI, TAP, scan and reset are on the west
+# edge, and clk enters from the south in the centre channel.
+trace = []
+for lane in range(4):
+    trace += ordered_terms(block, [rf"trace_valid\[{lane}\]"])
+    trace += ordered_terms(block, [rf"trace_data\[{128 * lane + bit}\]" for bit in range(128)])
+trace += ordered_terms(block, ["trace_ready", r"trace_trig_in.*", r"trace_trig_out.*", "trace_ts_sync"])
+trace_span = (len(trace) * 0.384) / 2
+spine_centre = (spine_low + spine_high) / 2
+place_on_edge(block, trace, "east", spine_centre - trace_span, spine_centre + trace_span, "M4")
+
+west = ordered_terms(block, ["s_axi_aresetn", "axi_clk_out", r"s_axi_aw.*", r"s_axi_w.*", r"s_axi_b.*",
+                             r"s_axi_ar.*", r"s_axi_r.*", "rst_n", "tck", "tms", "tdi", "tdo", "trst_n",
+                             "scan_en", "test_mode", r"scan_in.*", r"scan_out.*"])
+west_span = (len(west) * 0.384) / 2
+place_on_edge(block, west, "west", spine_centre - west_span, spine_centre + west_span, "M4")
+
+centre = die_width / 2
+place_on_edge(block, ordered_terms(block, ["clk"]), "south", centre - 1.0, centre + 1.0, "M5")
+
+unplaced = [term.getName() for term in block.getBTerms() if not term.getBPins()]
+if unplaced:
+    raise RuntimeError(f"ports left without a pin: {unplaced[:10]}")
+
+# SUPPLIES AND CHECKS
+session.run("add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power")
+session.run("add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground")
+session.run("global_connect")
+session.run("source flow/checks.tcl")
+session.run(f"read_constraints {os.environ['SDC']}")
+session.run("check_stage none")
+
+# REPORT
+with open(f"{build}/floorplan.txt", "w") as report:
+    report.write(f"scan_flops {flops}\nscan_ties {ties}\n")
+    report.write(f"partition_um {part_width:.3f} {part_height:.3f}\n")
+    report.write(f"die_um {die_width:.3f} {die_height:.3f}\nspine_um {spine:.3f}\n")
+    for inst in parts:
+        box = inst.getBBox()
+        report.write(f"partition {inst.getName()} {inst.getOrient()} {microns(box.xMin()):.3f} {microns(box.yMin()):.3f}\n")
+
+session.design.writeDb(f"{build}/floorplan.odb")

@@ -1,0 +1,18 @@
+Runs
+====
+
+Each row is one run of the flow that decided something, with its record beside this file. Timing is at the slow
+corner with 5% derates, before the clock tree (ideal clocks), from placement estimates of the wiring, so hold is not
+yet meaningful. Area is the placed cell area without taps and macros, and for the sizing run the synthesized cell area at
+``DELAY_DEPTH`` 24. No run has reached routing, so there is no DRC count yet. Utilization counts cells, taps and macros over
+the core.
+
+======================== ============= ==================== ============ ========= ========= ===== ====== ========== ======================
+Run                      Stage         Setup WNS func/mbist TNS func     Hold      Overflow  DRC   Util   Area (um2) Record
+======================== ============= ==================== ============ ========= ========= ===== ====== ========== ======================
+partition sizing         synthesis     not timed            not timed    none      none      none  none   5,176      ``part_sizing.rst``
+partition placement 1    placement     -168.6 / +6.2 ps     -5,131 ps    -7.6 ps   0 (trial) none  53.4%  5,816      ``part_place_1.rst``
+partition placement 2    placement     -192.5 / +5.1 ps     -10,532 ps   -7.5 ps   none      none  53.4%  5,987      ``part_place_2.rst``
+======================== ============= ==================== ============ ========= ========= ===== ====== ========== ======================
+
+The partition budgets that the constraints use are derived in ``budgets.rst``.

@@ -1,0 +1,115 @@
+#!/usr/bin/env bash
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+MODE=${1:-all}
+OUT_DIR=${OUT_DIR:-build/checks/reset}
+THREADS=${THREADS:-3}
+RUN_LIMIT=${RUN_LIMIT:-900}    # seconds for one simulation
+KIT_MODELS=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
+TOP_CASES="power_up joint core axi tap"
+BROKEN_EDIT=tests/cases/reset/record_fifo_no_write_ptr_reset.sed
+
+fail() {
+  echo "RESET SIM FAIL: $*"
+  exit 1
+}
+
+case $MODE in
+  all | part | top | broken) ;;
+  *) fail "unknown mode $MODE (all, part, top or broken)" ;;
+esac
+
+# INPUTS
+for tool in iverilog vvp jq timeout; do
+  command -v $tool > /dev/null || fail "$tool not found"
+done
+part_files=$(jq -r '.files[]' designs/dbc_part.json) || fail "cannot read designs/dbc_part.json"
+top_files=$(jq -r '.files[]' designs/dbc_top.json) || fail "cannot read designs/dbc_top.json"
+kit_files=$(ls $KIT_MODELS/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v) || fail "kit models missing in $KIT_MODELS"
+for file in $part_files $top_files tb/models/*.v tests/cases/reset/reset_part_tb.sv tests/cases/reset/reset_top_tb.sv \
+  $BROKEN_EDIT; do
+  [ -s "$file" ] || fail "missing $file"
+done
+mkdir -p "$OUT_DIR"
+
+# Only the few kit cells that the top instantiates are taken from the library files.
+library_args=""
+for file in $kit_files; do
+  library_args="$library_args -l $file"
+done
+
+compile() {
+  local name=$1 harness=$2
+  shift 2
+  iverilog -g2012 -o "$OUT_DIR/$name.vvp" -s ${harness%.sv} tests/cases/reset/$harness "$@" tb/models/*.v $library_args \
+    > "$OUT_DIR/$name.compile.log" 2>&1 \
+    || { grep -v 'sorry: constant selects' "$OUT_DIR/$name.compile.log" | tail -20; fail "compilation of $name"; }
+}
+
+verdict() {
+  local log=$1
+  grep -h -m1 -E '^RESET (PASS|FAIL)' "$log" || echo "RESET FAIL: no verdict in $log, the run crashed or timed out"
+}
+
+start=$SECONDS
+
+# SEEN TO FAIL
+# A copy of the record FIFO without the reset of its write pointer must make the partition case fail.
+if [ "$MODE" = broken ]; then
+  mkdir -p "$OUT_DIR/broken"
+  sed -f $BROKEN_EDIT rtl/dbc_record_fifo.sv > "$OUT_DIR/broken/dbc_record_fifo.sv"
+  removed=$(($(wc -l < rtl/dbc_record_fifo.sv) - $(wc -l < "$OUT_DIR/broken/dbc_record_fifo.sv")))
+  [ $removed -eq 1 ] || fail "$BROKEN_EDIT removes $removed lines of rtl/dbc_record_fifo.sv, not the one reset"
+  compile part_broken reset_part_tb.sv $(echo "$part_files" | sed "s|^rtl/dbc_record_fifo.sv$|$OUT_DIR/broken/dbc_record_fifo.sv|")
+  timeout $RUN_LIMIT vvp -n "$OUT_DIR/part_broken.vvp" > "$OUT_DIR/part_broken.log" 2>&1 || true
+  line=$(verdict "$OUT_DIR/part_broken.log")
+  echo "record FIFO without write pointer reset: $line"
+  case $line in
+    "RESET FAIL: no verdict"*) fail "the broken case did not run" ;;
+    "RESET FAIL:"*) echo "RESET SIM PASS: the check caught the missing reset in $((SECONDS - start)) s" ;;
+    *) fail "the check passed a partition whose record FIFO has no write pointer reset" ;;
+  esac
+  exit 0
+fi
+
+# COMPILE
+runs=""
+if [ "$MODE" != top ]; then
+  compile part reset_part_tb.sv $part_files
+  runs="part"
+fi
+if [ "$MODE" != part ]; then
+  compile top reset_top_tb.sv $top_files
+  for name in $TOP_CASES; do
+    runs="$runs top:$name"
+  done
+fi
+echo "compiled in $((SECONDS - start)) s"
+
+# RUNS
+for run in $runs; do
+  while [ "$(jobs -rp | wc -l)" -ge "$THREADS" ]; do
+    wait -n || true
+  done
+  level=${run%%:*}
+  name=${run#*:}
+  timeout $RUN_LIMIT vvp -n "$OUT_DIR/$level.vvp" +case=$name > "$OUT_DIR/${run/:/_}.log" 2>&1 &
+done
+wait || true
+
+# VERDICT
+status=0
+for run in $runs; do
+  line=$(verdict "$OUT_DIR/${run/:/_}.log")
+  printf '%-14s %s\n' "${run/:/ }" "$line"
+  case $line in
+    "RESET PASS:"*) ;;
+    *) status=1 ;;
+  esac
+done
+echo "simulated in $((SECONDS - start)) s"
+if [ $status -ne 0 ]; then
+  fail "a control output is unknown, see $OUT_DIR"
+fi
+echo "RESET SIM PASS"

@@ -1,0 +1,88 @@
+include = "signoff/dbc_part.limits.toml"
+design = "designs/dbc_part.json"
+
+[files]
+synth = "build/dbc_part/synth.v"
+odb = "build/dbc_part/final.odb"
+gds = "build/dbc_part/final.gds"
+
+# PORT BUDGETS
+# The top's budgets with the top's own share taken out, as derived in the run record on budgets.
+[[timing.port]]
+name = ["fe_*"]
+modes = ["func", "mbist"]
+input_ns = [0.02, 0.49]
+
+[[timing.port]]
+name = ["rec_ready", "cfg_req", "cfg_we", "cfg_addr*", "cfg_wdata*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["rst_n", "ts_sync", "trig_stop", "mbist_en", "mbist_clear", "mbist_we", "mbist_re", "mbist_addr*", "mbist_data"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["rec_valid", "rec_data*", "cfg_ack", "cfg_rdata*", "cfg_ready", "evt_*", "mbist_fail*"]
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dbc_part/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dbc_part/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/dbc_part/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/dbc_part/mbist.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops before placement and the chains are stitched after it"

@@ -1,0 +1,90 @@
+include = "signoff/dbc_top.limits.toml"
+design = "designs/dbc_top.json"
+
+[files]
+synth = "build/dbc_top/synth.v"
+odb = "build/dbc_top/final.odb"
+gds = "build/dbc_top/final.gds"
+
+# SCAN PORTS IN FUNCTIONAL MODES
+# The scan-in pins of the first flops of each chain are timed in func and mbist too, against 40% of the clk period.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.4]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dbc_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dbc_top/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/dbc_top/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/dbc_top/mbist.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "dbc_part"
+lef = "build/dbc_part/dbc_part.lef"
+gds = "build/dbc_part/final.gds"
+lib = { slow = "build/dbc_part/dbc_part_SS.lib", typical = "build/dbc_part/dbc_part_TT.lib", fast = "build/dbc_part/dbc_part_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops before placement and the chains are stitched after it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "s_axi_aresetn"]
+reason = "outside resets, asynchronous at the pins, each taken only by a two-register synchronizer on clk"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 TAP reset, which clears the TAP registers directly; the TAP leaves Test-Logic-Reset only on tck edges with TMS low, long after the release"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap/run_q_reg"]
+reason = "MBIST run, a level from the TAP, synchronized on clk by the sequencer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist_seq/done_q_reg"]
+reason = "MBIST done, a level from the sequencer, synchronized on tck by the TAP"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist_seq/state_q_reg*"]
+reason = "MBIST busy, the sequencer's state other than idle, synchronized on tck by the TAP"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist_seq/fail_q_reg*"]
+gated_by = ["u_tap/u_done_sync/q_reg"]
+reason = "the fail bits are held while done is high, and the TAP captures them only while the synchronized done is high"
