@@ -46,6 +46,7 @@
       "+test=workload +seed=1",
       "+test=gaps +seed=2",
       "+test=window +seed=3",
+      "+test=tracker +seed=10",
       "+test=turn +seed=4",
       "+test=vlog +seed=5",
       "+test=fifo_full +seed=6",

@@ -158,9 +158,10 @@ signature is zero. A command is *waiting* from the UI time of its first slot (in
 when matched, at P + W after a failed search, and at P for a failed chain or a collision.
 
 W and G are read when a command comes up for resolution, so change TRACK only while no column command is waiting.
-The tracker holds up to 16 column commands between decode and resolution, which covers one column command per cycle
-sustained (full bus use needs one per two cycles). A command that arrives when all 16 are taken gives no record and is
-counted as a dropped record.
+The tracker takes each column command from its delay line 4 cycles before the cycle that holds E, and holds it until
+its record has been made, 16 commands at most. That covers one column command per cycle sustained (full bus use needs
+one per two cycles). A command that comes up when all 16 places are taken gives no record and is counted as a dropped
+record.
 
 **Orphans.** When CTRL.orphan is set, a preamble start at UI t with t >= B_end, while no column command is waiting,
 begins an orphan burst of 16 UI at t. It gives a record with status ORPHAN and command fields zero, and sets B_end.
