@@ -71,7 +71,7 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=tracking",
       "+test=axi",
       "+test=counters",
       "+test=reset_core",

@@ -18,9 +18,18 @@ Levels and units
 ========== ========== ======== ================================ ======================================
 Level      Module     Placed   Planned size                     Macros
 ========== ========== ======== ================================ ======================================
-partition  dbc_part   8        26,000 instances                 2 x fakeregfile_128x64, 1 x fakeregfile_64x64
-top        dbc_top    1        18,000 instances of its own      none of its own
+partition  dbc_part   8        37,000 instances (first plan     2 x fakeregfile_128x64, 1 x fakeregfile_64x64
+                               26,000)
+top        dbc_top    1        19,000 instances of its own      none of its own
+                               (first plan 18,000)
 ========== ========== ======== ================================ ======================================
+
+The first plan counted 7,500 scan flip-flops and 18,500 other cells per partition. At the first synthesis the
+partition had 33,556 cells at DELAY_DEPTH 24, 32,087 at 20 and 36,503 at 32 (*Partition size against DELAY_DEPTH*).
+The delay lines and the tracker's half-burst registers hold more state than estimated, so no depth in the accepted
+range of 20 to 32 comes near 26,000. We build with DELAY_DEPTH 20, the nearest, and correct the planned size instead
+of cutting function. After the tracker gained its 16-entry command queue, the partition synthesizes to 35,412 cells
+and places as 37,127 instances, so the whole design is about 8 x 37,000 + 19,000 = 315,000 instances.
 
 Partition i serves subchannel i, and DIMM channel k owns partitions 2k and 2k+1. The south row holds u_part0 to
 u_part3 from west to east, the north row u_part4 to u_part7.
@@ -279,8 +288,21 @@ Port budgets
 
 At the top, the outside delay of each port is: front end 400 ps, trace port 500 ps, AXI4-Lite 900 ps of its 2 ns
 (against axi_clk_out at its pin), TAP and scan 40% of their period. In shift and capture every port is held to 40% of
-the 10 ns period. The partition's own budgets are derived from these with the top's share taken out; the derivation
-is kept with the constraints in the run notes on budgets.
+the 10 ns period. The partition's own budgets are the top's plus the top's share of each path, plus 40 ps where the
+top's mean arrival may be the later one. The derivation and its table are in *Partition port budgets*.
+
+=========================================== ============= ============= ================================================
+Partition ports                             Input (ps)    Output (ps)   Derivation
+=========================================== ============= ============= ================================================
+``fe_*``                                    20 to 490                   400 at the top, 50 of buffer and wire, 40
+``rec_ready``, ``cfg_*`` inputs             0 to 300                    spine register 60, spine wire 160, 40
+``rst_n``, ``ts_sync``, ``trig_stop``,      0 to 400                    as above, plus 100 for the eight-way broadcast
+``mbist_*`` inputs
+``rec_*``, ``cfg_*`` outputs, ``evt_*``,                  0 to 500      wire 160, top logic and setup 200, 40
+``mbist_fail``
+``scan_*`` in func and mbist                0 to 750      0 to 750      400 at the top, 300 of spine, 40
+every port in shift and capture             0 to 4500     0 to 4500     4000 at the top, 300 of spine, 40
+=========================================== ============= ============= ================================================
 
 Verification
 ------------

@@ -174,7 +174,8 @@ def serpentine(members):
 domains = {}
 for group in groups:
     domains.setdefault(domain[group[0].getName()], []).append(group)
-domain_order = sorted(domains, key=lambda name: sum(centre(group[0])[0] for group in domains[name]) / len(domains[name]))
+domain_order = sorted(domains,
+                      key=lambda name: sum(centre(group[0])[0] for group in domains[name]) / len(domains[name]))
 sequence = [group for name in domain_order for group in serpentine(domains[name])]
 
 total = sum(len(group) for group in sequence)

@@ -192,8 +192,9 @@ def write_partition_model(path, netlist, module, chains):
     for chain in chains:
         index, length = chain["chain"], chain["length"]
         last = f"{'~' if chain['inverted'] else ''}chain{index}[{length - 1}]"
+        shifted = f"{{chain{index}[{length - 2}:0], scan_in[{index}]}}"
         lines += ["", f"  reg [{length - 1}:0] chain{index};", f"  reg tail{index};",
-                  f"  always @(posedge clk) if (scan_en) chain{index} <= {{chain{index}[{length - 2}:0], scan_in[{index}]}};"]
+                  f"  always @(posedge clk) if (scan_en) chain{index} <= {shifted};"]
         if any(lockup["to"] == "scan_out" for lockup in chain["lockups"]):
             lines.append(f"  always @(clk or chain{index}[{length - 1}]) if (!clk) tail{index} = {last};")
         else:
