@@ -123,7 +123,9 @@ Delay lines
 Each RD is delayed by the read latency RL and each WR by the write latency WL, both in CK and both taken from the
 LATENCY register as it stands when the command is decoded. The expected data start of a column command at CK index k
 is E = 2 (k + L) in UI. A restart of local time does not move a command that is already in a delay line: its data is
-expected the same number of cycles after its command as before, and E is counted in the new time.
+expected the same number of cycles after its command as before, and E is counted in the new time. A record's time is
+always the UI time of the cycle that holds that UI, so a MISSING record whose P falls before a restart carries the old
+count.
 
 Supported latencies run from 40 CK to 4 DELAY_DEPTH - 8 CK, which is 72 CK at the DELAY_DEPTH of 20 that the
 partition is built with. A write to LATENCY, or a snooped MRW, outside that range stores the nearest supported value.
