@@ -17,7 +17,7 @@ MODES := func shift capture mbist
 CORNERS := SS TT FF
 
 .PHONY: all synth-part floorplan-part pdn-part gpl-part place-part abstract-part size-part \
-	synth-top floorplan-top pdn-top gpl-top place-top picture-part picture-top model test signoff FORCE
+	synth-top floorplan-top pdn-top gpl-top place-top picture-part picture-top model test test-part test-top signoff FORCE
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 
@@ -93,7 +93,8 @@ endef
 
 # PARTITION LAYOUT
 PART_SDC := $(wildcard constraints/dbc_part/*.sdc)
-PART_RUN := LEVEL_DIR=$(PART) TOP_LAYER=M6 PLACE_DENSITY=0.62 TIMING_DRIVEN=1 SDC=constraints/dbc_part/func.sdc
+PART_RUN := LEVEL_DIR=$(PART) TOP_LAYER=M6 PLACE_DENSITY=0.62 TIMING_DRIVEN=1 MAX_DISPLACEMENT="500 100" \
+  SDC=constraints/dbc_part/func.sdc
 
 $(eval $(call stage_rule,$(PART),floorplan,$(PART)/synth.v,flow/part_floorplan.py,$(PART_RUN),$(OPENROAD_PYTHON),flow/pins.py flow/scan_swap.py flow/session.py $(PART_SDC)))
 $(eval $(call stage_rule,$(PART),pdn,$(PART)/floorplan.odb,flow/pdn.tcl,$(PART_RUN),$(OPENROAD),$(PART_SDC)))
@@ -119,7 +120,8 @@ abstract-part: $(PART)/dbc_part.lef $(foreach corner,$(CORNERS),$(PART)/dbc_part
 # TOP LAYOUT
 TOP_SDC := $(wildcard constraints/dbc_top/*.sdc)
 TOP_VIEWS := $(PART)/dbc_part.lef $(PART)/dbc_part_SS.lib
-TOP_RUN := LEVEL_DIR=$(TOP) TOP_LAYER=M7 PLACE_DENSITY=0.62 TIMING_DRIVEN=0 SDC=constraints/dbc_top/func.sdc \
+TOP_RUN := LEVEL_DIR=$(TOP) TOP_LAYER=M7 PLACE_DENSITY=0.62 TIMING_DRIVEN=0 MAX_DISPLACEMENT="2000 400" \
+  SDC=constraints/dbc_top/func.sdc \
   BLOCKS=$(PART)/dbc_part
 
 $(eval $(call stage_rule,$(TOP),floorplan,$(TOP)/synth.v $(TOP_VIEWS),flow/top_floorplan.py,$(TOP_RUN),$(OPENROAD_PYTHON),flow/pins.py flow/scan_swap.py flow/session.py $(TOP_SDC)))
@@ -148,9 +150,16 @@ picture-top: runs/dbc_top_place.png
 model:
 	model/run_murphi.sh
 
-test:
-	signoff run signoff/dbc_part.toml --only lock,design,bench
-	signoff run signoff/dbc_top.toml --only lock,design,bench
+# Both levels run side by side with make -j2, each in its own output folder.
+MUTANT_CORES ?= 4
+
+test: test-part test-top
+
+test-part:
+	signoff run signoff/dbc_part.toml --only lock,design,bench,mutants -j $(MUTANT_CORES) --out build/signoff/test_part
+
+test-top:
+	signoff run signoff/dbc_top.toml --only lock,design,bench,mutants -j $(MUTANT_CORES) --out build/signoff/test_top
 
 # The layout after placement is not yet complete, so the whole run fails until the routed levels exist.
 signoff: place-part place-top
@@ -159,3 +168,31 @@ signoff: place-part place-top
 	  signoff run signoff/$$level.toml || status=1; \
 	done; \
 	exit $$status
+
+# OWN CHECKS
+# What the sign-off command does not measure: floorplan and scan targets, SLVT share, the four-state reset
+# simulation, MBIST on netlists and flat timing across the hierarchy.
+CHECK_THREADS ?= 3
+
+.PHONY: check-floorplan check-vt reset-sim reset-sim-broken mbist-sim flat-timing
+
+check-floorplan: $(PART)/gpl.odb
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(PART)/gpl.odb
+
+check-vt: $(PART)/gpl.odb $(TOP)/synth.v
+	$(OPENROAD_PYTHON) scripts/check_vt_share.py $(PART)/gpl.odb
+	python3 scripts/check_vt_share.py $(TOP)/synth.v
+
+reset-sim:
+	THREADS=$(CHECK_THREADS) scripts/reset_sim.sh all
+
+reset-sim-broken:
+	scripts/reset_sim.sh broken
+
+mbist-sim: $(PART)/synth.v $(TOP)/synth.v
+	PART_NETLIST=$(PART)/synth.v TOP_NETLIST=$(TOP)/synth.v scripts/mbist_sim.sh
+
+flat-timing-%: $(PART)/synth.v $(TOP)/synth.v | kit-$$*
+	CORNER=$* sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl
+
+flat-timing: flat-timing-SS flat-timing-FF

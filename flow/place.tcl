@@ -13,6 +13,16 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
 
+# PORT BUFFERS
+# buffer_ports leaves out the inputs under case analysis, so scan_en and test_mode get theirs by insert_buffer.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+foreach port {scan_en test_mode} {
+  set net [get_nets -quiet $port]
+  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $net -buffer_name ${port}_buffer -net_name ${port}_buffered
+  }
+}
+
 # ELECTRICAL AND SETUP REPAIR
 estimate_parasitics -placement
 repair_design
@@ -20,7 +30,9 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -skip_last_gasp
 
 # LEGALIZATION
-detailed_placement
+# At the top, repair puts buffers along nets that cross the partitions, where there are no rows. They are moved
+# further than the default 500 sites and 100 rows to reach the spine or a margin.
+detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 optimize_mirroring
 check_placement -verbose
 

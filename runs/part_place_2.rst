@@ -40,7 +40,8 @@ inside the partition. In mbist mode both paths are constant and the mode passes.
 Picture
 -------
 
-``dbc_part_place.png`` is drawn from this database by ``make picture-part``. Macros are dark grey, and cells that
+``dbc_part_place.png`` is drawn by ``make picture-part`` from the placed database (the third run's, whose units
+sit the same way). Macros are dark grey, and cells that
 synthesis named without hierarchy are light grey. The units are coloured as follows:
 
 ================== ========== ================== ==========
