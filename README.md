@@ -24,8 +24,9 @@ Clock trees, routing, GDS and the sign-off runs of the layout come next.
 | Core clock, placed partition setup at SS, func | WNS >= 0 at sign-off; >= -50 ps at placement | +6.1 ps (ideal clocks, placement wiring estimate) | partition placement, commit 7ba94d2 |
 | Core clock, placed partition setup at SS, mbist | as above | see `runs/README.rst` | partition placement |
 | Throughput, partition | >= 500 bursts per 1000 cycles | 500 | `signoff --only bench`, commit 694ba43 |
-| Throughput, trace port | >= 4000 records per 1000 cycles | 4000 | top bench workload, commit eb83cd8 |
-| Record latency, last beat to trace port | <= 12 cycles | 9 | top bench, isolated bursts, commit 0773c94 |
+| Benches, coverage and mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | partition: 12 runs pass, lines 97.8%, branches 95.6%, mutants 27/30 and 20/20; top: 12 runs pass, mutants 26/30 and 17/20 | `make test`, commit 6fda71d |
+| Throughput, trace port | >= 4000 records per 1000 cycles | 4000 | top bench workload, commit 6fda71d |
+| Record latency, last beat to trace port | <= 12 cycles | 10 (worst over the tracking run) | top bench, commit 6fda71d |
 | SLVT share | <= 25% of instances per level | partition 3.8% placed, top netlist 9.4% | `scripts/check_vt_share.py` |
 | Scan chains | 36 chains, each level within 5%, none over 2,500 | partition 2,162 to 2,163, top 1,464 to 1,465 (stitched, not yet in the flow's main line) | `flow/scan_stitch.py` trial, commit eb83cd8 |
 | clk insertion, top port to register, SS | <= 595 ps | not measured (no clock tree) | open |
