@@ -9,7 +9,7 @@ holds three SRAM macros, 24 in all.
 
 ![Placed partition](runs/dbc_part_place.png)
 
-The picture is the placed partition (run *Second placement of the partition*, `runs/part_place_2.rst`): front-end
+The picture is the placed partition (run *Third placement of the partition*, `runs/part_place_3.rst`): front-end
 registers along the south edge, delay lines in the south-west, tracker and CRC in the east half, the record FIFO
 macros in the north-east column and the violation log on the west edge.
 
@@ -21,8 +21,9 @@ Clock trees, routing, GDS and the sign-off runs of the layout come next.
 
 | Target (specification) | Limit | Measured | Run or commit |
 |---|---|---|---|
-| Core clock, placed partition setup at SS, func | WNS >= 0 at sign-off; >= -50 ps at placement | +6.1 ps (ideal clocks, placement wiring estimate) | partition placement, commit 7ba94d2 |
-| Core clock, placed partition setup at SS, mbist | as above | see `runs/README.rst` | partition placement |
+| Core clock, placed partition setup at SS, func | WNS >= 0 at sign-off; >= -50 ps at placement | +6.1 ps (ideal clocks, placement wiring estimate) | partition placement 3, commit 7ba94d2 |
+| Core clock, placed partition setup at SS, mbist | as above | +6.1 ps | partition placement 3 |
+| Core clock, placed top (own paths) setup at SS, func | as above | -377.4 ps, TNS -888 ps | top placement 1, `runs/top_place_1.rst` |
 | Throughput, partition | >= 500 bursts per 1000 cycles | 500 | `signoff --only bench`, commit 694ba43 |
 | Benches, coverage and mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | partition: 12 runs pass, lines 97.8%, branches 95.6%, mutants 27/30 and 20/20; top: 12 runs pass, mutants 26/30 and 17/20 | `make test`, commit 6fda71d |
 | Throughput, trace port | >= 4000 records per 1000 cycles | 4000 | top bench workload, commit 6fda71d |
