@@ -17,7 +17,8 @@ MODES := func shift capture mbist
 CORNERS := SS TT FF
 
 .PHONY: ir-top cts-top grt-top route-top all synth-part floorplan-part pdn-part gpl-part place-part cts-part grt-part route-part abstract-part size-part \
-	synth-top floorplan-top pdn-top gpl-top place-top picture-part picture-top model test test-part test-top signoff FORCE
+	synth-top floorplan-top pdn-top gpl-top place-top picture-part picture-top model test test-part test-top signoff \
+	abstract-top handoff handoff-part handoff-top FORCE
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 
@@ -95,7 +96,7 @@ endef
 # PARTITION LAYOUT
 PART_SDC := $(wildcard constraints/dbc_part/*.sdc)
 PART_RUN := LEVEL_DIR=$(PART) TOP_LAYER=M6 PLACE_DENSITY=0.62 TIMING_DRIVEN=1 MAX_DISPLACEMENT="500 100" \
-  SDC=constraints/dbc_part/func.sdc
+  SDC=constraints/dbc_part/flow.sdc
 
 $(eval $(call stage_rule,$(PART),floorplan,$(PART)/synth.v,flow/part_floorplan.py,$(PART_RUN),$(OPENROAD_PYTHON),flow/pins.py flow/scan_swap.py flow/session.py $(PART_SDC)))
 $(eval $(call stage_rule,$(PART),pdn,$(PART)/floorplan.odb,flow/pdn.tcl,$(PART_RUN),$(OPENROAD),$(PART_SDC)))
@@ -105,7 +106,8 @@ $(eval $(call stage_rule,$(PART),place,$(PART)/scan.odb,flow/place.tcl,$(PART_RU
 $(eval $(call stage_rule,$(PART),cts,$(PART)/place.odb,flow/cts.tcl,$(PART_RUN),$(OPENROAD),flow/corners.tcl $(PART_SDC)))
 $(eval $(call stage_rule,$(PART),grt,$(PART)/cts.odb,flow/grt.tcl,$(PART_RUN),$(OPENROAD),flow/corners.tcl $(PART_SDC)))
 $(eval $(call stage_rule,$(PART),route,$(PART)/grt.odb,flow/route.tcl,$(PART_RUN),$(OPENROAD),flow/corners.tcl))
-$(eval $(call stage_rule,$(PART),final,$(PART)/route.odb,flow/fill.tcl,$(PART_RUN),$(OPENROAD),flow/corners.tcl))
+$(eval $(call stage_rule,$(PART),eco,$(PART)/route.odb,flow/eco.tcl,$(PART_RUN),$(OPENROAD),flow/corners.tcl $(PART_SDC)))
+$(eval $(call stage_rule,$(PART),final,$(PART)/eco.odb,flow/fill.tcl,$(PART_RUN),$(OPENROAD),flow/corners.tcl))
 $(eval $(call timing_rule,$(PART),$(PART_RUN),$(PART_SDC)))
 
 $(PART)/final.gds: $(PART)/final.odb flow/gds.py
@@ -123,8 +125,8 @@ route-part: $(foreach mode,$(MODES),$(PART)/reports/final.$(mode).rpt $(PART)/re
 # The abstract LEF and one Liberty view per corner, each from a session with that corner alone.
 $(PART)/dbc_part_%.lib: $(PART)/final.odb flow/abstract.tcl constraints/dbc_part/model.sdc | kit-$$*
 	@echo "$* view of the partition"
-	@LEVEL_DIR=$(PART) CORNER=$* $(OPENROAD) -log $(PART)/abstract_$*.log flow/abstract.tcl > /dev/null \
-	  || { tail -20 $(PART)/abstract_$*.log; exit 1; }
+	@LEVEL_DIR=$(PART) DESIGN=dbc_part MODEL_SDC=constraints/dbc_part/model.sdc CORNER=$* \
+	  $(OPENROAD) -log $(PART)/abstract_$*.log flow/abstract.tcl > /dev/null || { tail -20 $(PART)/abstract_$*.log; exit 1; }
 $(PART)/dbc_part.lef: $(PART)/dbc_part_SS.lib
 
 abstract-part: $(PART)/dbc_part.lef $(foreach corner,$(CORNERS),$(PART)/dbc_part_$(corner).lib)
@@ -133,7 +135,7 @@ abstract-part: $(PART)/dbc_part.lef $(foreach corner,$(CORNERS),$(PART)/dbc_part
 TOP_SDC := $(wildcard constraints/dbc_top/*.sdc)
 TOP_VIEWS := $(PART)/dbc_part.lef $(PART)/dbc_part_SS.lib
 TOP_RUN := LEVEL_DIR=$(TOP) TOP_LAYER=M7 PLACE_DENSITY=0.62 TIMING_DRIVEN=0 MAX_DISPLACEMENT="500 40" \
-  SDC=constraints/dbc_top/func.sdc \
+  SDC=constraints/dbc_top/flow.sdc \
   BLOCKS=$(PART)/dbc_part
 
 $(eval $(call stage_rule,$(TOP),floorplan,$(TOP)/synth.v $(TOP_VIEWS),flow/top_floorplan.py,$(TOP_RUN),$(OPENROAD_PYTHON),flow/pins.py flow/scan_swap.py flow/session.py $(TOP_SDC)))
@@ -145,7 +147,8 @@ TOP_REPAIR_VIEWS := $(TOP_VIEWS) $(PART)/dbc_part_FF.lib
 $(eval $(call stage_rule,$(TOP),cts,$(TOP)/place.odb,flow/top_cts.tcl,$(TOP_RUN),$(OPENROAD),flow/corners.tcl $(TOP_SDC) $(TOP_REPAIR_VIEWS)))
 $(eval $(call stage_rule,$(TOP),grt,$(TOP)/cts.odb,flow/grt.tcl,$(TOP_RUN),$(OPENROAD),flow/corners.tcl $(TOP_SDC) $(TOP_REPAIR_VIEWS)))
 $(eval $(call stage_rule,$(TOP),route,$(TOP)/grt.odb,flow/route.tcl,$(TOP_RUN),$(OPENROAD),flow/corners.tcl $(TOP_REPAIR_VIEWS)))
-$(eval $(call stage_rule,$(TOP),final,$(TOP)/route.odb,flow/fill.tcl,$(TOP_RUN),$(OPENROAD),flow/corners.tcl $(TOP_REPAIR_VIEWS)))
+$(eval $(call stage_rule,$(TOP),eco,$(TOP)/route.odb,flow/eco.tcl,$(TOP_RUN),$(OPENROAD),flow/corners.tcl $(TOP_SDC) $(TOP_REPAIR_VIEWS)))
+$(eval $(call stage_rule,$(TOP),final,$(TOP)/eco.odb,flow/fill.tcl,$(TOP_RUN),$(OPENROAD),flow/corners.tcl $(TOP_REPAIR_VIEWS)))
 $(eval $(call timing_rule,$(TOP),$(TOP_RUN),$(TOP_SDC) $(TOP_VIEWS)))
 
 $(TOP)/final.gds: $(TOP)/final.odb flow/gds.py $(PART)/dbc_part.lef $(PART)/final.gds
@@ -170,6 +173,66 @@ cts-top: $(foreach mode,$(MODES),$(TOP)/reports/cts.$(mode).rpt)
 grt-top: $(foreach mode,$(MODES),$(TOP)/reports/grt.$(mode).rpt)
 route-top: $(foreach mode,$(MODES),$(TOP)/reports/final.$(mode).rpt $(TOP)/reports/final.$(mode).FF.rpt) $(TOP)/final.gds \
   $(TOP)/dbc_top_power.toml
+
+# HAND-OFF
+# What chip integration takes from each level, all from its final database: GDS, abstract LEF, Liberty at every
+# corner, netlist, SPEF, the SDC of each mode and the pin order. Every file lands in build/handoff/LEVEL.
+HANDOFF := build/handoff
+HANDOFF_INPUTS := flow/handoff.tcl flow/pin_order.py flow/session.py $(LAYOUT_INPUTS)
+
+# The top's own views are for the chip team alone. The top has no model SDC, so they are written from the functional
+# mode. They therefore carry the clock port's driving cell in every arc and have no scan arcs, and the AXI4-Lite
+# ports, which are timed against a clock generated inside the top, get no arcs at all.
+TOP_MODEL_SDC := constraints/dbc_top/func.sdc
+
+$(TOP)/dbc_top_%.lib: $(TOP)/final.odb flow/abstract.tcl $(TOP_SDC) $(PART)/dbc_part.lef $(PART)/dbc_part_%.lib | kit-$$*
+	@echo "$* view of the top"
+	@LEVEL_DIR=$(TOP) DESIGN=dbc_top MODEL_SDC=$(TOP_MODEL_SDC) BLOCKS=$(PART)/dbc_part CORNER=$* \
+	  $(OPENROAD) -log $(TOP)/abstract_$*.log flow/abstract.tcl > /dev/null || { tail -20 $(TOP)/abstract_$*.log; exit 1; }
+$(TOP)/dbc_top.lef: $(TOP)/dbc_top_SS.lib
+
+abstract-top: $(TOP)/dbc_top.lef $(foreach corner,$(CORNERS),$(TOP)/dbc_top_$(corner).lib)
+
+# The netlist and the SPEF come from the functional session. Each mode's SDC is read on the extracted layout and
+# written out whole, in a session of its own.
+define handoff_rule
+$(HANDOFF)/$(2)/handoff.stamp: $(1)/final.odb FORCE
+	@$$(STAMP) $$@ $(1)/final.odb $$(HANDOFF_INPUTS) $$(wildcard constraints/$(2)/*.sdc) $(4) -- $(3)
+
+$(HANDOFF)/$(2)/$(2).%.sdc: $(HANDOFF)/$(2)/handoff.stamp | kit-SS
+	@echo "hand-off of $(2) in $$* mode"
+	@LEVEL_DIR=$(1) DESIGN=$(2) OUT_DIR=$(HANDOFF)/$(2) MODE=$$* $(3) \
+	  $$(OPENROAD) -log $(HANDOFF)/$(2)/$$*.log flow/handoff.tcl > /dev/null || { tail -20 $(HANDOFF)/$(2)/$$*.log; exit 1; }
+$(HANDOFF)/$(2)/$(2).v $(HANDOFF)/$(2)/$(2).spef: $(HANDOFF)/$(2)/$(2).func.sdc
+
+$(HANDOFF)/$(2)/$(2).pins: $(HANDOFF)/$(2)/handoff.stamp
+	@LEVEL_DIR=$(1) DESIGN=$(2) OUT_DIR=$(HANDOFF)/$(2) \
+	  $$(OPENROAD_PYTHON) -log $(HANDOFF)/$(2)/pins.log flow/pin_order.py > $(HANDOFF)/$(2)/pins.txt \
+	  || { tail -20 $(HANDOFF)/$(2)/pins.log; exit 1; }
+	@grep '^$(2):' $(HANDOFF)/$(2)/pins.txt
+
+$(HANDOFF)/$(2)/$(2).gds: $(1)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(2)/$(2).lef: $(1)/$(2).lef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(foreach corner,$(CORNERS),$(HANDOFF)/$(2)/$(2)_$(corner).lib): $(HANDOFF)/$(2)/%: $(1)/%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+handoff_$(2) := $(addprefix $(HANDOFF)/$(2)/$(2),.gds .lef $(foreach corner,$(CORNERS),_$(corner).lib) .v .spef \
+  $(foreach mode,$(MODES),.$(mode).sdc) .pins)
+endef
+
+$(eval $(call handoff_rule,$(PART),dbc_part,,))
+$(eval $(call handoff_rule,$(TOP),dbc_top,BLOCKS=$(PART)/dbc_part,$(TOP_VIEWS)))
+
+handoff-part: $(handoff_dbc_part)
+handoff-top: $(handoff_dbc_top)
+handoff: handoff-part handoff-top
 
 # PICTURES
 # A placed level drawn by unit, with klayout's Python module.
@@ -197,12 +260,14 @@ test-part:
 test-top:
 	signoff run signoff/dbc_top.toml --only lock,design,bench,mutants -j $(MUTANT_CORES) --out build/signoff/test_top
 
-# The layout after placement is not yet complete, so the whole run fails until the routed levels exist.
-signoff: place-part place-top
+# Both levels are rebuilt to GDS with the partition's views, each is signed off whole in its own folder, and the
+# project's own checks follow. Every failure is reported and the target fails if any did.
+signoff: route-part abstract-part route-top
 	@status=0; \
 	for level in dbc_part dbc_top; do \
-	  signoff run signoff/$$level.toml || status=1; \
+	  signoff run signoff/$$level.toml --out build/signoff/$$level || status=1; \
 	done; \
+	$(MAKE) own-checks || status=1; \
 	exit $$status
 
 # OWN CHECKS

@@ -267,7 +267,9 @@ and 578 M6 tracks (64 nm pitch), so the cut uses under 40% of them. Plain channe
 Power grid
 ^^^^^^^^^^
 
-Each partition carries its own grid of M1/M2 rails and M5/M6 straps at 5.4 um, with its supply pins on M6. The top
+Each partition carries its own grid of M1/M2 rails, M5 straps at 2.7 um and M6 straps at 5.4 um, with its supply pins
+on M6. With M5 at 5.4 um the routed partition dropped 1.14% against its 0.5% share. The M5 pitch was halved, which
+halves the run of M1 and M2 rail between taps and doubles the vias onto the register files' M4 pins. The top
 adds rails and M5/M6 straps in the spine and margins, M7 straps across the whole die, and a mesh on M8 and M9 that
 carries only power and is fed by the bumps.
 
@@ -304,8 +306,10 @@ chain ends, not in the tree.
 Inside the partition the tree starts at the clk pin on the inner edge and is built of SLVT buffers (BUFx16f at the
 root, BUFx4 to BUFx12f below), with the clock wires estimated on M5. The register files' clock pins are taken off the
 clock net before the tree is built, because the tree builder would otherwise give them a macro tree of their own
-that arrives well ahead of the registers they exchange data with. After the tree each macro clock pin joins the leaf
-net of the nearest register that no clock gate follows.
+that arrives well ahead of the registers they exchange data with. After the tree each macro clock pin gets a buffer
+of its own, a copy of the leaf buffer of the nearest register that no clock gate follows and driven from the same
+net, so the macro is clocked with that leaf. Hung on the leaf net itself, the macro pins slowed the leaf's edge past
+the 60 ps clock slew limit.
 
 Budgets
 -------

@@ -29,12 +29,15 @@ foreach term $macro_pins {
 puts "[llength $macro_pins] macro clock pins held off the tree"
 
 # TREE
-# SLVT buffers keep the insertion inside the partition's 290 ps budget.
+# SLVT buffers keep the insertion inside the partition's 290 ps budget. Levels are balanced across the clock gates:
+# without it the registers' arrivals spread 81 ps at the tree and 83 ps after routing, against a 50 ps share.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -apply_ndr none
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -balance_levels -apply_ndr none
 
-# Each macro clock pin joins the leaf net of the nearest ungated register. Leaves behind a clock gate are skipped,
-# so the register files stay on the free-running clock.
+# Each macro clock pin gets a buffer of its own, a twin of the leaf buffer of the nearest ungated register and
+# driven from the same net, so the register file is clocked with that leaf's registers. Leaves behind a clock gate
+# are skipped, so the register files stay on the free-running clock. Hung on the leaf net itself, the pin's load
+# slowed the leaf's edge to 104 ps at TT (run record on the first routed partition).
 proc free_leaves {} {
   set leaves {}
   set pending [list [[[ord::get_db_block] findBTerm clk] getNet]]
@@ -66,11 +69,14 @@ proc free_leaves {} {
 }
 
 set leaves [free_leaves]
+set units [$block getDbUnitsPerMicron]
+set macro_buffers 0
 foreach term $macro_pins {
   set inst [$term getInst]
   set box [$inst getBBox]
-  set pin_x [$box xMin]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set pin_box [$term getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set best ""
   set best_distance 0
   foreach net $leaves {
@@ -87,8 +93,29 @@ foreach term $macro_pins {
       }
     }
   }
-  $term connect $best
-  puts "[$inst getName]/[[$term getMTerm] getName] on [$best getName]"
+  set driver [$best getFirstOutput]
+  set leaf_buffer [expr {$driver eq "NULL" ? "" : [$driver getInst]}]
+  if {$leaf_buffer eq "" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+    error "the leaf net [$best getName] for [$inst getName] has no buffer driving it"
+  }
+  set name "clkmacro_buf_[incr macro_buffers]"
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $term connect $net
+  # Just outside the macro's edge beside its clock pin, past the halo; detailed placement legalizes it.
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set x [expr {[$box xMin] - round(2.5 * $units)}]
+  } else {
+    set x [expr {[$box xMax] + round(1.5 * $units)}]
+  }
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [[$leaf_buffer getMaster] getWidth]))}]
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts "[$inst getName]/[[$term getMTerm] getName] on $name, twin of [$leaf_buffer getName] ([$best getName])"
 }
 
 # PORT BUDGETS AFTER THE TREE

@@ -14,11 +14,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2 under every row, M5 and M6 straps at 5.4 um, and the block's supply pins on M6.
+# Rails on M1 and M2 under every row, M5 straps at 2.7 um and M6 straps at 5.4 um, and the block's supply pins on M6.
+# At 5.4 um on M5 the routed partition dropped 1.14% against its 0.5% share (run record on the first routed
+# partition); halving the M5 pitch quarters the drop along the M1 and M2 rails between straps.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -14,9 +14,10 @@ repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
 
 # PORT BUFFERS
-# buffer_ports leaves out the inputs under case analysis, so scan_en and test_mode get theirs by insert_buffer.
+# buffer_ports leaves out the inputs under case analysis, so test_mode gets its buffer by insert_buffer. The flow's
+# constraints leave scan_en free, so it has its port buffer and repair builds its tree.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
-foreach port {scan_en test_mode} {
+foreach port {test_mode} {
   set net [get_nets -quiet $port]
   if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $net -buffer_name ${port}_buffer -net_name ${port}_buffered

@@ -2,6 +2,7 @@ source flow/corners.tcl
 source flow/checks.tcl
 set build $::env(LEVEL_DIR)
 read_db $build/grt.odb
+file mkdir $build/reports
 
 # DETAILED ROUTE
 # Antennas are left to sign-off: the ASAP7 technology LEF has no antenna rules, and the check took an hour here.

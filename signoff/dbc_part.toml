@@ -91,3 +91,18 @@ reason = "scan flops replace the plain flops before placement and the chains are
 what = "latch"
 names = ["scan_chain*_lockup*"]
 reason = "scan lockup latches, open while clk is low, at the chain's clock-domain crossings and partition chain ends"
+
+[[allow]]
+what = "constant_output"
+names = ["evt_burst[1]"]
+reason = "the record queue lets out one record a cycle, so evt_burst counts 0 or 1 and its upper bit is tied low; the port keeps the two-bit width of the interface"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "the configuration registers are 32-bit words, so the byte address bits are ignored as the interface states"
+
+[[allow]]
+what = "unread_input"
+names = ["fe_ca[13]", "fe_ca[27]", "fe_ca[41]", "fe_ca[55]"]
+reason = "CA13 of each slot carries no field that the decoder uses: command codes, bank, column and mode-register fields lie in CA[12:0]"

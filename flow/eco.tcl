@@ -1,0 +1,101 @@
+source flow/corners.tcl
+source flow/checks.tcl
+set build $::env(LEVEL_DIR)
+read_db $build/route.odb
+file mkdir $build/reports
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+
+# ROUTED PARASITICS
+# The kit has one set of extraction rules, so both corners read the same SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $build/eco.spef
+}
+
+# HOLD ENDPOINTS
+# Hold repair before routing leaves a few endpoints in every round (RSZ-0064). Each endpoint still under the margin
+# at FF gets a delay cell in front of its pin, placed beside it, as long as setup at SS keeps its own margin. Flat
+# timing reads hold inside a block a few ps worse than the block alone, hence the margin.
+set hold_margin 5.0
+set setup_margin 20.0
+set delay_cell HB2xp67_ASAP7_75t_R
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set candidates {}
+foreach path [find_timing_paths -path_delay min -corner FF -slack_max $hold_margin -group_path_count 1000 \
+    -endpoint_path_count 1] {
+  lappend candidates [get_property $path endpoint] [get_property $path slack]
+}
+
+# A later search frees the earlier search's paths, so the endpoints and slacks are taken out first.
+set endpoints {}
+foreach {pin slack} $candidates {
+  set name [get_full_name $pin]
+  if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} {
+    puts [format "ECO hold: %s left alone (%.1f ps), not a cell input" $name $slack]
+    continue
+  }
+  set setup_paths [find_timing_paths -path_delay max -corner SS -to $pin]
+  set setup [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : 1e9}]
+  if {$setup < $setup_margin + 60.0} {
+    puts [format "ECO hold: %s left alone (%.1f ps), setup %.1f ps leaves no room" $name $slack $setup]
+    continue
+  }
+  puts [format "ECO hold: %s at %.1f ps, setup %.1f ps" $name $slack $setup]
+  lappend endpoints $pin
+}
+
+if {[llength $endpoints]} {
+  global_route -start_incremental
+  set earlier {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend earlier $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set touched {}
+  set index 0
+  foreach pin $endpoints {
+    set db_pin [sta::sta_to_db_pin $pin]
+    lappend touched [[$db_pin getNet] getName]
+    lassign [[$db_pin getInst] getLocation] x y
+    incr index
+    insert_buffer -buffer_cell $delay_cell -load_pins $pin -location [list [expr {double($x) / $units}] \
+      [expr {double($y) / $units}]] -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    lappend touched eco_hold_net_$index
+  }
+  detailed_placement
+  foreach inst $earlier {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+
+  # The wires of every net whose pins changed are taken up, so that the router lays them again.
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/eco.spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $build/eco.spef
+  }
+}
+puts "ECO hold: [llength $endpoints] delay cells"
+report_worst_slack -min
+report_worst_slack -max
+
+check_stage cells
+write_db $build/eco.odb
