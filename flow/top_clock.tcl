@@ -64,10 +64,11 @@ proc arrival_spread {pins} {
 
 # PARTITION INSERTION
 # The partition's own insertion from its clk pin to its registers, in ps at the given corner: PART_INSERTION_PS if
-# it is set, else midway between the earliest and the latest register of the partition's view. Flat timing derates
-# the partition's tree like the top's, so the late figure carries the constraints' late cell derate.
-proc partition_insertion {corner} {
-  if {[info exists ::env(PART_INSERTION_PS)]} {
+# it is set, else midway between the earliest and the latest register of the partition's view. With the point
+# latest, it is the view's latest register, which sets the flat insertion. Flat timing derates the partition's tree
+# like the top's, so the late figure carries the constraints' late cell derate.
+proc partition_insertion {corner {point middle}} {
+  if {$point eq "middle" && [info exists ::env(PART_INSERTION_PS)]} {
     set nominal $::env(PART_INSERTION_PS)
   } else {
     set file [open [lindex $::env(BLOCKS) 0]_$corner.lib]
@@ -81,7 +82,11 @@ proc partition_insertion {corner} {
       }
       lappend paths $value
     }
-    set nominal [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
+    if {$point eq "latest"} {
+      set nominal [lindex $paths 1]
+    } else {
+      set nominal [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
+    }
   }
   return [expr {1.05 * $nominal}]
 }
@@ -129,13 +134,17 @@ proc clock_register {clock} {
 }
 
 # CLOCK TREE SINKS
-# The register clock pins that a clock net reaches through the tree's buffers.
+# The register clock pins that a clock net reaches through the tree's buffers. The tree builder's dummy loads drive
+# no net and are passed over.
 proc tree_sinks {net} {
   set sinks {}
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
     set cell [get_cells -of_objects $pin]
     if {[string match BUFx* [get_property $cell ref_name]]} {
-      lappend sinks {*}[tree_sinks [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+      set output [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      if {$output ne "NULL"} {
+        lappend sinks {*}[tree_sinks $output]
+      }
     } elseif {[get_property $pin is_register_clock]} {
       lappend sinks $pin
     }
@@ -164,33 +173,79 @@ proc buffer_loads {pins cell location name} {
   return [get_pins -of_objects $buffer -filter "direction == input"]
 }
 
-# REGIONS
-# The legalizer keeps every cell outside a region unless it belongs to the region's group. Clock and repair buffers
-# belong to none, so each cell that is not among the earlier ones and was put inside a region joins its group.
-proc join_regions {earlier} {
+# CELLS OFF THE ROWS
+# Repair and the tree builder put buffers along the straight line between pins, so a net from the spine to the east
+# or west margin gets them over a partition or in a cut channel, where the top has no rows. The legalizer then
+# searches hundreds of rows for each. Every movable cell that no row holds is moved to the nearest row, by the sum
+# of its x and y distances, which is the spine, a margin or an edge strip. Returns the number moved.
+proc move_onto_rows {} {
   set block [ord::get_db_block]
-  set joined 0
-  foreach region [$block getRegions] {
-    set groups [$region getGroups]
-    if {![llength $groups]} {
+  set segments {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend segments [$box yMin] [list [$box xMin] [$box xMax]]
+    set row_height [$box dy]
+  }
+  set row_ys [lsort -integer [dict keys $segments]]
+  set first_y [lindex $row_ys 0]
+  set last_index [expr {([lindex $row_ys end] - $first_y) / $row_height}]
+
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
       continue
     }
-    set boxes [$region getBoundaries]
-    foreach inst [$block getInsts] {
-      if {[dict exists $earlier $inst] || [$inst getGroup] ne "NULL"} {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      foreach box $boxes {
-        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-          [lindex $groups 0] addInst $inst
-          incr joined
-          break
-        }
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set index [expr {max(0, min($last_index, int(round(double($y - $first_y) / $row_height))))}]
+    set held 0
+    foreach segment [dict get $segments [expr {$first_y + $index * $row_height}]] {
+      lassign $segment start end
+      if {$x >= $start && $x + $width <= $end} {
+        set held 1
+        break
       }
     }
+    if {$held} {
+      continue
+    }
+
+    # Rows are searched outwards from the cell's own until they lie further away than the best point found.
+    set best {}
+    set best_distance inf
+    for {set step 0} {$step <= $last_index} {incr step} {
+      set searched 0
+      foreach row_index [lsort -unique [list [expr {$index - $step}] [expr {$index + $step}]]] {
+        if {$row_index < 0 || $row_index > $last_index} {
+          continue
+        }
+        set row_y [expr {$first_y + $row_index * $row_height}]
+        set dy [expr {abs($row_y - $y)}]
+        if {$dy >= $best_distance} {
+          continue
+        }
+        incr searched
+        foreach segment [dict get $segments $row_y] {
+          lassign $segment start end
+          if {$end - $start < $width} {
+            continue
+          }
+          set row_x [expr {max($start, min($x, $end - $width))}]
+          set distance [expr {abs($row_x - $x) + $dy}]
+          if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [list $row_x $row_y]
+          }
+        }
+      }
+      if {!$searched && $step > 0} {
+        break
+      }
+    }
+    $inst setLocation {*}$best
+    incr moved
   }
-  return $joined
+  return $moved
 }
 
 # DELAY CHAINS

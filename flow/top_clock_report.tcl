@@ -16,14 +16,16 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
 # SINKS
-# The divider is clocked early on purpose and stands outside the skew window.
+# The divider and the axi_clk_out register make clocks. They are clocked early on purpose and stand outside the skew
+# window.
 set divider_pin [clock_register axi_clk]
+set forward_pin [clock_register axi_clk_out]
 set partition_pins {}
 set top_registers {}
 foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
   if {[is_block $pin]} {
     lappend partition_pins $pin
-  } elseif {$pin ne $divider_pin} {
+  } elseif {$pin ni [list $divider_pin $forward_pin]} {
     lappend top_registers $pin
   }
 }
@@ -49,7 +51,8 @@ set slew 0.0
 foreach pin [concat $top_registers $axi_registers] {
   set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
 }
-set insertion [tcl::mathfunc::max [dict get $top max] [dict get $axi max] [expr {[dict get $pins max] + $partition_insertion}]]
+set partition_latest [expr {[dict get $pins max] + [partition_insertion $corner latest]}]
+set insertion [tcl::mathfunc::max [dict get $top max] [dict get $axi max] $partition_latest]
 
 set report $build/reports/$stage.clock.$corner.rpt
 file mkdir [file dirname $report]
@@ -59,6 +62,7 @@ puts $file [format "partition_insertion_ps %.1f" $partition_insertion]
 puts $file [format "partition_pin_ps %.1f %.1f %.1f" [dict get $pins min] [dict get $pins mean] [dict get $pins max]]
 puts $file [format "partition_pin_skew_ps %.1f" [expr {[dict get $pins max] - [dict get $pins min]}]]
 puts $file [format "partition_register_mean_ps %.1f" $partition_mean]
+puts $file [format "partition_register_latest_ps %.1f" $partition_latest]
 puts $file [format "top_register_ps %.1f %.1f %.1f" [dict get $top min] [dict get $top mean] [dict get $top max]]
 puts $file [format "top_register_offset_ps %+.1f %+.1f" [expr {[dict get $top min] - $partition_mean}] \
   [expr {[dict get $top max] - $partition_mean}]]
@@ -67,6 +71,7 @@ puts $file [format "axi_register_offset_ps %+.1f %+.1f" [expr {[dict get $axi mi
   [expr {[dict get $axi max] - $partition_mean}]]
 puts $file [format "registers_outside_40ps %d of %d" $outside [expr {[dict get $top count] + [dict get $axi count]}]]
 puts $file [format "divider_ps %.1f" [clock_arrival $divider_pin]]
+puts $file [format "axi_clk_out_register_ps %.1f" [clock_arrival $forward_pin]]
 puts $file [format "test_mux_legs_ps %.1f %.1f" {*}[lmap pin $mux_legs {clock_arrival $pin}]]
 puts $file [format "axi_clk_out_ps %.1f" [clock_arrival [get_property [get_clocks axi_clk_out] sources]]]
 puts $file [format "insertion_max_ps %.1f" $insertion]

@@ -10,10 +10,6 @@ set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-set earlier_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set earlier_cells $inst 1
-}
 
 # CLOCK WIRES
 # The tree is routed on M5 and up, whose resistance is well under the platform's default clock estimate.
@@ -82,7 +78,16 @@ if {$pin_load > 50.0} {
 }
 
 # CLOCK GATES
-# Each gate is moved to the middle of its registers, so that its weak output drives a short net into its own tree.
+# Every gate takes the SLVT cell of twice the drive. As RVT ICGx1 cells, the gates and their trees brought the gated
+# registers up to 41 ps after the partitions' mean at SS, and their 90 ps of enable setup failed the trace port's
+# gates.
+foreach cell [get_cells -hierarchical *] {
+  if {[string match ICG* [get_property $cell ref_name]]} {
+    replace_cell $cell ICGx2_ASAP7_75t_SL
+  }
+}
+
+# Each gate is moved to the middle of its registers, so that its output drives a short net into its own tree.
 foreach pin $gate_pins {
   set cell [get_cells -of_objects $pin]
   set output [get_pins -of_objects $cell -filter "direction == output"]
@@ -163,6 +168,33 @@ foreach side {west east} pair [list [lrange $column_inputs 0 1] [lrange $column_
 # buffer, the test clock mux and its tree, still reaches the AXI registers with the partitions' registers. The
 # axi_clk_out register is tapped after it, so that the host's clock leaves its pin with the AXI registers' clock. In
 # test mode the mux passes clk from its other leg, which is tapped so that both legs reach the mux together.
+
+# The divider, the inverter and buffer behind it and the mux carry the branch like trunk buffers. As the wrappers'
+# RVT and LVT cells they brought the AXI registers 57 to 88 ps after the partitions' mean at SS, which no delay chain
+# can take back, so they take SLVT cells and the inverter and buffer more drive.
+set mux [get_cells -of_objects $mux_pin]
+set divider [get_cells -of_objects $divider_pin]
+set branch_cells [list $divider $mux]
+set net [get_nets -of_objects [get_pins -of_objects $mux -filter "lib_pin_name == A1"]]
+for {set depth 0} {$depth < 4} {incr depth} {
+  set cell [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+  if {$cell eq $divider} {
+    break
+  }
+  lappend branch_cells $cell
+  set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+}
+if {$cell ne $divider} {
+  error "the axi_clk leg of [get_full_name $mux] does not lead back to [get_full_name $divider]"
+}
+foreach cell $branch_cells {
+  set master [get_property $cell ref_name]
+  regsub {^INVx[0-9]+} $master INVx2 master
+  regsub {^BUFx[0-9]+f?} $master BUFx6f master
+  regsub {_(R|L)$} $master _SL master
+  replace_cell $cell $master
+}
+
 set mux_tap [buffer_loads $mux_pin $delay_cell [pin_location $mux_pin] clk_tap_test_mux]
 set forward_tap [buffer_loads $forward_pin $delay_cell [pin_location $forward_pin] clk_tap_axi_clk_out]
 lassign [pin_location $divider_pin] divider_x divider_y
@@ -179,7 +211,6 @@ for {set i $repeaters} {$i > 0} {incr i -1} {
 lappend root_loads $load
 
 # Behind the mux, the ungated AXI registers get a tap of their own for the same reason as the core's.
-set mux [get_cells -of_objects $mux_pin]
 set axi_net [get_nets -of_objects [get_pins -of_objects $mux -filter "direction == output"]]
 set axi_register_pins {}
 set axi_gate_pins {}
@@ -233,7 +264,7 @@ set tree_cell BUFx12f_ASAP7_75t_L
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $tree_cell -root_buf $tree_cell -sink_clustering_enable \
   -sink_clustering_size 16 -sink_clustering_max_diameter 25 -macro_clustering_size 8 -macro_clustering_max_diameter 60 \
   -repair_clock_nets -apply_ndr none
-puts "[join_regions $earlier_cells] cells joined a lane region"
+puts "[move_onto_rows] cells moved onto the rows"
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -282,7 +313,7 @@ for {set round 1} {$round <= 6} {incr round} {
   if {![llength $added]} {
     break
   }
-  join_regions $earlier_cells
+  move_onto_rows
   detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
   estimate_parasitics -placement
   sta::update_generated_clks
@@ -294,7 +325,7 @@ for {set round 1} {$round <= 6} {incr round} {
 # Repair leaves the trunk, the taps and the chains as they were balanced. Their supplies are connected first, because
 # global_connect skips a cell that is marked dont_touch.
 global_connect
-set held_cells [get_cells {clk_trunk_* clk_divider_* clk_tap_* clk_delay_*}]
+set held_cells [get_cells {clk_trunk_* clk_divider_* clk_tap_* clk_delay*}]
 set_dont_touch $held_cells
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $held_cells -filter "direction == output"]]
 
@@ -310,7 +341,7 @@ repair_timing -setup -setup_margin 10 -skip_last_gasp
 repair_timing -hold -hold_margin 10
 
 # LEGALIZATION
-join_regions $earlier_cells
+puts "[move_onto_rows] cells moved onto the rows"
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 optimize_mirroring
 check_placement -verbose

@@ -1,5 +1,6 @@
 source flow/kit.tcl
 source flow/checks.tcl
+source flow/top_clock.tcl
 set build $::env(LEVEL_DIR)
 read_db $build/scan.odb
 read_constraints $::env(SDC)
@@ -8,14 +9,28 @@ source $platform/setRC.tcl
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 
+# LANE REGIONS
+# The regions steer global placement only, which also puts other cells inside them (231 scan flops in lane 3 and
+# 470 cells in the east margin). The legalizer keeps every cell out of a region unless it belongs to the region's
+# group, whatever the region's type, and those cells had no free row within reach. The regions are removed before
+# repair, and their members stay where global placement put them.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # TIE CELLS
 repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
 
 # PORT BUFFERS
-# buffer_ports leaves out the inputs under case analysis, so scan_en and test_mode get theirs by insert_buffer.
+# buffer_ports leaves out the inputs under case analysis, so test_mode gets its buffer by insert_buffer. The flow's
+# constraints leave scan_en free, so it has its port buffer and repair builds its tree.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
-foreach port {scan_en test_mode} {
+foreach port {test_mode} {
   set net [get_nets -quiet $port]
   if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $net -buffer_name ${port}_buffer -net_name ${port}_buffered
@@ -28,41 +43,19 @@ repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -skip_last_gasp
 
-# CELLS OVER THE PARTITIONS
-# Repair puts buffers on the Steiner points of nets that cross a partition, where the top has no rows. Left there,
-# legalization searches hundreds of rows for each of them. Each is moved straight north or south to the nearer
-# edge of its partition, where the spine or the edge strip has rows.
-set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
-set clearance [expr {round(1.5 * $units)}]
-set partitions {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "dbc_part"} {
-    lappend partitions [$inst getBBox]
-  }
-}
-set moved 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  foreach box $partitions {
-    if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
-      continue
-    }
-    set height [[$inst getMaster] getHeight]
-    if {[$box yMax] - $y < $y - [$box yMin]} {
-      set y [expr {[$box yMax] + $clearance}]
-    } else {
-      set y [expr {[$box yMin] - $clearance - $height}]
-    }
-    $inst setLocation $x $y
-    incr moved
-    break
-  }
-}
-puts "$moved cells moved off the partitions"
+# CELLS OFF THE ROWS
+puts "[move_onto_rows] cells moved onto the rows"
+detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
+
+# REPAIR ON LEGAL PLACEMENT
+# A buffer moved from a partition to the spine or a margin can leave a long net behind it (the trace_trig_in paths
+# fell from +10 to -53 ps so), so repair runs once more. The few buffers it adds are moved onto the rows in the same
+# way.
+estimate_parasitics -placement
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10 -skip_last_gasp
+puts "[move_onto_rows] cells moved onto the rows"
 
 # LEGALIZATION
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
