@@ -106,8 +106,7 @@ $(eval $(call stage_rule,$(PART),place,$(PART)/scan.odb,flow/place.tcl,$(PART_RU
 $(eval $(call stage_rule,$(PART),cts,$(PART)/place.odb,flow/cts.tcl,$(PART_RUN),$(OPENROAD),flow/corners.tcl $(PART_SDC)))
 $(eval $(call stage_rule,$(PART),grt,$(PART)/cts.odb,flow/grt.tcl,$(PART_RUN),$(OPENROAD),flow/corners.tcl $(PART_SDC)))
 $(eval $(call stage_rule,$(PART),route,$(PART)/grt.odb,flow/route.tcl,$(PART_RUN),$(OPENROAD),flow/corners.tcl))
-$(eval $(call stage_rule,$(PART),eco,$(PART)/route.odb,flow/eco.tcl,$(PART_RUN),$(OPENROAD),flow/corners.tcl $(PART_SDC)))
-$(eval $(call stage_rule,$(PART),final,$(PART)/eco.odb,flow/fill.tcl,$(PART_RUN),$(OPENROAD),flow/corners.tcl))
+$(eval $(call stage_rule,$(PART),final,$(PART)/route.odb,flow/fill.tcl,$(PART_RUN),$(OPENROAD),flow/corners.tcl))
 $(eval $(call timing_rule,$(PART),$(PART_RUN),$(PART_SDC)))
 
 $(PART)/final.gds: $(PART)/final.odb flow/gds.py
@@ -134,7 +133,7 @@ abstract-part: $(PART)/dbc_part.lef $(foreach corner,$(CORNERS),$(PART)/dbc_part
 # TOP LAYOUT
 TOP_SDC := $(wildcard constraints/dbc_top/*.sdc)
 TOP_VIEWS := $(PART)/dbc_part.lef $(PART)/dbc_part_SS.lib
-TOP_RUN := LEVEL_DIR=$(TOP) TOP_LAYER=M7 PLACE_DENSITY=0.62 TIMING_DRIVEN=0 MAX_DISPLACEMENT="500 40" \
+TOP_RUN := LEVEL_DIR=$(TOP) TOP_LAYER=M7 PLACE_DENSITY=0.55 TIMING_DRIVEN=0 MAX_DISPLACEMENT="500 40" \
   SDC=constraints/dbc_top/flow.sdc \
   BLOCKS=$(PART)/dbc_part
 
@@ -147,8 +146,7 @@ TOP_REPAIR_VIEWS := $(TOP_VIEWS) $(PART)/dbc_part_FF.lib
 $(eval $(call stage_rule,$(TOP),cts,$(TOP)/place.odb,flow/top_cts.tcl,$(TOP_RUN),$(OPENROAD),flow/corners.tcl $(TOP_SDC) $(TOP_REPAIR_VIEWS)))
 $(eval $(call stage_rule,$(TOP),grt,$(TOP)/cts.odb,flow/grt.tcl,$(TOP_RUN),$(OPENROAD),flow/corners.tcl $(TOP_SDC) $(TOP_REPAIR_VIEWS)))
 $(eval $(call stage_rule,$(TOP),route,$(TOP)/grt.odb,flow/route.tcl,$(TOP_RUN),$(OPENROAD),flow/corners.tcl $(TOP_REPAIR_VIEWS)))
-$(eval $(call stage_rule,$(TOP),eco,$(TOP)/route.odb,flow/eco.tcl,$(TOP_RUN),$(OPENROAD),flow/corners.tcl $(TOP_SDC) $(TOP_REPAIR_VIEWS)))
-$(eval $(call stage_rule,$(TOP),final,$(TOP)/eco.odb,flow/fill.tcl,$(TOP_RUN),$(OPENROAD),flow/corners.tcl $(TOP_REPAIR_VIEWS)))
+$(eval $(call stage_rule,$(TOP),final,$(TOP)/route.odb,flow/fill.tcl,$(TOP_RUN),$(OPENROAD),flow/corners.tcl $(TOP_REPAIR_VIEWS)))
 $(eval $(call timing_rule,$(TOP),$(TOP_RUN),$(TOP_SDC) $(TOP_VIEWS)))
 
 $(TOP)/final.gds: $(TOP)/final.odb flow/gds.py $(PART)/dbc_part.lef $(PART)/final.gds

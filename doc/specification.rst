@@ -247,15 +247,17 @@ Top
 
 The top is a 2:1 rectangle with two rows of four partitions. The north row is mirrored about the x axis, so both rows
 face the spine with their inner edge and the die edge with their outer edge. With partitions of w x h, channels of
-10 um between columns, margins of 12 um east and west and 4 um north and south:
+10 um between columns, a west margin of 12 um, an east margin of 24 um for the trace output stage, and margins of
+4 um north and south:
 
-- die width = 4 w + 3 x 10 + 2 x 12 = 4 w + 54 um, and die height = width / 2;
-- spine height = width / 2 - 2 h - 8 = 2 (w - h) + 19 um.
+- die width = 4 w + 3 x 10 + 12 + 24 = 4 w + 66 um, and die height = width / 2;
+- spine height = width / 2 - 2 h - 8 = 2 (w - h) + 25 um.
 
-For 103 x 94 um this gives a die of 466 x 233 um and a spine of 37 um. The partition's aspect therefore sets the
+For the planned 103 x 94 um this gives a die of 478 x 239 um and a spine of 43 um. The east margin was first 12 um,
+and the trace output stage there did not route (see *First route of the top*). The partition's aspect therefore sets the
 spine. The spine carries at most three 130-bit lanes at its widest cut, the shared configuration write bus, the read
-returns of the partitions east of the cut, scan and MBIST: about 520 wires. Its 37 um hold 770 M4 tracks (48 nm pitch)
-and 578 M6 tracks (64 nm pitch), so the cut uses under 40% of them. Plain channels stay at 12 um or less.
+returns of the partitions east of the cut, scan and MBIST: about 520 wires. A spine of 37 um holds 770 M4 tracks
+(48 nm pitch) and 578 M6 tracks (64 nm pitch), so the cut uses under 40% of them. Plain channels stay at 12 um or less.
 
 - The spine holds the shared logic. Lane k is merged in the spine segment of column k.
 - The east margin holds the trace output registers, the west margin the AXI, TAP and scan interface registers.
@@ -263,6 +265,31 @@ and 578 M6 tracks (64 nm pitch), so the cut uses under 40% of them. Plain channe
   edge in the centre channel.
 - Top signals use M1 to M7, and M7 crosses the partitions. M8 and M9 carry only power.
 - Bumps stand on a 50 um grid over the die, VDD and VSS alternating, and are the power sources in sign-off.
+
+Outlines at RTL freeze
+^^^^^^^^^^^^^^^^^^^^^^
+
+The outlines were derived again from the frozen RTL (commit 0d8c167), from its synthesized netlist and its placement
+with scan stitched, ports buffered and setup repaired. Utilization counts cells, taps and macros over the core.
+
+========================= ============================== ==============================
+Figure                    dbc_part                       dbc_top
+========================= ============================== ==============================
+Synthesized cells, area   35,426, 6,131 um2              19,779, 2,950 um2
+Placed cells, area        35,878, 6,039 um2              25,371, 4,150 um2
+Taps, macros              45 um2, 796 um2                163 um2, 104,235 um2
+Core                      118.37 x 108.00 um, 12,784 um2 542.81 x 271.08 um, 147,144 um2
+Utilization at placement  53.8%                          73.8%
+Die                       119.45 x 109.08 um             543.89 x 272.16 um
+die_area_um2              13,029.6                       148,024.6
+========================= ============================== ==============================
+
+- The partition's placed area of 6,880 um2 (cells, taps and macros) needs 12,741 um2 of core at 54%. The core is the
+  nearest fit on the row and site grid at an aspect of 1.1 to 1, and the die adds a 0.54 um ring for the end caps
+  and pins.
+- The top's die follows from the partition outline by the rule above (4 w + 54 um wide, half as tall, snapped to row
+  pairs), with the east margin at 24 um and the west at 12 um, so the width is 4 w + 66 um. The top's own logic
+  (4,313 um2 with taps) does not set the outline. The macros counted for the top are the eight partitions.
 
 Power grid
 ^^^^^^^^^^

@@ -10,13 +10,15 @@ from scan_swap import swap_scan_flops
 from session import Session
 
 CHANNEL = 10.0                 # between partition columns
-MARGIN_EAST_WEST = 12.0
+MARGIN_WEST = 12.0
+MARGIN_EAST = 24.0             # the trace output stage
 MARGIN_NORTH_SOUTH = 4.0
 CORE_MARGIN = 0.54
 HALO = 1.08
 ROW = 0.27
 TRACK_X = 0.432                # common multiple of the site and the M5 pitch
 COLUMNS = 4
+TRACE_REACH = 45.0             # trace output stage above and below the spine centre
 
 build = os.environ["LEVEL_DIR"]
 session = Session()
@@ -46,7 +48,7 @@ flops, ties = swap_scan_flops(db, block, "scan_en", exclude=("u_tap\\/",))
 
 # DIE
 # Two rows of four partitions on a 2:1 die. The spine between the rows takes what the 2:1 rule leaves, which is
-# 2 (width - height) + 19 um for a partition of that outline with these margins.
+# 2 (width - height) + 25 um for a partition of that outline with these margins.
 parts = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "dbc_part"),
                key=lambda inst: int(re.search(r"[0-9]+$", inst.getName()).group()))
 if [inst.getName() for inst in parts] != [f"u_part{index}" for index in range(2 * COLUMNS)]:
@@ -54,7 +56,7 @@ if [inst.getName() for inst in parts] != [f"u_part{index}" for index in range(2 
 part_width = microns(parts[0].getMaster().getWidth())
 part_height = microns(parts[0].getMaster().getHeight())
 
-die_width = snap(2 * MARGIN_EAST_WEST + COLUMNS * part_width + (COLUMNS - 1) * CHANNEL, TRACK_X)
+die_width = snap(MARGIN_WEST + MARGIN_EAST + COLUMNS * part_width + (COLUMNS - 1) * CHANNEL, TRACK_X)
 die_height = snap(die_width / 2, 2 * ROW)
 spine = die_height - 2 * MARGIN_NORTH_SOUTH - 2 * part_height
 
@@ -66,7 +68,7 @@ session.run("source $platform/openRoad/make_tracks.tcl")
 # PARTITIONS
 # The south row stands as drawn and the north row is mirrored about x, so both face the spine with their inner
 # edge. Origins sit on the M5 track pitch and the row pitch, so every partition pin stays on a top track.
-column_x = [snap(MARGIN_EAST_WEST + column * (part_width + CHANNEL), TRACK_X) for column in range(COLUMNS)]
+column_x = [snap(MARGIN_WEST + column * (part_width + CHANNEL), TRACK_X) for column in range(COLUMNS)]
 south_y = snap(MARGIN_NORTH_SOUTH, 2 * ROW)
 north_y = snap(die_height - MARGIN_NORTH_SOUTH - part_height, 2 * ROW)
 for index, inst in enumerate(parts):
@@ -116,8 +118,9 @@ for row in list(block.getRows()):
 # TRACE LANES
 # Lane k merges the records of column k in that column's spine segment, under the east half of the column where the
 # partitions' record pins are. The lanes' output stages and the cross-trigger outputs stand in the east margin
-# beside the trace pins, so the transit along the spine has a cycle of its own. The global placer keeps all other
-# cells out of a region, so the lane regions leave the west half of each segment to the rest of the top.
+# beside the trace pins, so the transit along the spine has a cycle of its own. The regions steer global placement
+# only, which also lets other cells into them, and placement removes them before repair. The lane regions leave the
+# west half of each segment to the rest of the top.
 def fence(name, box, members):
     if not members:
         raise RuntimeError(f"no instances found for region {name}")
@@ -138,8 +141,9 @@ for column in range(COLUMNS):
 
 core = block.getCoreArea()
 members = [inst for inst in block.getInsts() if output.search(inst.getName())]
-fence("trace_out", (column_x[-1] + part_width + HALO, core.yMin() / units, core.xMax() / units, core.yMax() / units),
-      members)
+spine_centre = (spine_low + spine_high) / 2
+fence("trace_out", (column_x[-1] + part_width + HALO, spine_centre - TRACE_REACH, core.xMax() / units,
+                    spine_centre + TRACE_REACH), members)
 
 # FRONT-END PINS
 # Each feN_* pin sits on the die edge straight above or below the partition pin that it feeds.
@@ -157,15 +161,18 @@ for index, inst in enumerate(parts):
         pin_at(block, term, edge, (box.xMin() + box.xMax()) // 2, layer)
 
 # OTHER PINS
-# The trace port leaves on the east edge around the spine, lane 0 lowest. AXI, TAP, scan and reset are on the west
-# edge, and clk enters from the south in the centre channel.
+# The trace port leaves on the east edge around the spine, lane 0 lowest, three M4 tracks a pin. Spread at eight
+# tracks over 200 um, its output stage filled the whole east margin, and the lanes fanned out from the spine's east
+# end up and down the margin and over the east partitions, where the top has no horizontal layer: global route
+# overflowed by 80,184, nine tenths of it in column 3. Packed at two tracks beside a 12 um margin it still overflowed
+# by 42,725 there, so the east margin is 24 um wide. AXI, TAP, scan and reset are on the west edge, and clk
+# enters from the south in the centre channel.
 trace = []
 for lane in range(4):
     trace += ordered_terms(block, [rf"trace_valid\[{lane}\]"])
     trace += ordered_terms(block, [rf"trace_data\[{128 * lane + bit}\]" for bit in range(128)])
 trace += ordered_terms(block, ["trace_ready", r"trace_trig_in.*", r"trace_trig_out.*", "trace_ts_sync"])
-trace_span = (len(trace) * 0.384) / 2
-spine_centre = (spine_low + spine_high) / 2
+trace_span = (len(trace) * 0.144) / 2
 place_on_edge(block, trace, "east", spine_centre - trace_span, spine_centre + trace_span, "M4")
 
 west = ordered_terms(block, ["s_axi_aresetn", "axi_clk_out", r"s_axi_aw.*", r"s_axi_w.*", r"s_axi_b.*",

@@ -9,34 +9,41 @@ holds three SRAM macros, 24 in all.
 
 ![Placed partition](runs/dbc_part_place.png)
 
-The picture is the placed partition (run *Third placement of the partition*, `runs/part_place_3.rst`): front-end
+The picture is the placed partition of the second routed run (`runs/part_route_2.rst`, commit c0fe178): front-end
 registers along the south edge, delay lines in the south-west, tracker and CRC in the east half, the record FIFO
 macros in the north-east column and the violation log on the west edge.
 
-**State.** The design is not signed off. The partition is routed to GDS with zero router and DRC violations and
-fails sign-off on scan-enable slew, one hold endpoint, IR drop, clock skew and slew (`runs/part_route_1.rst`,
-misses in `signoff/pending`). The top is placed but stops in legalization and has no clock tree or routing yet.
+**State.** The design is not signed off. RTL freeze is declared at commit 0d8c167: later RTL changes need a reason
+from a report, a review or a failing test. The partition is routed to GDS and passes 25 sign-off checks, with DRC,
+LVS, clocks and equivalence among them; it fails on IR drop (0.742% against 0.5%), a hold miss of 11.7 ps on one
+scan-chain head, 0.17 ps of setup on two endpoints and unbuffered scan outputs (`runs/part_route_2.rst`). The top
+is placed on the routed partition's views with its scripted clock trunk built, and is in global routing: the trace
+port packed beside the spine and a 24 um east margin took the overflow from 80,184 to 2,792 after five congestion
+iterations (`runs/top_route_1.rst`). It has no detailed route, GDS or sign-off run yet.
+Every miss is listed in `signoff/pending`.
 
 ## Targets and measured results
 
 | Target (specification) | Limit | Measured | Run or commit |
 |---|---|---|---|
-| Core clock, placed partition setup at SS, func | WNS >= 0 at sign-off; >= -50 ps at placement | +6.1 ps (ideal clocks, placement wiring estimate) | partition placement 3, commit 7ba94d2 |
-| Core clock, placed partition setup at SS, mbist | as above | +6.1 ps | partition placement 3 |
-| Core clock, placed top (own paths) setup at SS, func | as above | -377.4 ps, TNS -888 ps | top placement 1, `runs/top_place_1.rst` |
-| Throughput, partition | >= 500 bursts per 1000 cycles | 500 | `signoff --only bench`, commit 694ba43 |
-| Benches, coverage and mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | partition: 12 runs pass, lines 97.8%, branches 95.6%, mutants 27/30 and 20/20; top: 12 runs pass, mutants 26/30 and 17/20 | `make test`, commit 6fda71d |
+| Core clock, routed partition setup, every mode and corner | WNS >= 0 | -0.17 ps (func and mbist at SS, 2 endpoints) | partition route 2, `signoff run`, commit c0fe178 |
+| Hold, routed partition, every mode and corner | >= 0 | -11.7 ps at FF (scan_in[1] to one chain head) | partition route 2 |
+| Routed partition DRC, router violations, LVS | 0, 0, clean | 0, 0, clean | partition route 2 |
+| Partition clock latency, skew, port skew | 290 ps, 50 ps share, ASAP7 port rule | 230.9 ps, 65.2 ps, 18.9 ps | partition route 2 |
+| Clock pin slew at TT | <= 60 ps | partition 29.4 ps | partition route 2 |
+| Static IR drop | top 1.9%, partition 0.5% | partition 0.742%; top grid alone 1.38% with planned loads, on the earlier 531.79 um die | partition route 2 |
+| Partition power (sign-off workload, TT) | 30 mW planned | 42.3 mW, 24.5 mW of it in macros | partition route 2 |
+| Top, routed | setup and hold >= 0, no overflow | not routed: global-route overflow 2,792 after five congestion iterations, in the spine segment of column 3 | top route 1, `runs/top_route_1.rst` |
+| clk insertion, top port to register, SS | <= 595 ps | 447.8 ps at SS, 306.5 ps at FF (placement wiring estimate, partition views); 2,769 of 5,861 top registers outside 40 ps of the partitions' mean at SS, none at FF | top route 1, `flow/top_clock_report.tcl` |
+| clk skew through the hierarchy | <= 100 ps | not measured flat (flat timing not run) | open |
+| Throughput, partition | >= 500 bursts per 1000 cycles | 500 | partition route 2 (`bench`) |
+| Benches, coverage and mutants | every run passes; 90% lines and branches | partition: 15 bench items pass, lines 97.8%, branches 95.6%, mutants 90%; top: 12 runs pass, mutants 26/30 and 17/20 | partition route 2; `make test`, commit 6fda71d |
 | Throughput, trace port | >= 4000 records per 1000 cycles | 4000 | top bench workload, commit 6fda71d |
 | Record latency, last beat to trace port | <= 12 cycles | 10 (worst over the tracking run) | top bench, commit 6fda71d |
-| SLVT share | <= 25% of instances per level | partition 3.8% placed, top netlist 9.4% | `scripts/check_vt_share.py` |
-| Scan chains | 36 chains, each level within 5%, none over 2,500 | partition 2,162 to 2,163, top 1,464 to 1,465 (stitched, not yet in the flow's main line) | `flow/scan_stitch.py` trial, commit eb83cd8 |
-| clk insertion, top port to register, SS | <= 595 ps | not measured (no clock tree) | open |
-| clk skew through the hierarchy | <= 100 ps; partition share 50 ps | partition alone 83 ps, latency 224 ps; top not built | partition route 1 |
-| Hold at FF, every mode | >= 0 | partition -17.6 ps (one endpoint) | partition route 1 |
-| Static IR drop | top 1.9%, partition 0.5% | partition 1.14%; top grid alone 1.38% (planned loads) | partition route 1, `runs/top_ir_1.rst` |
-| Partition size | 26,000 instances planned | 37,110 placed at DELAY_DEPTH 20 (plan corrected) | `runs/part_sizing.rst`, partition placement |
-| Partition outline | near-square at 54% | 119.45 x 109.08 um at 53.4% | partition floorplan |
-| Top outline | 2:1, channels <= 12 um | 531.79 x 265.68 um, spine 39.52 um | top floorplan |
+| SLVT share | <= 25% of instances per level | partition 4.6% routed, top netlist 9.4% | partition final report; `scripts/check_vt_share.py` |
+| Scan chains | 36 chains, each level within 5%, none over 2,500 | partition 2,162 to 2,163, top 1,464 to 1,465; shift simulation passes on the routed partition netlist | `flow/scan_stitch.py`, `make shift-sim-part` on partition route 2 |
+| Partition outline (RTL freeze) | near-square at 54% | 119.45 x 109.08 um, die_area_um2 13,029.6, 53.8% at placement | specification, *Outlines at RTL freeze* |
+| Top outline (RTL freeze) | 2:1, channels <= 12 um | 543.89 x 272.16 um, die_area_um2 148,024.6, spine 46.0 um, east margin 24 um | specification, *Outlines at RTL freeze* |
 
 ## Layout of the repository
 
@@ -62,10 +69,14 @@ OpenROAD, Yosys (with `read_slang`), OpenSTA, Verilator, Icarus Verilog and KLay
 ## Use
 
     make test            # the test command: sign-off of RTL, benches and mutants at both levels
-    make place-part      # partition: synthesis, floorplan, grid, placement, timing in every mode
-    make place-top       # top: synthesis, floorplan with eight partitions, placement
+    make route-part      # partition: synthesis to GDS, timing in every mode at SS and FF
+    make abstract-part   # the partition's LEF and its Liberty at SS, TT and FF, each corner in a session of its own
+    make route-top       # top: floorplan with eight partitions to GDS, on the partition's views
+    make handoff         # GDS, LEF, Liberty, netlist, SPEF, SDC of every mode and pin order of both levels
+    make signoff         # both levels from a clean checkout to GDS, sign-off of each, then the own checks
+    make own-checks      # floorplan, SLVT share, reset, shift, MBIST and flat timing checks
     make model           # Murphi model check of the tracker (outside CI)
-    make signoff         # every level from a clean checkout (fails until the layout is complete)
 
 CI (`.ci/run`) runs `make test`, takes the partition through global placement, checks its floorplan, runs early
-sign-off on both levels and checks the SLVT share.
+sign-off on both levels and checks the SLVT share. The flow's repair stages read `constraints/*/flow.sdc`, the
+functional mode with scan_en left free; sign-off reads the four mode files.
