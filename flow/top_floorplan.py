@@ -181,7 +181,8 @@ west = ordered_terms(block, ["s_axi_aresetn", "axi_clk_out", r"s_axi_aw.*", r"s_
 west_span = (len(west) * 0.384) / 2
 place_on_edge(block, west, "west", spine_centre - west_span, spine_centre + west_span, "M4")
 
-centre = die_width / 2
+# The margins differ, so the centre channel lies west of the die centre.
+centre = (column_x[COLUMNS // 2 - 1] + part_width + column_x[COLUMNS // 2]) / 2
 place_on_edge(block, ordered_terms(block, ["clk"]), "south", centre - 1.0, centre + 1.0, "M5")
 
 unplaced = [term.getName() for term in block.getBTerms() if not term.getBPins()]

@@ -1,11 +1,11 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something, with its record beside this file. Timing is at the slow
-corner with 5% derates, before the clock tree (ideal clocks), from placement estimates of the wiring, so hold is not
-yet meaningful. Area is the placed cell area without taps and macros, and for the sizing run the synthesized cell area at
-``DELAY_DEPTH`` 24. No run has reached routing, so there is no DRC count yet. Utilization counts cells, taps and macros over
-the core.
+Each row is one run of the flow that decided something, with its record beside this file. Placement rows are at the
+slow corner with 5% derates, with ideal clocks and placement estimates of the wiring, so their hold is not yet
+meaningful. Routed rows are from sign-off, with hold at FF. The top's clock-tree row is from the flow's constraints
+on the partitions' views, hold at FF. Area is the placed cell area without taps and macros, and for the sizing run
+the synthesized cell area at ``DELAY_DEPTH`` 24. Utilization counts cells, taps and macros over the core.
 
 ======================== ============= ==================== ============ ========= ========= ===== ====== ========== ======================
 Run                      Stage         Setup WNS func/mbist TNS func     Hold      Overflow  DRC   Util   Area (um2) Record
@@ -17,6 +17,8 @@ partition placement 3    placement     +6.1 / +6.1 ps       0            +17.0 p
 top placement 1          placement     -377.4 / not timed   -888 ps      +46.0 ps  0.098 gpl none  76.9%  3,549      ``top_place_1.rst``
 top placement 2          placement     -191.5 / -191.5 ps   -2,788 ps    +43.5 ps  none      none  77.2%  4,024      ``top_place_1.rst``
 partition route 1        routed, GDS   +1.5 / +1.5 ps       0            -17.6 ps  0 grt     0     60.7%  6,923      ``part_route_1.rst``
+partition route 2        routed, GDS   -0.2 / -0.2 ps       -0.3 ps      -11.7 ps  0 grt     0     60.6%  6,912      ``part_route_2.rst``
+top route 1              clock tree    +11.4 / not timed    0            +9.1 ps   2,787 grt none  73.8%  4,150      ``top_route_1.rst``
 ======================== ============= ==================== ============ ========= ========= ===== ====== ========== ======================
 
 The partition budgets that the constraints use are derived in ``budgets.rst``.

@@ -18,7 +18,7 @@ from a report, a review or a failing test. The partition is routed to GDS and pa
 LVS, clocks and equivalence among them; it fails on IR drop (0.742% against 0.5%), a hold miss of 11.7 ps on one
 scan-chain head, 0.17 ps of setup on two endpoints and unbuffered scan outputs (`runs/part_route_2.rst`). The top
 is placed on the routed partition's views with its scripted clock trunk built, and is in global routing: the trace
-port packed beside the spine and a 24 um east margin took the overflow from 80,184 to 2,792 after five congestion
+port packed beside the spine and a 24 um east margin took the overflow from 80,184 to 2,787 after five congestion
 iterations (`runs/top_route_1.rst`). It has no detailed route, GDS or sign-off run yet.
 Every miss is listed in `signoff/pending`.
 
@@ -33,8 +33,8 @@ Every miss is listed in `signoff/pending`.
 | Clock pin slew at TT | <= 60 ps | partition 29.4 ps | partition route 2 |
 | Static IR drop | top 1.9%, partition 0.5% | partition 0.742%; top grid alone 1.38% with planned loads, on the earlier 531.79 um die | partition route 2 |
 | Partition power (sign-off workload, TT) | 30 mW planned | 42.3 mW, 24.5 mW of it in macros | partition route 2 |
-| Top, routed | setup and hold >= 0, no overflow | not routed: global-route overflow 2,792 after five congestion iterations, in the spine segment of column 3 | top route 1, `runs/top_route_1.rst` |
-| clk insertion, top port to register, SS | <= 595 ps | 447.8 ps at SS, 306.5 ps at FF (placement wiring estimate, partition views); 2,769 of 5,861 top registers outside 40 ps of the partitions' mean at SS, none at FF | top route 1, `flow/top_clock_report.tcl` |
+| Top, routed | setup and hold >= 0, no overflow | not routed: global-route overflow 2,787 after five congestion iterations, in the spine segment of column 3 | top route 1, `runs/top_route_1.rst` |
+| clk insertion, top port to register, SS | <= 595 ps | 450.1 ps at SS, 307.5 ps at FF (placement wiring estimate, partition views); 2,769 of 5,861 top registers outside 40 ps of the partitions' mean at SS, none at FF | top route 1, `flow/top_clock_report.tcl` |
 | clk skew through the hierarchy | <= 100 ps | not measured flat (flat timing not run) | open |
 | Throughput, partition | >= 500 bursts per 1000 cycles | 500 | partition route 2 (`bench`) |
 | Benches, coverage and mutants | every run passes; 90% lines and branches | partition: 15 bench items pass, lines 97.8%, branches 95.6%, mutants 90%; top: 12 runs pass, mutants 26/30 and 17/20 | partition route 2; `make test`, commit 6fda71d |
