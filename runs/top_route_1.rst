@@ -58,7 +58,10 @@ above are from that placement. The floorplan check passes all items on it.
 
 The remaining overflow is horizontal and lies in a strip 8 um wide at the west edge of lane 3's region, across the
 spine and into the partitions' inner rows. The nets there are lane 2's and lane 3's data and the partitions' event
-outputs (part_evt_cmd, part_evt_burst, part_evt_drop). The cause was not found in this run.
+outputs (part_evt_cmd, part_evt_burst, part_evt_drop). Cell area along the spine on the clock-tree database shows
+the cause: lane 3's cells are piled against the west edge of their region, where the other lanes' data arrives,
+at 60 to 80% of the spine's area in x 460 to 468 um, against under 15% a few um away on either side. The region
+or its density is the next change.
 
 Global route
 ------------
