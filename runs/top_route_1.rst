@@ -60,8 +60,9 @@ The remaining overflow is horizontal and lies in a strip 8 um wide at the west e
 spine and into the partitions' inner rows. The nets there are lane 2's and lane 3's data and the partitions' event
 outputs (part_evt_cmd, part_evt_burst, part_evt_drop). Cell area along the spine on the clock-tree database shows
 the cause: lane 3's cells are piled against the west edge of their region, where the other lanes' data arrives,
-at 60 to 80% of the spine's area in x 460 to 468 um, against under 15% a few um away on either side. The region
-or its density is the next change.
+at 60 to 80% of the spine's area in x 460 to 468 um, against under 15% a few um away on either side. Lane regions
+widened to start a quarter of the way into each column made global placement diverge (GPL-0307, lane 1's overflow
+stuck at 0.63), so that change was dropped. The region or its density is the next change.
 
 Global route
 ------------
