@@ -121,12 +121,14 @@ grt-part: $(foreach mode,$(MODES),$(PART)/reports/grt.$(mode).rpt)
 route-part: $(foreach mode,$(MODES),$(PART)/reports/final.$(mode).rpt $(PART)/reports/final.$(mode).FF.rpt) $(PART)/final.gds
 
 # PARTITION VIEWS
-# The abstract LEF and one Liberty view per corner, each from a session with that corner alone.
+# The abstract LEF and one Liberty view per corner, each from a session with that corner alone. Each session also
+# writes the registers' clock arrivals (dbc_part_CORNER.clock), to which the top's trunk is balanced.
 $(PART)/dbc_part_%.lib: $(PART)/final.odb flow/abstract.tcl constraints/dbc_part/model.sdc | kit-$$*
 	@echo "$* view of the partition"
 	@LEVEL_DIR=$(PART) DESIGN=dbc_part MODEL_SDC=constraints/dbc_part/model.sdc CORNER=$* \
 	  $(OPENROAD) -log $(PART)/abstract_$*.log flow/abstract.tcl > /dev/null || { tail -20 $(PART)/abstract_$*.log; exit 1; }
 $(PART)/dbc_part.lef: $(PART)/dbc_part_SS.lib
+$(PART)/dbc_part_%.clock: $(PART)/dbc_part_%.lib ;
 
 abstract-part: $(PART)/dbc_part.lef $(foreach corner,$(CORNERS),$(PART)/dbc_part_$(corner).lib)
 
@@ -142,7 +144,7 @@ $(eval $(call stage_rule,$(TOP),pdn,$(TOP)/floorplan.odb,flow/top_pdn.tcl,$(TOP_
 $(eval $(call stage_rule,$(TOP),gpl,$(TOP)/pdn.odb,flow/gpl.tcl,$(TOP_RUN),$(OPENROAD),$(TOP_SDC) $(TOP_VIEWS)))
 $(eval $(call stage_rule,$(TOP),scan,$(TOP)/gpl.odb,flow/scan_stitch.py,$(TOP_RUN),$(OPENROAD_PYTHON),flow/session.py $(PART)/scan_chains.json))
 $(eval $(call stage_rule,$(TOP),place,$(TOP)/scan.odb,flow/top_place.tcl,$(TOP_RUN),$(OPENROAD),$(TOP_SDC) $(TOP_VIEWS)))
-TOP_REPAIR_VIEWS := $(TOP_VIEWS) $(PART)/dbc_part_FF.lib
+TOP_REPAIR_VIEWS := $(TOP_VIEWS) $(PART)/dbc_part_FF.lib $(PART)/dbc_part_SS.clock $(PART)/dbc_part_FF.clock
 $(eval $(call stage_rule,$(TOP),cts,$(TOP)/place.odb,flow/top_cts.tcl,$(TOP_RUN),$(OPENROAD),flow/corners.tcl $(TOP_SDC) $(TOP_REPAIR_VIEWS)))
 $(eval $(call stage_rule,$(TOP),grt,$(TOP)/cts.odb,flow/grt.tcl,$(TOP_RUN),$(OPENROAD),flow/corners.tcl $(TOP_SDC) $(TOP_REPAIR_VIEWS)))
 $(eval $(call stage_rule,$(TOP),route,$(TOP)/grt.odb,flow/route.tcl,$(TOP_RUN),$(OPENROAD),flow/corners.tcl $(TOP_REPAIR_VIEWS)))

@@ -14,6 +14,27 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 # Each corner's Liberty is written in a session that loads that corner alone. With several corners loaded, the
 # fast view takes the slow clock-to-output and hides hold misses at the top.
 write_timing_model -library_name ${design}_$corner -cell_name $design $build/${design}_$corner.lib
+# REGISTER CLOCK ARRIVAL
+# The view's clock tree paths understate where the registers are clocked: at SS its midpoint was 151 ps, while flat
+# timing of the routed top put the partition's registers 150 to 235 ps behind its clk pin (top route 2). The top's
+# trunk is balanced to the mean of the registers' own arrivals, measured here on the same parasitics.
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string is double -strict $arrival]} {
+    lappend arrivals $arrival
+  }
+}
+if {![llength $arrivals]} {
+  error "no register clock arrivals found in $design"
+}
+set file [open $build/${design}_$corner.clock w]
+puts $file [format "register_clock_mean_ps %.1f" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+puts $file [format "register_clock_min_ps %.1f" [tcl::mathfunc::min {*}$arrivals]]
+puts $file [format "register_clock_max_ps %.1f" [tcl::mathfunc::max {*}$arrivals]]
+puts $file "registers [llength $arrivals]"
+close $file
+
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/$design.lef
 }

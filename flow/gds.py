@@ -6,7 +6,9 @@ import klayout.db as kdb
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 design, def_file, out_file = sys.argv[1:4]
-block_lefs = [name for name in sys.argv[4:] if name.endswith(".lef")]
+# KLayout reads LEF paths from the DEF's folder, so a block's LEF is named in full: given relative, it was not found,
+# and the mirrored partitions of the top landed a partition height away from their place.
+block_lefs = [os.path.abspath(name) for name in sys.argv[4:] if name.endswith(".lef")]
 block_layouts = [name for name in sys.argv[4:] if name.endswith(".gds")]
 
 # LEF AND DEF

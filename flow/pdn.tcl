@@ -27,10 +27,15 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # MACRO GRID
-# The register files have their supply on M4 stripes across the macro, which the M5 straps cross.
+# The register files have their supply on M4 stripes across the macro. Each draws about 11 mA (sign-off's power
+# figures), which the core grid took through three M5 straps a macro and few M5 to M6 vias: the violation-log
+# register file dropped 0.742% against the 0.5% share (partition route 2). Over each macro the grid puts its own
+# M5 straps at half the core's pitch, joined to the macro's M4 stripes and to the core's M6 straps.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeregfile_64x64} \
   -orient {R0 R180 MX MY} -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 0.9 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

@@ -24,6 +24,40 @@ foreach port {test_mode} {
   }
 }
 
+# buffer_ports also leaves out the outputs that case analysis makes constant: scan_out[0:3], whose test_mode gates
+# give 0 in the flow's functional mode, stayed driven by those gates on partition route 2 and failed sign-off's
+# port-buffer check. They get their buffer by insert_buffer too. Repair takes a buffer out where that meets setup
+# (RSZ-0059), so every output port's buffer is then kept from it.
+set block [ord::get_db_block]
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {[$term getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set name [string map {[ _ ] _} [$term getName]]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] -buffer_name ${name}_buffer \
+      -net_name ${name}_buffered
+  }
+}
+# global_connect skips an instance that is kept from repair (ODB-0383), so the buffers get their supplies first.
+global_connect
+set kept 0
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {[$term getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    error "output port [$term getName] has no port buffer"
+  }
+  [$driver getInst] setDoNotTouch 1
+  incr kept
+}
+puts "port buffers kept: $kept"
+
 # ELECTRICAL AND SETUP REPAIR
 estimate_parasitics -placement
 repair_design

@@ -64,28 +64,25 @@ proc arrival_spread {pins} {
 
 # PARTITION INSERTION
 # The partition's own insertion from its clk pin to its registers, in ps at the given corner: PART_INSERTION_PS if
-# it is set, else midway between the earliest and the latest register of the partition's view. With the point
-# latest, it is the view's latest register, which sets the flat insertion. Flat timing derates the partition's tree
-# like the top's, so the late figure carries the constraints' late cell derate.
+# it is set, else the mean of its registers' clock arrivals that the view's session measured (BLOCK_CORNER.clock).
+# With the point latest, it is the latest register, which sets the flat insertion. The midpoint of the view's clock
+# tree paths (151 ps at SS) lay 50 ps under the registers' flat mean, and a trunk balanced to it left the top's
+# registers early (top route 2). Flat timing derates the partition's tree like the top's, so the figure carries the
+# constraints' late cell derate.
 proc partition_insertion {corner {point middle}} {
   if {$point eq "middle" && [info exists ::env(PART_INSERTION_PS)]} {
     set nominal $::env(PART_INSERTION_PS)
   } else {
-    set file [open [lindex $::env(BLOCKS) 0]_$corner.lib]
+    set name [lindex $::env(BLOCKS) 0]_$corner.clock
+    if {![file readable $name]} {
+      error "no register clock arrivals for the partition at $corner: $name is missing"
+    }
+    set file [open $name]
     set text [read $file]
     close $file
-    set paths {}
-    foreach kind {min max} {
-      set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind]
-      if {![regexp $pattern $text -> value]} {
-        error "the partition view at $corner has no ${kind}_clock_tree_path"
-      }
-      lappend paths $value
-    }
-    if {$point eq "latest"} {
-      set nominal [lindex $paths 1]
-    } else {
-      set nominal [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
+    set key [expr {$point eq "latest" ? "register_clock_max_ps" : "register_clock_mean_ps"}]
+    if {![regexp "$key (\\S+)" $text -> nominal] || ![string is double -strict $nominal]} {
+      error "$name gives no $key"
     }
   }
   return [expr {1.05 * $nominal}]

@@ -121,6 +121,41 @@ for row in list(block.getRows()):
 # beside the trace pins, so the transit along the spine has a cycle of its own. The regions steer global placement
 # only, which also lets other cells into them, and placement removes them before repair. The lane regions leave the
 # west half of each segment to the rest of the top.
+# Synthesis flattens the lanes, so their combinational cells have lost the lane's name. Each region therefore also
+# takes the fan-in cone of its registers' data pins, traced back through combinational cells to the next register,
+# port or partition, where the cone belongs to that region alone. Without them, the global placer kept the cones out
+# of the region as it keeps every non-member, and each lane's registers and logic piled up on either side of the
+# region's edge nearest the partitions' record pins (lane 3 at 60 to 80% of the spine's area, where global route
+# overflowed).
+CONE_DEPTH = 4
+
+
+def data_cone(members):
+    def drivers(inst):
+        for iterm in inst.getITerms():
+            if not iterm.isInputSignal() or iterm.getMTerm().getName() in ("SE", "SI", "CLK"):
+                continue
+            net = iterm.getNet()
+            if net is None or net.getSigType() in ("POWER", "GROUND", "CLOCK"):
+                continue
+            for driver in net.getITerms():
+                if driver.isOutputSignal() and driver.getInst() != inst:
+                    yield driver.getInst()
+
+    cone = set()
+    frontier = [driver for inst in members for driver in drivers(inst)]
+    for _ in range(CONE_DEPTH):
+        following = []
+        for inst in frontier:
+            master = inst.getMaster()
+            if master.isBlock() or master.isSequential() or inst.getName() in cone:
+                continue
+            cone.add(inst.getName())
+            following += drivers(inst)
+        frontier = following
+    return cone
+
+
 def fence(name, box, members):
     if not members:
         raise RuntimeError(f"no instances found for region {name}")
@@ -133,17 +168,46 @@ def fence(name, box, members):
 
 
 output = re.compile(r"g_stage\\?\[3\\?\]|^u_xtrig\\?/trig_out_q_reg")
+named = {}
 for column in range(COLUMNS):
     lane = re.compile(rf"^u_trace_merge\\?/g_lane\\?\[{column}\\?\]")
-    members = [inst for inst in block.getInsts() if lane.match(inst.getName()) and not output.search(inst.getName())]
-    fence(f"lane{column}", (column_x[column] + part_width / 2, spine_low + HALO,
-                            column_x[column] + part_width + CHANNEL / 2, spine_high - HALO), members)
+    named[f"lane{column}"] = [inst for inst in block.getInsts()
+                              if lane.match(inst.getName()) and not output.search(inst.getName())]
+named["trace_out"] = [inst for inst in block.getInsts() if output.search(inst.getName())]
+
+# RESET ROOT
+# core_reset and part_rst_n each leave one register for every top register with a reset and for all eight
+# partitions, from the west margin to the east one. Global placement put both registers beside their synchronizer in
+# the west margin (x = 71 um), and at the clock tree the reset reached the east end of the spine 126 ps late
+# (u_sc_counters/increment_q_reg[28]). They stand in a small region at the spine's centre, in the centre channel, so
+# that no load is more than half the die away; the synchronizer stays in the west margin with a cycle to reach them.
+reset_root = [block.findInst(name) or block.findInst(name.replace("/", "\\/"))
+              for name in ("u_clock_reset/core_reset_q_reg", "u_clock_reset/part_rst_n_q_reg")]
+if None in reset_root:
+    raise RuntimeError("reset root registers not found")
+named["reset_root"] = reset_root
+
+grouped = {inst.getName() for members in named.values() for inst in members}
+cones = {name: data_cone(members) - grouped for name, members in named.items()}
+claims = {}
+for name, cone in cones.items():
+    for inst_name in cone:
+        claims[inst_name] = claims.get(inst_name, 0) + 1
+cone_counts = {}
+for name, cone in cones.items():
+    own = sorted(inst_name for inst_name in cone if claims[inst_name] == 1)
+    cone_counts[name] = len(own)
+    named[name] += [block.findInst(inst_name) for inst_name in own]
 
 core = block.getCoreArea()
-members = [inst for inst in block.getInsts() if output.search(inst.getName())]
 spine_centre = (spine_low + spine_high) / 2
+for column in range(COLUMNS):
+    fence(f"lane{column}", (column_x[column] + part_width / 2, spine_low + HALO,
+                            column_x[column] + part_width + CHANNEL / 2, spine_high - HALO), named[f"lane{column}"])
 fence("trace_out", (column_x[-1] + part_width + HALO, spine_centre - TRACE_REACH, core.xMax() / units,
-                    spine_centre + TRACE_REACH), members)
+                    spine_centre + TRACE_REACH), named["trace_out"])
+centre = (column_x[COLUMNS // 2 - 1] + part_width + column_x[COLUMNS // 2]) / 2
+fence("reset_root", (centre - 5.0, spine_centre - 5.0, centre + 5.0, spine_centre + 5.0), named["reset_root"])
 
 # FRONT-END PINS
 # Each feN_* pin sits on the die edge straight above or below the partition pin that it feeds.
@@ -182,7 +246,6 @@ west_span = (len(west) * 0.384) / 2
 place_on_edge(block, west, "west", spine_centre - west_span, spine_centre + west_span, "M4")
 
 # The margins differ, so the centre channel lies west of the die centre.
-centre = (column_x[COLUMNS // 2 - 1] + part_width + column_x[COLUMNS // 2]) / 2
 place_on_edge(block, ordered_terms(block, ["clk"]), "south", centre - 1.0, centre + 1.0, "M5")
 
 unplaced = [term.getName() for term in block.getBTerms() if not term.getBPins()]
@@ -202,6 +265,8 @@ with open(f"{build}/floorplan.txt", "w") as report:
     report.write(f"scan_flops {flops}\nscan_ties {ties}\n")
     report.write(f"partition_um {part_width:.3f} {part_height:.3f}\n")
     report.write(f"die_um {die_width:.3f} {die_height:.3f}\nspine_um {spine:.3f}\n")
+    for name, members in named.items():
+        report.write(f"region {name} {len(members)} cells, {cone_counts[name]} of them from the data cone\n")
     for inst in parts:
         box = inst.getBBox()
         report.write(f"partition {inst.getName()} {inst.getOrient()} {microns(box.xMin()):.3f} {microns(box.yMin()):.3f}\n")

@@ -15,14 +15,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # SPINE AND MARGIN GRID
 # The rails and the M5 and M6 straps stop at the partitions, which carry their own grid up to M6. M7 straps cross
-# the whole die and join both. They land on every partition supply pin every 5.4 um, the partitions' own strap
-# pitch, because the partitions' current reaches the top through 0.288 um M6 pins.
+# the whole die and join both. They land on every partition supply pin every 2.7 um, because the partitions' current
+# reaches the top through 0.288 um M6 pins: at 5.4 um, the first routed top dropped 2.13% (limit 1.9%) at the middle
+# of a partition with the routed partition's 42.3 mW. The top routes no signal on M7 (global route used none of it),
+# so the straps may take 44% of the layer.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 2.7 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -38,8 +38,13 @@ foreach port {test_mode} {
 }
 
 # ELECTRICAL AND SETUP REPAIR
+# Repair leaves a net alone while case analysis holds it constant, and the flow's constraints hold test_mode at 0:
+# on the first routed top its net reached the partitions and the test muxes with 1.27 ns of slew (sign-off's limit
+# is 320 ps). The first electrical repair runs with test_mode free.
+unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -skip_last_gasp
 

@@ -19,6 +19,9 @@ top placement 2          placement     -191.5 / -191.5 ps   -2,788 ps    +43.5 p
 partition route 1        routed, GDS   +1.5 / +1.5 ps       0            -17.6 ps  0 grt     0     60.7%  6,923      ``part_route_1.rst``
 partition route 2        routed, GDS   -0.2 / -0.2 ps       -0.3 ps      -11.7 ps  0 grt     0     60.6%  6,912      ``part_route_2.rst``
 top route 1              clock tree    +11.4 / not timed    0            +9.1 ps   2,787 grt none  73.8%  4,150      ``top_route_1.rst``
+partition route 3        routed, GDS   +1.4 / +1.4 ps       0            -5.3 ps   0 grt     0     60.6%  6,912      ``part_route_3.rst``
+top route 2 (trial)      routed, GDS   met / met            0            -16.7 ps  0 grt     none  n/a    n/a        ``top_route_2.rst``
+partition route 4        routed, GDS   +1.6 / +1.6 ps       0            +4.3 ps   0 grt     0     60.7%  6,915      ``part_route_4.rst``
 ======================== ============= ==================== ============ ========= ========= ===== ====== ========== ======================
 
 The partition budgets that the constraints use are derived in ``budgets.rst``.

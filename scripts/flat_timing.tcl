@@ -180,17 +180,27 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -d
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
 
 # INSERTION AND SKEW
-# The divider is a clock generator and takes no part in the skew rule.
-set divider {}
-foreach cell [get_fanin -to [get_pins u_clock_reset/u_axi_clk_buf/A] -flat -only_cells] {
-  foreach pin [get_pins -of_objects $cell] {
-    if {[get_property $pin is_register_clock]} {
-      set divider [get_full_name $cell]
+# The dividers are clock generators and take no part in the skew rule: the divider register in front of the axi_clk
+# buffer, and the second divider register that runs in step with it and drives axi_clk_out (specification, Clocks and
+# modes). Both are clocked from a tap near the root on purpose.
+set dividers {}
+foreach {what pins} [list "u_clock_reset/u_axi_clk_buf" [get_pins -quiet u_clock_reset/u_axi_clk_buf/A] \
+                         "axi_clk_out" [get_ports -quiet axi_clk_out]] {
+  if {![llength $pins]} {
+    stop "$what not found"
+  }
+  set found ""
+  foreach cell [get_fanin -to $pins -flat -only_cells] {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin is_register_clock]} {
+        set found [get_full_name $cell]
+      }
     }
   }
-}
-if {$divider eq ""} {
-  stop "no divider register found in front of u_clock_reset/u_axi_clk_buf"
+  if {$found eq ""} {
+    stop "no divider register found in front of $what"
+  }
+  lappend dividers $found
 }
 
 set names {partition "partition registers" top "top registers on clk" axi "axi_clk registers"}
@@ -206,7 +216,7 @@ if {!$tree_built} {
   set times [dict create partition {} top {} axi {}]
   foreach pin [all_registers -clock_pins -clock clk] {
     set name [get_full_name $pin]
-    if {[string match $divider/* $name]} {
+    if {[lsearch -exact $dividers [file dirname $name]] >= 0} {
       continue
     }
     set group [expr {[regexp {^u_part[0-7]/} $name] ? "partition" : "top"}]

@@ -89,6 +89,17 @@ from = ["u_mbist_seq/fail_q_reg*"]
 gated_by = ["u_tap/u_done_sync/q_reg"]
 reason = "the fail bits are held while done is high, and the TAP captures them only while the synchronized done is high"
 
+[[crossing]]
+scheme = "static"
+from = ["u_part*.evt_burst"]
+to = ["u_sc_counters.increment_q_reg"]
+reason = "the partition ties evt_burst[1] low (its record queue lets out one record a cycle), so its view gives that pin no clock arc and nothing crosses; evt_burst[0] is timed on clk"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "the registers are 32-bit words at byte offsets, so the AXI4-Lite address bits 1:0 are ignored, as the interface states (Conventions)"
+
 [[allow]]
 what = "latch"
 names = ["scan_chain*_lockup*"]

@@ -13,31 +13,31 @@ The picture is the placed partition of the second routed run (`runs/part_route_2
 registers along the south edge, delay lines in the south-west, tracker and CRC in the east half, the record FIFO
 macros in the north-east column and the violation log on the west edge.
 
-**State.** The design is not signed off. RTL freeze is declared at commit 0d8c167: later RTL changes need a reason
-from a report, a review or a failing test. The partition is routed to GDS and passes 25 sign-off checks, with DRC,
-LVS, clocks and equivalence among them; it fails on IR drop (0.742% against 0.5%), a hold miss of 11.7 ps on one
-scan-chain head, 0.17 ps of setup on two endpoints and unbuffered scan outputs (`runs/part_route_2.rst`). The top
-is placed on the routed partition's views with its scripted clock trunk built, and is in global routing: the trace
-port packed beside the spine and a 24 um east margin took the overflow from 80,184 to 2,787 after five congestion
-iterations (`runs/top_route_1.rst`). It has no detailed route, GDS or sign-off run yet.
+**State.** The design is not signed off as a whole. RTL freeze is declared at commit 0d8c167: later RTL changes
+need a reason from a report, a review or a failing test. The partition is routed to GDS and `signoff run` passes on
+it whole (SIGNOFF PASS, 28 checks, `runs/part_route_4.rst`); its register clock skew, 64.2 ps, is over its 50 ps
+share of the hierarchy's 100 ps, which the command does not judge. The top was routed to GDS with no router
+violation on the previous partition views and signed off whole as a trial (`runs/top_route_2.rst`); the misses of
+that trial (unlisted byte-address bits and a constant crossing, the mirrored partitions' place in the GDS,
+test_mode's slew, test-mode hold on the AXI and front-end inputs, IR drop 2.13%) each have a change in the flow.
 Every miss is listed in `signoff/pending`.
 
 ## Targets and measured results
 
 | Target (specification) | Limit | Measured | Run or commit |
 |---|---|---|---|
-| Core clock, routed partition setup, every mode and corner | WNS >= 0 | -0.17 ps (func and mbist at SS, 2 endpoints) | partition route 2, `signoff run`, commit c0fe178 |
-| Hold, routed partition, every mode and corner | >= 0 | -11.7 ps at FF (scan_in[1] to one chain head) | partition route 2 |
-| Routed partition DRC, router violations, LVS | 0, 0, clean | 0, 0, clean | partition route 2 |
-| Partition clock latency, skew, port skew | 290 ps, 50 ps share, ASAP7 port rule | 230.9 ps, 65.2 ps, 18.9 ps | partition route 2 |
-| Clock pin slew at TT | <= 60 ps | partition 29.4 ps | partition route 2 |
-| Static IR drop | top 1.9%, partition 0.5% | partition 0.742%; top grid alone 1.38% with planned loads, on the earlier 531.79 um die | partition route 2 |
-| Partition power (sign-off workload, TT) | 30 mW planned | 42.3 mW, 24.5 mW of it in macros | partition route 2 |
-| Top, routed | setup and hold >= 0, no overflow | not routed: global-route overflow 2,787 after five congestion iterations, in the spine segment of column 3 | top route 1, `runs/top_route_1.rst` |
-| clk insertion, top port to register, SS | <= 595 ps | 450.1 ps at SS, 307.5 ps at FF (placement wiring estimate, partition views); 2,769 of 5,861 top registers outside 40 ps of the partitions' mean at SS, none at FF | top route 1, `flow/top_clock_report.tcl` |
-| clk skew through the hierarchy | <= 100 ps | not measured flat (flat timing not run) | open |
-| Throughput, partition | >= 500 bursts per 1000 cycles | 500 | partition route 2 (`bench`) |
-| Benches, coverage and mutants | every run passes; 90% lines and branches | partition: 15 bench items pass, lines 97.8%, branches 95.6%, mutants 90%; top: 12 runs pass, mutants 26/30 and 17/20 | partition route 2; `make test`, commit 6fda71d |
+| Core clock, routed partition setup, every mode and corner | WNS >= 0 | +1.62 ps; `signoff run` passes whole (SIGNOFF PASS, 28 checks) | partition route 4, `runs/part_route_4.rst` |
+| Hold, routed partition, every mode and corner | >= 0 | +4.33 ps | partition route 4 |
+| Routed partition DRC, router violations, LVS | 0, 0, clean | 0, 0, clean | partition route 4 |
+| Partition clock latency, skew, port skew | 290 ps, 50 ps share, ASAP7 port rule | 230.9 ps, 64.2 ps (over the share), 18.2 ps | partition route 4 |
+| Clock pin slew at TT | <= 60 ps | partition 31.8 ps | partition route 4 |
+| Static IR drop | top 1.9%, partition 0.5% | partition 0.394% VDD, 0.356% VSS; top 2.13% VDD, 1.99% VSS | partition route 4; top route 2 (trial) |
+| Partition power (sign-off workload, TT) | 30 mW planned | 42.3 mW (24.5 mW of it in macros at route 2) | partition route 4 |
+| Top, routed | setup and hold >= 0, no overflow | routed to GDS, global-route overflow 0, 0 router violations; trial sign-off: setup met, hold -16.7 ps at FF in shift and capture | top route 2 (trial on partition route 2 views), `runs/top_route_2.rst` |
+| clk insertion, top port to register, SS | <= 595 ps | 467.2 ps at SS, flat (`scripts/flat_timing.tcl`) | top route 2 (trial) |
+| clk skew through the hierarchy | <= 100 ps | 255.8 ps flat at SS counting the axi_clk_out divider register, 127.4 ps without it; partition registers 85.4 ps flat | top route 2 (trial) |
+| Throughput, partition | >= 500 bursts per 1000 cycles | 500 | partition route 4 (`bench`) |
+| Benches, coverage and mutants | every run passes; 90% lines and branches | partition: 15 bench items pass, lines 97.8%, branches 95.6%, mutants 90% (27 of 30), control 100%; top: 12 runs pass, mutants 26/30 and 17/20 | partition route 4; `make test`, commit 6fda71d |
 | Throughput, trace port | >= 4000 records per 1000 cycles | 4000 | top bench workload, commit 6fda71d |
 | Record latency, last beat to trace port | <= 12 cycles | 10 (worst over the tracking run) | top bench, commit 6fda71d |
 | SLVT share | <= 25% of instances per level | partition 4.6% routed, top netlist 9.4% | partition final report; `scripts/check_vt_share.py` |
