@@ -146,7 +146,8 @@ $(eval $(call stage_rule,$(TOP),scan,$(TOP)/gpl.odb,flow/scan_stitch.py,$(TOP_RU
 $(eval $(call stage_rule,$(TOP),place,$(TOP)/scan.odb,flow/top_place.tcl,$(TOP_RUN),$(OPENROAD),$(TOP_SDC) $(TOP_VIEWS)))
 TOP_REPAIR_VIEWS := $(TOP_VIEWS) $(PART)/dbc_part_FF.lib $(PART)/dbc_part_SS.clock $(PART)/dbc_part_FF.clock
 $(eval $(call stage_rule,$(TOP),cts,$(TOP)/place.odb,flow/top_cts.tcl,$(TOP_RUN),$(OPENROAD),flow/corners.tcl $(TOP_SDC) $(TOP_REPAIR_VIEWS)))
-$(eval $(call stage_rule,$(TOP),grt,$(TOP)/cts.odb,flow/grt.tcl,$(TOP_RUN),$(OPENROAD),flow/corners.tcl $(TOP_SDC) $(TOP_REPAIR_VIEWS)))
+# The top's global route places no delay cells of its own on hold endpoints (see flow/grt.tcl).
+$(eval $(call stage_rule,$(TOP),grt,$(TOP)/cts.odb,flow/grt.tcl,$(TOP_RUN) HOLD_DELAY_CELLS=0,$(OPENROAD),flow/corners.tcl $(TOP_SDC) $(TOP_REPAIR_VIEWS)))
 $(eval $(call stage_rule,$(TOP),route,$(TOP)/grt.odb,flow/route.tcl,$(TOP_RUN),$(OPENROAD),flow/corners.tcl $(TOP_REPAIR_VIEWS)))
 $(eval $(call stage_rule,$(TOP),final,$(TOP)/route.odb,flow/fill.tcl,$(TOP_RUN),$(OPENROAD),flow/corners.tcl $(TOP_REPAIR_VIEWS)))
 $(eval $(call timing_rule,$(TOP),$(TOP_RUN),$(TOP_SDC) $(TOP_VIEWS)))

@@ -37,78 +37,84 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 # the scan inputs); up to three rounds. Filled to 5 ps only, scan_in[2] to a chain head
 # still missed by 5.3 ps at sign-off (partition route 3), and flat timing reads hold inside a block a few ps worse
 # than the block alone.
-set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
-set hold_cells 0
-# Paths from an input port count from the clock's absolute latency, which grew after routing, so they are filled to
-# 25 ps: scan_in[2] to u_burst_track/u_record/restart_cycle_reg[5]/SI lost over 10 ps between here and sign-off.
-set watched {}
-foreach {from limit wanted} [list [all_inputs] 25.0 25.0 "" 10.0 15.0] {
-  set options [expr {$from eq "" ? {} : [list -from $from]}]
-  foreach path [find_timing_paths -path_delay min -corner FF -slack_max $limit -group_path_count 1000 \
-      -endpoint_path_count 1 {*}$options] {
-    set pin [get_property $path endpoint]
-    set name [get_full_name $pin]
-    if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} {
-      puts [format "hold endpoint %s left alone (%.1f ps): not a cell input" $name [get_property $path slack]]
-      continue
-    }
-    if {![dict exists $watched $name]} {
-      dict set watched $name $wanted
+# The top leaves this out (HOLD_DELAY_CELLS=0): there the rule took 1,065 endpoints in its first round, nearly all
+# front-end pins of the partitions, insert_buffer rerouted the dirty nets after every cell for over 30 minutes, and
+# with the insertions timed on placement parasitics the detailed placement after them crashed in the global router's
+# net update. The top's hold margin comes from its flow constraints instead.
+if {![info exists ::env(HOLD_DELAY_CELLS)] || $::env(HOLD_DELAY_CELLS)} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set hold_cells 0
+  # Paths from an input port count from the clock's absolute latency, which grew after routing, so they are filled to
+  # 25 ps: scan_in[2] to u_burst_track/u_record/restart_cycle_reg[5]/SI lost over 10 ps between here and sign-off.
+  set watched {}
+  foreach {from limit wanted} [list [all_inputs] 25.0 25.0 "" 10.0 15.0] {
+    set options [expr {$from eq "" ? {} : [list -from $from]}]
+    foreach path [find_timing_paths -path_delay min -corner FF -slack_max $limit -group_path_count 1000 \
+        -endpoint_path_count 1 {*}$options] {
+      set pin [get_property $path endpoint]
+      set name [get_full_name $pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} {
+        puts [format "hold endpoint %s left alone (%.1f ps): not a cell input" $name [get_property $path slack]]
+        continue
+      }
+      if {![dict exists $watched $name]} {
+        dict set watched $name $wanted
+      }
     }
   }
-}
-for {set round 1} {$round <= 3 && [llength $watched]} {incr round} {
-  set endpoints {}
-  dict for {name wanted} $watched {
-    set pin [get_pins $name]
-    set hold_paths [find_timing_paths -path_delay min -corner FF -to $pin]
-    set slack [expr {[llength $hold_paths] ? [get_property [lindex $hold_paths 0] slack] : 1e9}]
-    if {$slack >= $wanted} {
-      continue
-    }
-    set setup_paths [find_timing_paths -path_delay max -corner SS -to $pin]
-    set setup [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : 1e9}]
-    if {$setup < 45.0} {
-      puts [format "hold endpoint %s left alone (%.1f ps): setup %.1f ps leaves no room" $name $slack $setup]
-      continue
-    }
-    puts [format "hold endpoint %s at %.1f ps, setup %.1f ps: delay cell" $name $slack $setup]
-    lappend endpoints $pin
-  }
-  if {![llength $endpoints]} {
-    break
-  }
-  # insert_buffer appends a number to the names given. A delay cell costs setup at SS too: HB2 took 65 ps from
-  # scan_in[2] to u_burst_track/u_record/restart_cycle_reg[5]/SI, which had 50 ps. Each new cell is swapped for a
-  # faster one while setup at SS is left under 10 ps.
-  set inserted {}
-  foreach pin $endpoints {
-    set db_pin [sta::sta_to_db_pin $pin]
-    lassign [[$db_pin getInst] getLocation] x y
-    incr hold_cells
-    insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -load_pins $pin \
-      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-      -buffer_name hold_delay_$hold_cells -net_name hold_delay_net_$hold_cells
-    # The new cell drives the pin's net now.
-    lappend inserted $pin [[[$db_pin getNet] getFirstOutput] getInst]
-  }
-  estimate_parasitics -global_routing
-  foreach {pin inst} $inserted {
-    foreach faster {HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R} {
+  for {set round 1} {$round <= 3 && [llength $watched]} {incr round} {
+    set endpoints {}
+    dict for {name wanted} $watched {
+      set pin [get_pins $name]
+      set hold_paths [find_timing_paths -path_delay min -corner FF -to $pin]
+      set slack [expr {[llength $hold_paths] ? [get_property [lindex $hold_paths 0] slack] : 1e9}]
+      if {$slack >= $wanted} {
+        continue
+      }
       set setup_paths [find_timing_paths -path_delay max -corner SS -to $pin]
       set setup [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : 1e9}]
-      if {$setup >= 10.0} {
-        break
+      if {$setup < 45.0} {
+        puts [format "hold endpoint %s left alone (%.1f ps): setup %.1f ps leaves no room" $name $slack $setup]
+        continue
       }
-      puts [format "hold endpoint %s: setup %.1f ps with %s, swapped for %s" [get_full_name $pin] $setup \
-        [[$inst getMaster] getName] $faster]
-      replace_cell [get_cells [$inst getName]] $faster
-      estimate_parasitics -global_routing
+      puts [format "hold endpoint %s at %.1f ps, setup %.1f ps: delay cell" $name $slack $setup]
+      lappend endpoints $pin
+    }
+    if {![llength $endpoints]} {
+      break
+    }
+    # insert_buffer appends a number to the names given. A delay cell costs setup at SS too: HB2 took 65 ps from
+    # scan_in[2] to u_burst_track/u_record/restart_cycle_reg[5]/SI, which had 50 ps. Each new cell is swapped for a
+    # faster one while setup at SS is left under 10 ps.
+    set inserted {}
+    foreach pin $endpoints {
+      set db_pin [sta::sta_to_db_pin $pin]
+      lassign [[$db_pin getInst] getLocation] x y
+      incr hold_cells
+      insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -load_pins $pin \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name hold_delay_$hold_cells -net_name hold_delay_net_$hold_cells
+      # The new cell drives the pin's net now.
+      lappend inserted $pin [[[$db_pin getNet] getFirstOutput] getInst]
+    }
+    estimate_parasitics -global_routing
+    foreach {pin inst} $inserted {
+      foreach faster {HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R} {
+        set setup_paths [find_timing_paths -path_delay max -corner SS -to $pin]
+        set setup [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : 1e9}]
+        if {$setup >= 10.0} {
+          break
+        }
+        puts [format "hold endpoint %s: setup %.1f ps with %s, swapped for %s" [get_full_name $pin] $setup \
+          [[$inst getMaster] getName] $faster]
+        replace_cell [get_cells [$inst getName]] $faster
+        estimate_parasitics -global_routing
+      }
     }
   }
+  puts "hold endpoints: [dict size $watched] under their margin, $hold_cells delay cells"
 }
-puts "hold endpoints: [dict size $watched] under their margin, $hold_cells delay cells"
 global_route -start_incremental
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 global_route -end_incremental -congestion_report_file $build/reports/congestion_final.rpt

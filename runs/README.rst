@@ -22,6 +22,7 @@ top route 1              clock tree    +11.4 / not timed    0            +9.1 ps
 partition route 3        routed, GDS   +1.4 / +1.4 ps       0            -5.3 ps   0 grt     0     60.6%  6,912      ``part_route_3.rst``
 top route 2 (trial)      routed, GDS   met / met            0            -16.7 ps  0 grt     none  n/a    n/a        ``top_route_2.rst``
 partition route 4        routed, GDS   +1.6 / +1.6 ps       0            +4.3 ps   0 grt     0     60.7%  6,915      ``part_route_4.rst``
+top route 3              routed, GDS   +54.9 all modes      0            -1.7 ps   0 grt     0     74.4%  5,105      ``top_route_3.rst``
 ======================== ============= ==================== ============ ========= ========= ===== ====== ========== ======================
 
 The partition budgets that the constraints use are derived in ``budgets.rst``.
