@@ -85,7 +85,7 @@ endef
 # Each mode is timed in a session of its own, from the stage's database, at SS unless the name gives a corner
 # (reports/final.func.FF.rpt).
 define timing_rule
-$(1)/reports/%.rpt: $(1)/$$$$(word 1,$$$$(subst ., ,$$$$*)).odb flow/timing.tcl $(3)
+$(1)/reports/%.rpt: $(1)/$$$$(word 1,$$$$(subst ., ,$$$$*)).odb flow/timing.tcl flow/extract.tcl $(3)
 	@mkdir -p $$(@D)
 	@$(2) STAGE=$$(word 1,$$(subst ., ,$$*)) MODE=$$(word 2,$$(subst ., ,$$*)) CORNER=$$(or $$(word 3,$$(subst ., ,$$*)),SS) \
 	  SDC=constraints/$(notdir $(1))/$$(word 2,$$(subst ., ,$$*)).sdc \
@@ -103,13 +103,18 @@ $(eval $(call stage_rule,$(PART),pdn,$(PART)/floorplan.odb,flow/pdn.tcl,$(PART_R
 $(eval $(call stage_rule,$(PART),gpl,$(PART)/pdn.odb,flow/gpl.tcl,$(PART_RUN),$(OPENROAD),$(PART_SDC)))
 $(eval $(call stage_rule,$(PART),scan,$(PART)/gpl.odb,flow/scan_stitch.py,$(PART_RUN),$(OPENROAD_PYTHON),flow/session.py))
 $(eval $(call stage_rule,$(PART),place,$(PART)/scan.odb,flow/place.tcl,$(PART_RUN),$(OPENROAD),$(PART_SDC)))
-$(eval $(call stage_rule,$(PART),cts,$(PART)/place.odb,flow/cts.tcl,$(PART_RUN),$(OPENROAD),flow/corners.tcl $(PART_SDC)))
+$(eval $(call stage_rule,$(PART),cts,$(PART)/place.odb,flow/cts.tcl,$(PART_RUN),$(OPENROAD),flow/corners.tcl flow/balance.tcl $(PART_SDC)))
 $(eval $(call stage_rule,$(PART),grt,$(PART)/cts.odb,flow/grt.tcl,$(PART_RUN),$(OPENROAD),flow/corners.tcl $(PART_SDC)))
 $(eval $(call stage_rule,$(PART),route,$(PART)/grt.odb,flow/route.tcl,$(PART_RUN),$(OPENROAD),flow/corners.tcl))
-$(eval $(call stage_rule,$(PART),final,$(PART)/route.odb,flow/fill.tcl,$(PART_RUN),$(OPENROAD),flow/corners.tcl))
+$(eval $(call stage_rule,$(PART),eco,$(PART)/route.odb,flow/eco.tcl,$(PART_RUN),$(OPENROAD),flow/corners.tcl flow/extract.tcl $(PART_SDC)))
+$(eval $(call stage_rule,$(PART),final,$(PART)/eco.odb,flow/fill.tcl,$(PART_RUN),$(OPENROAD),flow/corners.tcl))
 $(eval $(call timing_rule,$(PART),$(PART_RUN),$(PART_SDC)))
 
-$(PART)/final.gds: $(PART)/final.odb flow/gds.py
+# The views and the GDS follow the content of the final database and of their scripts, not their dates.
+$(PART)/gds.stamp: $(PART)/final.odb FORCE
+	@$(STAMP) $@ $(PART)/final.odb $(PART)/final.def flow/gds.py
+
+$(PART)/final.gds: $(PART)/gds.stamp
 	$(PYTHON_EXE) flow/gds.py dbc_part $(PART)/final.def $@ > $(PART)/gds.log || { tail -20 $(PART)/gds.log; exit 1; }
 
 floorplan-part: $(PART)/floorplan.odb
@@ -123,7 +128,10 @@ route-part: $(foreach mode,$(MODES),$(PART)/reports/final.$(mode).rpt $(PART)/re
 # PARTITION VIEWS
 # The abstract LEF and one Liberty view per corner, each from a session with that corner alone. Each session also
 # writes the registers' clock arrivals (dbc_part_CORNER.clock), to which the top's trunk is balanced.
-$(PART)/dbc_part_%.lib: $(PART)/final.odb flow/abstract.tcl constraints/dbc_part/model.sdc | kit-$$*
+$(PART)/views.stamp: $(PART)/final.odb FORCE
+	@$(STAMP) $@ $(PART)/final.odb flow/abstract.tcl flow/extract.tcl constraints/dbc_part/model.sdc $(LAYOUT_INPUTS)
+
+$(PART)/dbc_part_%.lib: $(PART)/views.stamp | kit-$$*
 	@echo "$* view of the partition"
 	@LEVEL_DIR=$(PART) DESIGN=dbc_part MODEL_SDC=constraints/dbc_part/model.sdc CORNER=$* \
 	  $(OPENROAD) -log $(PART)/abstract_$*.log flow/abstract.tcl > /dev/null || { tail -20 $(PART)/abstract_$*.log; exit 1; }
@@ -134,25 +142,32 @@ abstract-part: $(PART)/dbc_part.lef $(foreach corner,$(CORNERS),$(PART)/dbc_part
 
 # TOP LAYOUT
 TOP_SDC := $(wildcard constraints/dbc_top/*.sdc)
+# The layout stages read the flow's constraints alone, so the mode files are not their inputs.
+TOP_FLOW_SDC := $(addprefix constraints/dbc_top/,flow.sdc clocks.sdc drive.sdc axi.sdc ports.sdc crossings.sdc)
 TOP_VIEWS := $(PART)/dbc_part.lef $(PART)/dbc_part_SS.lib
 TOP_RUN := LEVEL_DIR=$(TOP) TOP_LAYER=M7 PLACE_DENSITY=0.55 TIMING_DRIVEN=0 MAX_DISPLACEMENT="500 40" \
   SDC=constraints/dbc_top/flow.sdc \
   BLOCKS=$(PART)/dbc_part
 
-$(eval $(call stage_rule,$(TOP),floorplan,$(TOP)/synth.v $(TOP_VIEWS),flow/top_floorplan.py,$(TOP_RUN),$(OPENROAD_PYTHON),flow/pins.py flow/scan_swap.py flow/session.py $(TOP_SDC)))
-$(eval $(call stage_rule,$(TOP),pdn,$(TOP)/floorplan.odb,flow/top_pdn.tcl,$(TOP_RUN),$(OPENROAD),$(TOP_SDC) $(TOP_VIEWS)))
-$(eval $(call stage_rule,$(TOP),gpl,$(TOP)/pdn.odb,flow/gpl.tcl,$(TOP_RUN),$(OPENROAD),$(TOP_SDC) $(TOP_VIEWS)))
+$(eval $(call stage_rule,$(TOP),floorplan,$(TOP)/synth.v $(TOP_VIEWS),flow/top_floorplan.py,$(TOP_RUN),$(OPENROAD_PYTHON),flow/pins.py flow/scan_swap.py flow/session.py $(TOP_FLOW_SDC)))
+$(eval $(call stage_rule,$(TOP),pdn,$(TOP)/floorplan.odb,flow/top_pdn.tcl,$(TOP_RUN),$(OPENROAD),$(TOP_FLOW_SDC) $(TOP_VIEWS)))
+$(eval $(call stage_rule,$(TOP),gpl,$(TOP)/pdn.odb,flow/gpl.tcl,$(TOP_RUN),$(OPENROAD),$(TOP_FLOW_SDC) $(TOP_VIEWS)))
 $(eval $(call stage_rule,$(TOP),scan,$(TOP)/gpl.odb,flow/scan_stitch.py,$(TOP_RUN),$(OPENROAD_PYTHON),flow/session.py $(PART)/scan_chains.json))
-$(eval $(call stage_rule,$(TOP),place,$(TOP)/scan.odb,flow/top_place.tcl,$(TOP_RUN),$(OPENROAD),$(TOP_SDC) $(TOP_VIEWS)))
+$(eval $(call stage_rule,$(TOP),place,$(TOP)/scan.odb,flow/top_place.tcl,$(TOP_RUN),$(OPENROAD),flow/top_clock.tcl $(TOP_FLOW_SDC) $(TOP_VIEWS)))
 TOP_REPAIR_VIEWS := $(TOP_VIEWS) $(PART)/dbc_part_FF.lib $(PART)/dbc_part_SS.clock $(PART)/dbc_part_FF.clock
-$(eval $(call stage_rule,$(TOP),cts,$(TOP)/place.odb,flow/top_cts.tcl,$(TOP_RUN),$(OPENROAD),flow/corners.tcl $(TOP_SDC) $(TOP_REPAIR_VIEWS)))
-# The top's global route places no delay cells of its own on hold endpoints (see flow/grt.tcl).
-$(eval $(call stage_rule,$(TOP),grt,$(TOP)/cts.odb,flow/grt.tcl,$(TOP_RUN) HOLD_DELAY_CELLS=0,$(OPENROAD),flow/corners.tcl $(TOP_SDC) $(TOP_REPAIR_VIEWS)))
+$(eval $(call stage_rule,$(TOP),cts,$(TOP)/place.odb,flow/top_cts.tcl,$(TOP_RUN),$(OPENROAD),flow/corners.tcl flow/top_clock.tcl flow/balance.tcl $(TOP_FLOW_SDC) $(TOP_REPAIR_VIEWS)))
+# The top's global route places no delay cells of its own on hold endpoints and keeps a wider slew margin (see
+# flow/grt.tcl).
+$(eval $(call stage_rule,$(TOP),grt,$(TOP)/cts.odb,flow/grt.tcl,$(TOP_RUN) HOLD_DELAY_CELLS=0 SLEW_MARGIN=20,$(OPENROAD),flow/corners.tcl $(TOP_FLOW_SDC) $(TOP_REPAIR_VIEWS)))
 $(eval $(call stage_rule,$(TOP),route,$(TOP)/grt.odb,flow/route.tcl,$(TOP_RUN),$(OPENROAD),flow/corners.tcl $(TOP_REPAIR_VIEWS)))
-$(eval $(call stage_rule,$(TOP),final,$(TOP)/route.odb,flow/fill.tcl,$(TOP_RUN),$(OPENROAD),flow/corners.tcl $(TOP_REPAIR_VIEWS)))
+$(eval $(call stage_rule,$(TOP),eco,$(TOP)/route.odb,flow/eco.tcl,$(TOP_RUN),$(OPENROAD),flow/corners.tcl flow/extract.tcl $(TOP_FLOW_SDC) $(TOP_REPAIR_VIEWS)))
+$(eval $(call stage_rule,$(TOP),final,$(TOP)/eco.odb,flow/fill.tcl,$(TOP_RUN),$(OPENROAD),flow/corners.tcl $(TOP_REPAIR_VIEWS)))
 $(eval $(call timing_rule,$(TOP),$(TOP_RUN),$(TOP_SDC) $(TOP_VIEWS)))
 
-$(TOP)/final.gds: $(TOP)/final.odb flow/gds.py $(PART)/dbc_part.lef $(PART)/final.gds
+$(TOP)/gds.stamp: $(TOP)/final.odb $(PART)/dbc_part.lef $(PART)/final.gds FORCE
+	@$(STAMP) $@ $(TOP)/final.odb $(TOP)/final.def flow/gds.py $(PART)/dbc_part.lef $(PART)/final.gds
+
+$(TOP)/final.gds: $(TOP)/gds.stamp
 	$(PYTHON_EXE) flow/gds.py dbc_top $(TOP)/final.def $@ $(PART)/dbc_part.lef $(PART)/final.gds > $(TOP)/gds.log \
 	  || { tail -20 $(TOP)/gds.log; exit 1; }
 
@@ -177,63 +192,76 @@ route-top: $(foreach mode,$(MODES),$(TOP)/reports/final.$(mode).rpt $(TOP)/repor
 
 # HAND-OFF
 # What chip integration takes from each level, all from its final database: GDS, abstract LEF, Liberty at every
-# corner, netlist, SPEF, the SDC of each mode and the pin order. Every file lands in build/handoff/LEVEL.
-HANDOFF := build/handoff
-HANDOFF_INPUTS := flow/handoff.tcl flow/pin_order.py flow/session.py $(LAYOUT_INPUTS)
+# corner, netlist, SPEF, the SDC of each mode, the pin order and the chain definitions. Every file lands in
+# $(HANDOFF)/LEVEL and is listed with its hash in $(HANDOFF)/handoff.list.
+HANDOFF ?= build/handoff
 
-# The top's own views are for the chip team alone. The top has no model SDC, so they are written from the functional
-# mode. They therefore carry the clock port's driving cell in every arc and have no scan arcs, and the AXI4-Lite
-# ports, which are timed against a clock generated inside the top, get no arcs at all.
+# The top has no model SDC, so its own views are written from the functional mode. They therefore carry the clock
+# port's driving cell in every arc and have no scan arcs, and the AXI4-Lite ports, which are timed against a clock
+# generated inside the top, get no arcs at all. These views are for the chip team alone.
 TOP_MODEL_SDC := constraints/dbc_top/func.sdc
 
-$(TOP)/dbc_top_%.lib: $(TOP)/final.odb flow/abstract.tcl $(TOP_SDC) $(PART)/dbc_part.lef $(PART)/dbc_part_%.lib | kit-$$*
-	@echo "$* view of the top"
-	@LEVEL_DIR=$(TOP) DESIGN=dbc_top MODEL_SDC=$(TOP_MODEL_SDC) BLOCKS=$(PART)/dbc_part CORNER=$* \
-	  $(OPENROAD) -log $(TOP)/abstract_$*.log flow/abstract.tcl > /dev/null || { tail -20 $(TOP)/abstract_$*.log; exit 1; }
-$(TOP)/dbc_top.lef: $(TOP)/dbc_top_SS.lib
+# The hand-off reads each level's final database as it stands and never rebuilds it, so route-part and route-top
+# come first. The stamp follows the content of that database and of the chain file, not their dates.
+# Arguments: level folder, design, model SDC, the partition's hand-off views, chain options
+define handoff_rule
+$(HANDOFF)/$(2)/handoff.stamp: FORCE
+	@$$(STAMP) $$@ $(1)/final.odb $(1)/final.def $(1)/scan_chains.json
 
-abstract-top: $(TOP)/dbc_top.lef $(foreach corner,$(CORNERS),$(TOP)/dbc_top_$(corner).lib)
+# GDS
+$(HANDOFF)/$(2)/$(2).gds: $(HANDOFF)/$(2)/handoff.stamp flow/gds.py $(if $(4),$(4).lef $(4).gds)
+	@echo "GDS of $(2)"
+	@$$(PYTHON_EXE) flow/gds.py $(2) $(1)/final.def $$@ $(if $(4),$(4).lef $(4).gds) > $(HANDOFF)/$(2)/gds.log \
+	  || { tail -20 $(HANDOFF)/$(2)/gds.log; exit 1; }
 
+# ABSTRACT AND LIBERTY
+# flow/abstract.tcl writes beside the database it reads, so the hand-off folder holds a link to the final database.
+$(HANDOFF)/$(2)/$(2)_%.lib: $(HANDOFF)/$(2)/handoff.stamp flow/abstract.tcl flow/extract.tcl $(3) $(if $(4),$(4).lef $(4)_%.lib) | kit-$$$$*
+	@echo "$$* view of $(2)"
+	@ln -sfn $(abspath $(1)/final.odb) $(HANDOFF)/$(2)/final.odb
+	@LEVEL_DIR=$(HANDOFF)/$(2) DESIGN=$(2) MODEL_SDC=$(3) CORNER=$$* BLOCKS="$(4)" \
+	  $$(OPENROAD) -log $(HANDOFF)/$(2)/abstract_$$*.log flow/abstract.tcl > /dev/null \
+	  || { tail -20 $(HANDOFF)/$(2)/abstract_$$*.log; exit 1; }
+$(HANDOFF)/$(2)/$(2).lef: $(HANDOFF)/$(2)/$(2)_SS.lib
+
+# NETLIST, SPEF AND MODE SDC
 # The netlist and the SPEF come from the functional session. Each mode's SDC is read on the extracted layout and
 # written out whole, in a session of its own.
-define handoff_rule
-$(HANDOFF)/$(2)/handoff.stamp: $(1)/final.odb FORCE
-	@$$(STAMP) $$@ $(1)/final.odb $$(HANDOFF_INPUTS) $$(wildcard constraints/$(2)/*.sdc) $(4) -- $(3)
-
-$(HANDOFF)/$(2)/$(2).%.sdc: $(HANDOFF)/$(2)/handoff.stamp | kit-SS
-	@echo "hand-off of $(2) in $$* mode"
-	@LEVEL_DIR=$(1) DESIGN=$(2) OUT_DIR=$(HANDOFF)/$(2) MODE=$$* $(3) \
+$(HANDOFF)/$(2)/$(2).%.sdc: $(HANDOFF)/$(2)/handoff.stamp flow/handoff.tcl flow/extract.tcl $$(wildcard constraints/$(2)/*.sdc) \
+  $(if $(4),$(4).lef $(4)_SS.lib) | kit-SS
+	@echo "$$* mode of $(2)"
+	@LEVEL_DIR=$(1) DESIGN=$(2) OUT_DIR=$(HANDOFF)/$(2) MODE=$$* BLOCKS="$(4)" \
 	  $$(OPENROAD) -log $(HANDOFF)/$(2)/$$*.log flow/handoff.tcl > /dev/null || { tail -20 $(HANDOFF)/$(2)/$$*.log; exit 1; }
 $(HANDOFF)/$(2)/$(2).v $(HANDOFF)/$(2)/$(2).spef: $(HANDOFF)/$(2)/$(2).func.sdc
 
-$(HANDOFF)/$(2)/$(2).pins: $(HANDOFF)/$(2)/handoff.stamp
+# PIN ORDER
+$(HANDOFF)/$(2)/$(2).pins: $(HANDOFF)/$(2)/handoff.stamp flow/pin_order.py flow/session.py
 	@LEVEL_DIR=$(1) DESIGN=$(2) OUT_DIR=$(HANDOFF)/$(2) \
 	  $$(OPENROAD_PYTHON) -log $(HANDOFF)/$(2)/pins.log flow/pin_order.py > $(HANDOFF)/$(2)/pins.txt \
 	  || { tail -20 $(HANDOFF)/$(2)/pins.log; exit 1; }
 	@grep '^$(2):' $(HANDOFF)/$(2)/pins.txt
 
-$(HANDOFF)/$(2)/$(2).gds: $(1)/final.gds
-	@mkdir -p $$(@D)
-	cp $$< $$@
-
-$(HANDOFF)/$(2)/$(2).lef: $(1)/$(2).lef
-	@mkdir -p $$(@D)
-	cp $$< $$@
-
-$(foreach corner,$(CORNERS),$(HANDOFF)/$(2)/$(2)_$(corner).lib): $(HANDOFF)/$(2)/%: $(1)/%
-	@mkdir -p $$(@D)
-	cp $$< $$@
+# CHAIN DEFINITIONS
+$(HANDOFF)/$(2)/$(2).chains: $(HANDOFF)/$(2)/$(2).v $(1)/scan_chains.json flow/chain_defs.py $(filter-out --%,$(5))
+	python3 flow/chain_defs.py $(1)/scan_chains.json $(HANDOFF)/$(2)/$(2).v $(5) --out $$@
 
 handoff_$(2) := $(addprefix $(HANDOFF)/$(2)/$(2),.gds .lef $(foreach corner,$(CORNERS),_$(corner).lib) .v .spef \
-  $(foreach mode,$(MODES),.$(mode).sdc) .pins)
+  $(foreach mode,$(MODES),.$(mode).sdc) .pins .chains)
 endef
 
-$(eval $(call handoff_rule,$(PART),dbc_part,,))
-$(eval $(call handoff_rule,$(TOP),dbc_top,BLOCKS=$(PART)/dbc_part,$(TOP_VIEWS)))
+HANDOFF_PART := $(HANDOFF)/dbc_part/dbc_part
+$(eval $(call handoff_rule,$(PART),dbc_part,constraints/dbc_part/model.sdc,,))
+$(eval $(call handoff_rule,$(TOP),dbc_top,$(TOP_MODEL_SDC),$(HANDOFF_PART),\
+  --partition $(PART)/scan_chains.json $(HANDOFF_PART).v))
 
+# The listing names every file with its size and SHA-256, relative to $(HANDOFF).
+$(HANDOFF)/handoff.list: $(handoff_dbc_part) $(handoff_dbc_top) flow/handoff_list.py
+	python3 flow/handoff_list.py $(HANDOFF) $(patsubst $(HANDOFF)/%,%,$(handoff_dbc_part) $(handoff_dbc_top))
+
+abstract-top: $(HANDOFF)/dbc_top/dbc_top.lef $(foreach corner,$(CORNERS),$(HANDOFF)/dbc_top/dbc_top_$(corner).lib)
 handoff-part: $(handoff_dbc_part)
 handoff-top: $(handoff_dbc_top)
-handoff: handoff-part handoff-top
+handoff: $(HANDOFF)/handoff.list
 
 # PICTURES
 # A placed level drawn by unit, with klayout's Python module.
@@ -280,10 +308,10 @@ PART_FINAL ?= build/signoff/dbc_part/layout/final.v
 TOP_FINAL ?= build/signoff/dbc_top/layout/final.v
 
 .PHONY: own-checks check-floorplan check-floorplan-top check-floorplan-faults check-vt reset-sim reset-sim-broken \
-	shift-sim shift-sim-part shift-sim-top shift-sim-cut mbist-sim flat-timing
+	reset-sim-final shift-sim shift-sim-part shift-sim-top shift-sim-cut mbist-sim flat-timing
 
-own-checks: check-floorplan-top check-floorplan-faults check-vt reset-sim reset-sim-broken shift-sim shift-sim-cut \
-	mbist-sim flat-timing
+own-checks: check-floorplan-top check-floorplan-faults check-vt reset-sim reset-sim-broken reset-sim-final shift-sim \
+	shift-sim-cut mbist-sim flat-timing
 
 # FLOORPLAN AND CHAINS
 # CI checks the partition alone after stitching, as it places no top. Both levels are checked once legalized.
@@ -302,26 +330,35 @@ check-vt: $(PART)/gpl.odb $(TOP)/synth.v
 
 # RESET
 reset-sim:
-	THREADS=$(CHECK_THREADS) scripts/reset_sim.sh all
+	OUT_DIR=$(CHECKS)/reset THREADS=$(CHECK_THREADS) scripts/reset_sim.sh all
 
 reset-sim-broken:
-	scripts/reset_sim.sh broken
+	OUT_DIR=$(CHECKS)/reset scripts/reset_sim.sh broken
 
 # FINAL NETLISTS
 # These read the netlists that sign-off writes from the routed levels and fail while those are missing.
+PART_CHAINS ?= $(PART)/scan_chains.json
+TOP_CHAINS ?= $(TOP)/scan_chains.json
+PART_LEF ?= $(PART)/dbc_part.lef
+
+reset-sim-final:
+	PART_NETLIST=$(PART_FINAL) TOP_NETLIST=$(TOP_FINAL) OUT_DIR=$(CHECKS)/reset_final scripts/reset_sim.sh broken
+	PART_NETLIST=$(PART_FINAL) TOP_NETLIST=$(TOP_FINAL) OUT_DIR=$(CHECKS)/reset_final THREADS=$(CHECK_THREADS) \
+	  RUN_LIMIT=2400 scripts/reset_sim.sh all
+
 shift-sim: shift-sim-part shift-sim-top
 
 shift-sim-part:
-	python3 scripts/scan_shift_sim.py $(PART_FINAL) --chains $(PART)/scan_chains.json --work $(CHECKS)/shift_part
+	python3 scripts/scan_shift_sim.py $(PART_FINAL) --chains $(PART_CHAINS) --work $(CHECKS)/shift_part
 
 shift-sim-top:
-	python3 scripts/scan_shift_sim.py $(TOP_FINAL) --chains $(TOP)/scan_chains.json --partition $(PART_FINAL) \
-	  --partition-chains $(PART)/scan_chains.json --lef $(PART)/dbc_part.lef --flat --work $(CHECKS)/shift_top
+	python3 scripts/scan_shift_sim.py $(TOP_FINAL) --chains $(TOP_CHAINS) --partition $(PART_FINAL) \
+	  --partition-chains $(PART_CHAINS) --lef $(PART_LEF) --flat --work $(CHECKS)/shift_top
 
 # A flop with its scan input left open must fail its own chain alone.
 shift-sim-cut:
 	@mkdir -p $(CHECKS)
-	-python3 scripts/scan_shift_sim.py $(PART_FINAL) --chains $(PART)/scan_chains.json --cut 1:1500 \
+	-python3 scripts/scan_shift_sim.py $(PART_FINAL) --chains $(PART_CHAINS) --cut 1:1500 \
 	  --work $(CHECKS)/shift_cut > $(CHECKS)/shift_cut.txt
 	grep '^FAIL  chain 1:' $(CHECKS)/shift_cut.txt
 	grep '^FAIL  dbc_part: 3 of 4 chains shift' $(CHECKS)/shift_cut.txt
@@ -329,9 +366,16 @@ shift-sim-cut:
 mbist-sim:
 	PART_NETLIST=$(PART_FINAL) TOP_NETLIST=$(TOP_FINAL) OUT_DIR=$(CHECKS)/mbist scripts/mbist_sim.sh
 
-# Each level's SPEF for the corner is read from build/signoff too.
-flat-timing-%: | kit-$$*
-	CORNER=$* TOP_NETLIST=$(TOP_FINAL) PART_NETLIST=$(PART_FINAL) OUT_DIR=$(CHECKS)/flat_timing \
-	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl
+# Each level's SPEF for the corner is read from build/signoff too. Each mode is timed in a session of its own, one
+# after the other, and the corner fails when any mode does.
+FLAT_MODES ?= $(MODES)
+FLAT_TIMING_DIR ?= $(CHECKS)/flat_timing
 
-flat-timing: flat-timing-SS flat-timing-FF
+flat-timing-%: | kit-$$*
+	status=0; for mode in $(FLAT_MODES); do \
+	  MODE=$$mode CORNER=$* TOP_NETLIST=$(TOP_FINAL) PART_NETLIST=$(PART_FINAL) OUT_DIR=$(FLAT_TIMING_DIR) \
+	    sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl || status=1; \
+	done; exit $$status
+
+flat-timing:
+	status=0; for corner in SS FF; do $(MAKE) --no-print-directory flat-timing-$$corner || status=1; done; exit $$status

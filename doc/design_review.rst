@@ -3,8 +3,17 @@ Design review
 
 The plan was read against the requirements before design work, in three independent passes: ordinary operation;
 limits, errors and mode changes; and the budgets. A second reading of the plan and the requirements added the cases
-S1 to S5. Every finding below was worked through with a concrete case, and the plan was changed. The last column
-names the run or check that covers it; bench runs are written as ``part:NAME`` and ``top:NAME``.
+S1 to S5. Every finding below was worked through with a concrete case, and the plan was changed.
+
+Later work found more faults in the architecture, the floorplan and the budgets. They are listed as L1 to L12, each
+with the run that showed it. Three of them (L7, L8, L10) are still open.
+
+The last column names the run or check that covers each finding. Bench runs are written as ``part:NAME`` and
+``top:NAME`` (the benches' own test names), the project's own checks by their make target, and flow runs by their name
+in the run table.
+
+Plan review
+-----------
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +31,8 @@ names the run or check that covers it; bench runs are written as ``part:NAME`` a
        the records and overflows the FIFOs.
      - Inside a train, burst k+1 starts 16 UI after burst k and takes the next expected slot. The preamble is searched
        for only after a gap.
-     - part:workload, part:gaps, top:workload, Murphi models
+     - part:workload, part:gaps, part:tracker, top:workload, top:tracking, ``make model`` (message and pipeline
+       models)
    * - R2
      - high
      - An AXI read of a partition register is in the fabric when rst_n asserts. Its acknowledge never comes and the
@@ -30,13 +40,14 @@ names the run or check that covers it; bench runs are written as ``part:NAME`` a
        access after reset can reach a partition that is still in its registered reset.
      - Core reset ends outstanding core transfers with SLVERR. Requests are tagged and stale acknowledges dropped. New
        core accesses wait for every partition's cfg_ready.
-     - top:reset_core, top:reset_axi, part:reset
+     - top:reset_core, top:reset_axi, part:reset (reset mid-access, first access after it), ``make reset-sim``
+       (core and axi cases)
    * - R3
      - high
      - The axi_clk divider has no legal reset. On rst_n it would stop the host's clock, and without any reset the
        four-state simulation leaves axi_clk unknown.
      - The divider is reset only while both resets are asserted, each synchronized on clk.
-     - top:reset_core, top:reset_both, four-state reset simulation
+     - top:reset_core, top:reset_both, ``make reset-sim`` (power_up and joint cases)
    * - R4
      - medium
      - At the 2:1 clock ratio a request launched from an axi_clk register is high for two clk cycles, which issues a
@@ -56,14 +67,15 @@ names the run or check that covers it; bench runs are written as ``part:NAME`` a
      - A broadcast March C- over 128 addresses wraps on the 64-word macro. Address 64 reads word 0, already written
        with the other value, so all eight violation-log macros fail on a good die.
      - Collars block accesses and compares beyond their macro's depth.
-     - part:mbist, top:mbist, MBIST simulation on the final netlists
+     - part:mbist, top:mbist, ``make mbist-sim`` on the final netlists of top route 3 (all 24 pass, a fault in
+       u_part5.u_viol_log fails bit 17 alone)
    * - R7
      - medium
      - With the MBIST enable as a raw tck register bit, a trst_n in mid-run tears macro writes at 1 GHz, and MBIST
        during traffic lets records carry March data with rec_valid high.
      - The start is synchronized into clk, the sequencer owns the enable and changes it between elements only, and
        the partitions flush FIFO and log and hold rec_valid low while it is set.
-     - top:mbist (trst_n mid-run, traffic around the run), part:mbist
+     - top:mbist (traffic before and during the run, a second run stopped by trst_n), part:mbist
    * - R8
      - medium
      - A 64-bit log entry is read as two 32-bit words while the log wraps every 256 cycles, so the halves can come
@@ -76,26 +88,28 @@ names the run or check that covers it; bench runs are written as ``part:NAME`` a
      - One lane-assignment point at the east end brings all eight 130-bit streams through the spine: about 990 wires
        cross the cut between columns 2 and 3, 118% of the M4 and M6 tracks of a 23 um spine.
      - One lane per column, merged in that column's spine segment. A partition aspect of 1.1 gives a 37 um spine.
-     - top global-route congestion map and layout picture
+     - top route 2 and top route 3 (global route without overflow), ``make picture-top``
    * - R10
      - high
      - At about 2.4 W/mm2 with VDD and VSS bumps alternating on 50 um, the top's drop is near 4% against a 1.6% share,
        while the partition's own drop is near 0.2%.
      - The split is top 1.9% and partition 0.5% (2.4% at peak). The M8/M9 mesh is sized from a static IR run of the
        top alone with the real bump map.
-     - top and partition IR runs
+     - top IR run (*Static IR drop of the top*), sign-off ir at partition route 4 (0.394%). The top's share is not
+       yet covered with the partitions' current (L7).
    * - R11
      - medium
      - With the divider register as an ordinary sink at the mean arrival, the AXI registers come 240 ps later
        (clock-to-output, buffer, mux and tree), outside the skew window and near the insertion cap.
      - The divider is clocked from a tap near the trunk root and is exempt from the register skew rule. The axi_clk
        branch has its own insertion row.
-     - flat timing script (insertion and skew of the axi_clk registers at SS and FF)
+     - ``make flat-timing`` on top route 3: the axi_clk registers lie 33.9 ps (SS) and 34.4 ps (FF) from the
+       partitions' mean, within 40 ps
    * - R12
      - medium
      - Three macros in one column are 95.2 um tall in a 94 to 97 um core, which leaves under 2 um for halos and margins.
      - The FIFO pair alone forms the column (67.2 um), and the 64x64 stands apart.
-     - floorplan check
+     - ``make check-floorplan`` in CI, ``make check-floorplan-top`` (83 of 83 items on top route 3)
    * - S1
      - high
      - Both resets stop axi_clk. The AXI registers have synchronous resets, so they see no edge during the reset, and
@@ -105,7 +119,7 @@ names the run or check that covers it; bench runs are written as ``part:NAME`` a
        high, so the AXI registers take the reset on an axi_clk edge, while axi_clk_out comes from a second register in
        step with it and stops low. A clk counter, set during the joint reset, holds the AXI domain in reset for at
        least four axi_clk edges after the divider restarts.
-     - top:reset_both, four-state reset simulation
+     - top:reset_both, ``make reset-sim`` (power_up and joint cases)
    * - S2
      - medium
      - Two partitions share a lane. The trace port has one valid bit per lane, so the lane narrows a record's source
@@ -120,7 +134,7 @@ names the run or check that covers it; bench runs are written as ``part:NAME`` a
        missing.
      - A burst whose expected start is less than G UI (TRACK.gap, reset 5) after the end of the previous one is
        started at its expected slot plus the tracked offset, without a preamble search.
-     - part:gaps, Murphi message model
+     - part:gaps, ``make model`` (message model)
    * - S4
      - medium
      - Case analysis on the MBIST enable in func removes every path from it at 1 GHz. The enable still switches on the
@@ -128,7 +142,7 @@ names the run or check that covers it; bench runs are written as ``part:NAME`` a
        one entry while sign-off stays clean.
      - No case value on the MBIST enable in func at either level, so all its paths are timed at 1.0 ns. The mbist
        mode keeps its case value on the sequencer's enable register.
-     - func SDC of both levels, timing sign-off
+     - func SDC of both levels, sign-off setup at partition route 4 (+1.62 ps) and top route 3 (+54.9 ps)
    * - S5
      - medium
      - One read can break the rank-to-rank, write-to-read and ODT checks in one cycle, and two offending commands can
@@ -137,3 +151,108 @@ names the run or check that covers it; bench runs are written as ``part:NAME`` a
      - One log entry per offending command, with a bit for each failed check, queued in command order in four
        entries ahead of the macro. Entries that find the queue full or the log frozen are counted in VLOG_MISSED.
      - part:turn, part:vlog
+
+Later findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 40 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - medium
+     - The partition synthesized to 32,087 cells at DELAY_DEPTH 20 and 36,503 at 32, so no depth in the accepted
+       range comes near the planned 26,000 instances (about 33,500 placed even at 20).
+     - DELAY_DEPTH 20, the nearest, and the planned size corrected to 37,000 instances instead of cutting function.
+     - partition sizing (``make size-part``)
+   * - L2
+     - high
+     - trig_stop selected the violation log's missed count into a 33-bit add and saturation in the same cycle, -168.6
+       ps against its 400 ps port budget. mbist_en gated rec_valid after its register, a port-to-port path with 70 ps
+       left between the two budgets (-56.1 ps).
+     - trig_stop is registered at the partition input, and rec_valid leaves its register directly.
+     - partition placement 1 and 2, sign-off setup at partition route 4
+   * - L3
+     - high
+     - The mbist_en port, with its 400 ps budget, enabled the 32-bit drop and missed counters in the same cycle:
+       -192.5 ps and -149.8 ps.
+     - The record FIFO and the violation log follow mbist_en one cycle late through a register of their own, and
+       that register also masks rec_valid.
+     - partition placement 3 (+6.1 ps), sign-off setup at partition route 4
+   * - L4
+     - high
+     - The AXI outputs were gated by a clk register, so their paths started at a clk edge in the middle of the axi_clk
+       cycle and had 1,000 - 900 - 30 ps: -57.2 to -87.4 ps.
+     - Every AXI output comes straight from an axi_clk register.
+     - top placement 1, sign-off setup at top route 3 (+54.9 ps in every mode and corner)
+   * - L5
+     - high
+     - With the trace pins spread along the east edge and a 12 um east margin, the output stage filled the margin and
+       the lanes fanned out over the east partitions, where the top has only M7: global route overflowed by 80,184,
+       then 42,725 and 2,787 as the pins were packed.
+     - Trace pins packed at 0.144 um beside the spine, the output stage within 45 um of the spine's centre, a 24 um
+       east margin, and each lane's region holding the fan-in cone of its registers.
+     - top route 1, top route 2 and top route 3 (global route without overflow)
+   * - L6
+     - high
+     - The routed partition dropped 1.14% and then 0.742% against its 0.5% share, at the violation-log macro. Its
+       current enters through the macro's M4 pins, which the M5 straps met only every 5.4 um and then 2.7 um.
+     - M5 straps at 2.7 um, and a macro grid of M5 straps at 0.9 um over each register file, joined to its M4
+       stripes.
+     - sign-off ir at partition route 4 (0.394% VDD, 0.356% VSS)
+   * - L7
+     - high
+     - With 42.3 mW in every partition and M7 straps at 5.4 um, the top dropped 2.13% on VDD and 1.99% on VSS at the
+       middle of a partition, over its 1.9% share (top route 2).
+     - M7 straps at 2.7 um. Open: the sign-off of top route 3 gave the partitions no power (its analysis totals
+       11.4 mW) and read 0.374%, so the fix is not yet measured with their current.
+     - none yet; a whole top sign-off in which the levels check passes
+   * - L8
+     - high
+     - The top's trunk was balanced to the midpoint of the partition view's clock paths (390.5 ps at SS), while the
+       partition registers arrive at a flat mean of 432.9 ps, and they spread 85.4 ps flat against their 50 ps share
+       (top route 2).
+     - The partition's view sessions write the registers' own mean arrival, the trunk is balanced to it (411.4 ps),
+       and the dividers are left out of the skew. Open: after that change, top route 3 still reads 120.6 ps of skew
+       through the hierarchy at SS (limit 100 ps), partition registers spread over 94.3 ps, and top registers up to
+       80.7 ps before the partitions' mean (window 40 ps).
+     - ``make flat-timing`` (top route 2, top route 3)
+   * - L9
+     - medium
+     - The core reset register stood beside its synchronizer in the west margin, and its reset reached the east end
+       of the spine through over 1 ns of buffered wire: -140.5 ps at the clock tree.
+     - core_reset and part_rst_n stand in a 10 um region at the spine's centre.
+     - top route 2 (+12.8 ps at the clock tree), sign-off setup at top route 3
+   * - L10
+     - medium
+     - Scan inputs on the west edge reach chain heads in u_part7, in the north-east corner, at speed in the functional
+       mode. Each level meets its own budget (400 ps at the top, 750 ps at the partition), yet flat setup of
+       scan_in[29:31] is -25.0, -9.7 and -3.8 ps at SS, so the split does not cover that distance.
+     - none yet
+     - ``make flat-timing`` (top route 3)
+   * - L11
+     - medium
+     - Case analysis in the flow's constraints held scan_en and test_mode constant, so repair never buffered them:
+       8,848 scan-enable pins over the slew limit in the partition (partition route 1) and test_mode at 1.27 ns in
+       the top (top route 2).
+     - The flow reads constraints of its own, the functional mode with scan_en free, and the top's first electrical
+       repair runs with test_mode free.
+     - sign-off electrical at partition route 4. At top route 3 electrical still fails on 27 pins (up to 344.5 ps)
+       and on the scan outputs.
+   * - L12
+     - medium
+     - The test modes take every input at clk's mean arrival with no minimum delay and put the AXI registers on clk,
+       which the functional constraints of the flow never showed to repair: hold missed on 174 endpoints in shift and
+       capture at FF, by up to 16.7 ps (top route 2).
+     - The flow gives the front-end and trace inputs the test modes' minimum delay of zero and the AXI inputs 40 ps
+       less than the functional minimum, and keeps 7 ps more hold uncertainty than sign-off.
+     - sign-off hold at top route 3 (one endpoint left, -1.7 ps on a counter's scan path in every mode)
+
+The other misses of top route 3 are faults of the implementation, not of the design: clock pin slew on six counter
+registers (87.4 ps at TT against 60 ps), scan outputs driven straight by their test_mode gates, and the levels check.
+They stand in the sign-off pending list with the partition's register skew and the surviving mutants.

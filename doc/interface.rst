@@ -45,7 +45,8 @@ Port               Dir   Width Function
 ``cfg_rdata``      out   32    Read data, valid in the ``cfg_ack`` cycle, zero for writes
 ``cfg_ready``      out   1     The partition accepts configuration requests
 ``evt_cmd``        out   3     Commands decoded in the cycle (0 to 4)
-``evt_burst``      out   2     Records made in the cycle (0 to 2)
+``evt_burst``      out   2     Records made in the cycle. The tracker lets out one record a cycle, so bit 1
+                               is tied low
 ``evt_viol``       out   2     Offending column commands found in the cycle (0 to 2)
 ``evt_drop``       out   2     Records dropped in the cycle (0 to 2)
 ``evt_err``        out   1     A record with status MISSING or ORPHAN was made in the cycle
@@ -70,7 +71,9 @@ Partition reset
 ``rst_n`` is registered once more inside the partition. While that registered reset is asserted, every register of the
 partition is cleared or set to its reset value, ``rec_valid``, ``cfg_ack``, ``cfg_ready``, every ``evt_*`` output and
 ``mbist_fail`` are low, and requests are not accepted. ``cfg_ready`` rises in the second cycle after the first cycle in
-which ``rst_n`` is high at the pin. A request that is outstanding when ``rst_n`` falls is never acknowledged. The
+which ``rst_n`` is high at the pin. A request at the pin in any cycle from the first in which ``rst_n`` is low to the
+first in which it is high again is dropped without an acknowledge. A request in the cycle after that is taken, one
+cycle before ``cfg_ready`` rises. A request that is outstanding when ``rst_n`` falls is never acknowledged. The
 record FIFO and the violation log are empty after reset. The macros keep their contents, but nothing reads them
 before it has been written again.
 
@@ -268,13 +271,16 @@ Bits      Field    Meaning
 ========= ======== ==========================================================================================
 
 A read of VLOG_LO[i] returns the low word of entry i and latches the entry's high word, which the next read of
-VLOG_HI returns. A read of an entry in the same cycle as the checker writes it returns the old entry.
+VLOG_HI returns. A read of an entry in the same cycle as the checker writes it returns the old entry, which is zero
+while the log has not yet wrapped onto that entry. An entry that has not been written since reset or MBIST reads as
+zero, and so does the high word latched from it. VLOG_HI reads zero after reset and after MBIST.
 
 Partition registers
 -------------------
 
 Offsets are bytes. Unmapped offsets read as zero and ignore writes. Every request is acknowledged with ``cfg_ack``
-between 2 and 6 cycles after its ``cfg_req`` cycle; the requester issues no new request before the acknowledge.
+between 2 and 6 cycles after its ``cfg_req`` cycle. The requester issues no new request before the acknowledge, and
+a request that comes before it anyway is ignored. A request in the cycle of the acknowledge is taken.
 
 =========== ============ ====== ======================================================================== ============
 Offset      Name         Access Fields                                                                   Reset
@@ -288,7 +294,8 @@ Offset      Name         Access Fields                                          
 0x014       TURN_RW      RW     [7:0] tR2R, [15:8] tRTW, [23:16] tWTR_L, [31:24] tWTR_S (CK)             0x0C28_1008
 0x018       TURN_ODT     RW     [7:0] tODT (UI), [15:8] tWLEXIT (CK)                                     0x0000_2002
 0x01C       DROPS        RO     Records dropped since reset, saturating
-0x020       VLOG_MISSED  RC     Offending commands not logged since the last read; cleared by the read
+0x020       VLOG_MISSED  RC     Offending commands not logged since the last read, saturating;
+                                cleared by the read
 0x024       VLOG_PTR     RO     [5:0] index of the next entry to be written, [6] the log has wrapped
 0x028       TIME         RO     Local time T
 0x02C       OFFSET       RO     [5:0] tracked offset O, signed
@@ -299,7 +306,12 @@ Offset      Name         Access Fields                                          
 The reset value of TURN_RW gives tR2R 8, tRTW 16, tWTR_L 40 and tWTR_S 12 CK; that of TURN_ODT gives tODT 2 UI and
 tWLEXIT 32 CK. A write to CTRL.freeze, and a change of ``trig_stop``, takes effect within 8 cycles. An offending command
 decoded in that interval may or may not be logged, and every offending command that is not logged is counted in
-VLOG_MISSED, so the logged entries plus the missed count always equal the offending commands.
+VLOG_MISSED, so the logged entries plus the missed count always equal the offending commands. A command that is
+missed in the cycle in which a VLOG_MISSED read clears the count is not in the value read and is counted in the next
+one.
+
+A LATENCY write and a snooped MRW can land in the same cycle. The write then wins, and the MRW's latencies apply
+only to the column commands decoded up to that cycle.
 
 MBIST
 ^^^^^
@@ -318,40 +330,52 @@ never high together.
 Top ports
 ---------
 
-=================================== ===== ======== ======================================================================
-Port                                Dir   Width    Function
-=================================== ===== ======== ======================================================================
-``clk``                             in    1        Core clock
-``rst_n``                           in    1        Core reset, asynchronous assertion, synchronized inside
-``feN_valid``, ``feN_dq``,           in    as the   Front end of subchannel N (N = 0 to 7), passed straight to u_partN's
-``feN_dqs``, ``feN_ca``,                   partition fe pins, so fe cycles at the top pins are those of the partition
-``feN_cs_n``
-``trace_data``                      out   512      Lane k is ``trace_data[128k+127:128k]``
-``trace_valid``                     out   4        Lane k holds a record
-``trace_ready``                     in    1        The capture side accepts every lane whose valid is high
-``trace_trig_in``                   in    2        Trigger inputs from the capture side
-``trace_trig_out``                  out   2        Trigger outputs to the capture side
-``trace_ts_sync``                   in    1        A rising edge restarts every partition's local time
-``s_axi_awaddr``                    in    16       AXI4-Lite write address
-``s_axi_awvalid``, ``s_axi_awready`` in/out 1      
-``s_axi_wdata``                     in    32       
-``s_axi_wstrb``                     in    4        
-``s_axi_wvalid``, ``s_axi_wready``  in/out 1       
-``s_axi_bresp``                     out   2        OKAY 0, SLVERR 2, DECERR 3
-``s_axi_bvalid``, ``s_axi_bready``  out/in 1       
-``s_axi_araddr``                    in    16       
-``s_axi_arvalid``, ``s_axi_arready`` in/out 1      
-``s_axi_rdata``                     out   32       
-``s_axi_rresp``                     out   2        
-``s_axi_rvalid``, ``s_axi_rready``  out/in 1       
-``s_axi_aresetn``                   in    1        AXI reset, asynchronous assertion, synchronized inside
-``axi_clk_out``                     out   1        AXI clock (``clk`` divided by two), the host's clock; every s_axi_*
-                                                   signal is timed against its rising edge
-``tck``, ``tms``, ``tdi``, ``tdo``  in/out 1       IEEE 1149.1 test access port
-``trst_n``                          in    1        TAP reset, asynchronous
-``scan_en``, ``test_mode``          in    1        Scan shift enable and test mode
-``scan_in``, ``scan_out``           in/out 36      Chains 4p to 4p+3 belong to u_partp, 32 to 35 to the top
-=================================== ===== ======== ======================================================================
+==================== ===== ====== ===================================================================================
+Port                 Dir   Width  Function
+==================== ===== ====== ===================================================================================
+``clk``              in    1      Core clock
+``rst_n``            in    1      Core reset, asynchronous assertion, synchronized inside
+``feN_valid``        in    1      Front end of subchannel N (N = 0 to 7). Each ``feN_*`` port is passed straight to
+``feN_dq``           in    320    the same fe pin of u_partN, so fe cycles at the top pins are those of the partition
+``feN_dqs``          in    16
+``feN_ca``           in    56
+``feN_cs_n``         in    8
+``trace_data``       out   512    Lane k is ``trace_data[128k+127:128k]``
+``trace_valid``      out   4      Lane k holds a record
+``trace_ready``      in    1      The capture side accepts every lane whose valid is high
+``trace_trig_in``    in    2      Trigger inputs from the capture side
+``trace_trig_out``   out   2      Trigger outputs to the capture side
+``trace_ts_sync``    in    1      A rising edge restarts every partition's local time
+``s_axi_awaddr``     in    16     Write address; bits 1:0 are ignored
+``s_axi_awvalid``    in    1      Write address valid
+``s_axi_awready``    out   1      Write address ready
+``s_axi_wdata``      in    32     Write data
+``s_axi_wstrb``      in    4      Byte strobes of the write data
+``s_axi_wvalid``     in    1      Write data valid
+``s_axi_wready``     out   1      Write data ready
+``s_axi_bresp``      out   2      Write response: OKAY 0, SLVERR 2, DECERR 3
+``s_axi_bvalid``     out   1      Write response valid
+``s_axi_bready``     in    1      Write response ready
+``s_axi_araddr``     in    16     Read address; bits 1:0 are ignored
+``s_axi_arvalid``    in    1      Read address valid
+``s_axi_arready``    out   1      Read address ready
+``s_axi_rdata``      out   32     Read data
+``s_axi_rresp``      out   2      Read response, coded as ``s_axi_bresp``
+``s_axi_rvalid``     out   1      Read data valid
+``s_axi_rready``     in    1      Read data ready
+``s_axi_aresetn``    in    1      AXI reset, asynchronous assertion, synchronized inside
+``axi_clk_out``      out   1      AXI clock (``clk`` divided by two), the host's clock. Every s_axi_* signal is timed
+                                  against its rising edge. Low while ``test_mode`` is high
+``tck``              in    1      TAP clock, asynchronous to ``clk``
+``tms``              in    1      TAP mode select
+``tdi``              in    1      TAP data in
+``tdo``              out   1      TAP data out
+``trst_n``           in    1      TAP reset, asynchronous
+``scan_en``          in    1      Scan shift enable
+``test_mode``        in    1      Test mode
+``scan_in``          in    36     Chain inputs. Chains 4p to 4p+3 run through u_partp, chains 32 to 35 through the top
+``scan_out``         out   36     Chain outputs, low unless ``test_mode`` is high
+==================== ===== ====== ===================================================================================
 
 Clocks and resets at the top
 ----------------------------
@@ -389,7 +413,9 @@ Top address map
 
 The AXI4-Lite slave serves one transfer at a time. When a write (AW and W) and a read (AR) are both waiting in the same
 cycle, the write is served first, so a read of the register that the write targets returns the new value. AW and W
-are accepted together. Writes to AXI-domain registers honour ``s_axi_wstrb``. A write to a core address with a strobe
+are accepted together. While AW and W wait for the core to accept them, no read is served, even of an AXI-domain
+register. After an AXI reset, core addresses also wait until the acknowledge of the transfer that the reset cut off
+has come back. Writes to AXI-domain registers honour ``s_axi_wstrb``. A write to a core address with a strobe
 other than 0xF is answered SLVERR and not performed. Unmapped addresses are answered DECERR, read data zero, whatever
 the strobes. Writes to read-only registers are answered OKAY and ignored, and write-only registers read as zero.
 
@@ -413,7 +439,7 @@ Core registers (served through the configuration bridge on ``clk``):
 =================== =============== ====== =================================================================
 Address             Name            Access Fields
 =================== =============== ====== =================================================================
-0x1000+0x10p        CNT_CMD[p]      RO     Commands of subchannel p (sum of ``evt_cmd``), modulo 2^32
+0x1000+0x10p        CNT_CMD[p]      RO     Commands of subchannel p (sum of ``evt_cmd``)
 0x1004+0x10p        CNT_BURST[p]    RO     Records made (sum of ``evt_burst``)
 0x1008+0x10p        CNT_VIOL[p]     RO     Offending commands (sum of ``evt_viol``)
 0x100C+0x10p        CNT_DROP[p]     RO     Dropped records (sum of ``evt_drop``)
@@ -425,9 +451,14 @@ Address             Name            Access Fields
 0x8000+0x1000p+off  partition p     as     Partition p's register at offset off (0x000 to 0xFFF)
 =================== =============== ====== =================================================================
 
+Every counter counts modulo 2^32. A read of a counter returns its value before the events that land in the same
+cycle, and those events are in the next read, so a read never loses an event. A CNT_CLEAR write zeroes every
+counter, and the events that land in the cycle in which it takes effect are not counted.
+
 Partition p's error is ``evt_err`` or a nonzero ``evt_viol`` of u_partp. Cross-trigger outputs are registered ORs of
 their enabled sources; the stop latch is set by any enabled source and drives every partition's ``trig_stop`` until
-cleared.
+cleared. A source that lands in the same cycle as an XTRIG_STATUS read is not in the value read and stays set for the
+next read, and one that lands in the same cycle as a clear of the stop latch keeps the latch set.
 
 A restart of time (a rising edge of ``trace_ts_sync`` while TS_CTRL enables it, or XTRIG_CTRL bit 1) reaches every
 partition's ``ts_sync`` in the same cycle. A rising edge of ``trace_ts_sync`` at the pin in cycle c (low in c-1, high in
@@ -466,3 +497,51 @@ partition, runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up 
 ``mbist_en`` between elements only, and then sets done with the 24 fail bits. Clearing run during a run stops it at the
 end of the current element, with done low. Done stays set until the next start or a core reset. MBIST_STATUS shows
 fail bits only while done is set; a fail bit is 1 for a failing macro.
+
+The sequencer samples run at the end of each March element, so clearing run and setting it again within one element
+does not stop the run. A core reset ends a run at once, with done low. A run bit that is set during a core reset, or
+is still set when the core reset ends, starts nothing until it has been cleared and set again.
+
+MBIST may run during traffic. The trace port then carries only the records that left the partitions before MBIST
+started, and the AXI slave serves every register, the VLOG windows reading zero. CNT_CMD, CNT_BURST and CNT_VIOL keep
+counting (CNT_BURST also counts the records that the partitions discard), CNT_DROP counts nothing, and partition
+errors still reach the cross-triggers.
+
+Requests that meet
+------------------
+
+Every place where two requests can meet on one address or resource is listed here with its outcome in short. The
+section named gives the rule in full.
+
+=============================================================== ================================== =====================
+Requests                                                        Outcome                            Section
+=============================================================== ================================== =====================
+VLOG_LO read and checker write of the same entry in one cycle   the read returns the old entry     Violation log
+VLOG_MISSED read and a missed command in one cycle              the miss goes to the next read     Partition registers
+LATENCY write and a snooped MRW in one cycle                    the write wins                     Partition registers
+CTRL.freeze or ``trig_stop`` change and an offending command    logged or counted missed, never    Partition registers
+                                                                both or neither
+TRACK write while a column command waits                        not allowed                        Burst tracking
+Two commands of one direction with the same E                   the later one replaces the earlier Burst tracking
+Records resolved in one cycle                                   one per cycle, in order of E       Burst tracking
+Record and full FIFO                                            dropped and counted                Record FIFO
+``cfg_req`` while the partition's registered reset is asserted  dropped, no acknowledge            Partition reset
+``cfg_req`` before the previous acknowledge                     ignored                            Partition registers
+MBIST and functional use of the macros                          MBIST owns them, FIFO and log      MBIST
+                                                                flushed
+MBIST and traffic at the top                                    records discarded, registers       Test access port
+                                                                served
+MBIST start while a run is going                                no effect                          Test access port
+TAP reset or cleared run during a run                           stops at the end of the element    Test access port
+Core reset during a run                                         stops at once                      Test access port
+AXI write and read waiting together                             the write first                    Top address map
+AXI write to a core address waiting and a read                  the read waits                     Top address map
+AXI access to a core address in core reset                      SLVERR, or not accepted            Clocks and resets at
+                                                                                                   the top
+Core acknowledge after an AXI reset                             dropped                            Clocks and resets at
+                                                                                                   the top
+Counter read or clear and events in one cycle                   read before the events, clear      Top address map
+                                                                drops them
+XTRIG_STATUS read or stop-latch clear and a source in one cycle the source wins                    Top address map
+Both partitions of a lane with a record                         served alternately                 Trace port
+=============================================================== ================================== =====================

@@ -319,9 +319,33 @@ M8, M9    1.6          6.25                           26%
 - In sign-off each net is fed at points every 4 um along its own M9 straps under its pads. flow/bumps.py writes
   them from the grid into signoff/dbc_top_power.toml.
 
-At the planned 265 mW and 0.63 V each net carries 421 mA, 12.8 mA a bump. With every partition at 30 mW and the top
-at 25 mW, the worst static drop is 8.7 mV (1.38%) on the top's grid and 10.5 mV (1.67%) at the partition instances,
-both on VSS at SS, against the top's share of 1.9% (*Static IR drop of the top*).
+We sized the mesh at the planned 265 mW, with every partition at 30 mW and the top at 25 mW. At 0.63 V that is
+421 mA a net, 12.8 mA a bump, and the top alone dropped 8.7 mV (1.38%) on its grid and 10.5 mV (1.67%) at the
+partition instances, both on VSS at SS (*Static IR drop of the top*). The measured power is higher (see Budgets): at
+350 mW and 0.70 V each net carries 500 mA, 15.2 mA a bump.
+
+Sign-off reads the static drop of each level at TT (0.70 V), with the power of the sign-off workload and ideal
+supplies at the level's own sources: the partition's M6 pins, and the top's bumps.
+
+========== =================== =================== ======= ==========================================
+Level      VDD                 VSS                 Share   Run
+========== =================== =================== ======= ==========================================
+partition  2.76 mV, 0.394%     2.49 mV, 0.356%     0.5%    partition route 4, 42.3 mW
+top        2.62 mV, 0.374%     2.28 mV, 0.326%     1.9%    top route 3, 11.4 mW (the top's own only)
+========== =================== =================== ======= ==========================================
+
+- The partition keeps 0.106 points of its 0.5% share. Static drop scales with current, so the partition's power can
+  grow by about a quarter (0.5 / 0.394) before its drop reaches the share. Its worst VDD point is a macro clock buffer
+  in the north-east corner, beside the FIFO column, and its worst VSS point the violation-log macro. The macros' power
+  is an estimate (see Budgets), so this headroom is one too.
+- The top's figure does not yet show its headroom. Sign-off of top route 3 gave the eight partition instances no
+  power: its analysis totals 11.4 mW, the top's own. That run's levels check, which ties each partition to its own
+  sign-off run and its power, had failed on the partition's GDS. 0.374% is therefore the drop of the top's own current
+  alone, worst at the clock buffers in the spine. With 42.3 mW in every partition (350 mW in all) and M7 straps at
+  5.4 um, the trial sign-off of top route 2 read 2.13% on VDD and 1.99% on VSS at the middle of a partition, over the 1.9%
+  share. The M7 straps were then halved to 2.7 um, and that grid has not been analysed with the partitions' current.
+- With both levels at their share the drop is 2.4% at peak, 3% at 1.25 times peak. The partition's 0.394% leaves 2.0%
+  for the top once its run carries the partitions' current.
 
 Clock tree
 ^^^^^^^^^^
@@ -356,9 +380,28 @@ macro power                       3 mW per 128x64, 2 mW per 64x64
 uncertainty                       setup 30 ps, hold 8 ps, in every mode
 ================================= ==================================================================================
 
-Peak power is estimated at 30 mW per partition (8 mW of it in macros) and 25 mW in the top, about 265 mW. On the die
-of 531.8 x 265.7 um that is 1.9 W/mm2, and each of the 33 VDD bumps feeds about 4,300 um2. The first power run on the
-workload replaces this estimate.
+Peak power was planned at 30 mW per partition (8 mW of it in macros) and 25 mW in the top, about 265 mW. Sign-off
+measures it on each level's workload run (back-to-back reads and writes of random data on every subchannel while
+the records drain), in the functional mode at TT. The activity comes from a simulation without cell delays, so glitch
+power is left out.
+
+===================== ============ ============ ==============================================
+Power                 Planned      Measured     Run
+===================== ============ ============ ==============================================
+partition             30 mW        42.3 mW      partition route 4
+of it in macros       8 mW         24.5 mW      partition route 4, estimate
+top, its own logic    25 mW        11.4 mW      top route 3
+whole design          265 mW       350 mW       8 x 42.3 + 11.4
+===================== ============ ============ ==============================================
+
+The runs are recorded in *Fourth routed partition: signed off* and *Third route of the top: on the signed-off
+partition*.
+
+- The partition is 41% over its plan because of its register files, which draw 16.5 mW more than planned. The rest of
+  the partition draws 17.8 mW (clock 4.3 mW, registers 7.9 mW, logic 5.7 mW) against 22 mW planned. The macros' figure
+  rests on their single typical Liberty view, so it and everything derived from it are estimates.
+- The top's own logic draws less than half of its plan. Its clock tree takes 4.7 mW of the 11.4 mW.
+- On the die of 543.89 x 272.16 um the whole design is 2.4 W/mm2, and each of the 33 VDD bumps feeds about 4,500 um2.
 
 Port budgets
 ^^^^^^^^^^^^

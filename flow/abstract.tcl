@@ -1,5 +1,6 @@
 source flow/kit.tcl
 source flow/checks.tcl
+source flow/extract.tcl
 set build $::env(LEVEL_DIR)
 set design $::env(DESIGN)
 read_db $build/final.odb
@@ -7,8 +8,7 @@ read_constraints $::env(MODEL_SDC)
 set_propagated_clock [all_clocks]
 
 # ROUTED PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_routed $build/abstract_$corner.spef
 
 # VIEWS
 # Each corner's Liberty is written in a session that loads that corner alone. With several corners loaded, the

@@ -125,6 +125,17 @@ read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
+
+# CLOCK BALANCE
+# The builder balances buffer levels, not delays. On partition route 4 the registers' arrivals spread 68 ps at SS,
+# nearly all of it between clock gate groups whose gates hang one buffer level apart (group means 227 to 274 ps, each
+# group within 7 ps of its mean). Every leaf is brought to the latest leaf's mean arrival.
+source flow/balance.tcl
+balance_leaves 5 "" {}
+detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 report_clock_skew
 
 # SETUP AND HOLD REPAIR

@@ -1,5 +1,6 @@
 source flow/corners.tcl
 source flow/checks.tcl
+source flow/extract.tcl
 set build $::env(LEVEL_DIR)
 read_db $build/route.odb
 file mkdir $build/reports
@@ -19,12 +20,7 @@ foreach net [$block getNets] {
     [odb::dbWire_create $net 1] append [$net getWire]
   }
 }
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $build/eco.spef
-}
+extract_routed $build/eco.spef {SS FF}
 foreach net [$block getNets] {
   set kept [$net getGlobalWire]
   if {$kept ne "NULL"} {
@@ -142,11 +138,7 @@ write_db $build/eco.odb
 # ECO TIMING
 # The database is written first because extraction rewrites the wires.
 if {[llength $endpoints]} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/eco.spef
-  foreach corner {SS FF} {
-    read_spef -corner $corner $build/eco.spef
-  }
+  extract_routed $build/eco.spef {SS FF}
   foreach pin $endpoints {
     set path [lindex [find_timing_paths -path_delay min -corner FF -to $pin] 0]
     puts [format "ECO hold: %s now %.1f ps at FF" [get_full_name $pin] [get_property $path slack]]

@@ -1,7 +1,7 @@
 source flow/corners.tcl
 source flow/checks.tcl
 set build $::env(LEVEL_DIR)
-read_db $build/route.odb
+read_db $build/eco.odb
 
 # FILL
 # Plain fillers only, because decap cells placed after routing can break spacing to the wires. Each threshold

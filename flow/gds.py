@@ -53,5 +53,8 @@ for cell in output.each_cell():
         errors += 1
 if errors:
     sys.exit(1)
-output.write(out_file)
+# The stream carries no date, so one database always gives the same bytes and the level check can match them.
+save = kdb.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+output.write(out_file, save)
 print(f"{out_file}: {sum(1 for _ in output.each_cell())} cells")

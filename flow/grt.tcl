@@ -18,9 +18,10 @@ global_route -congestion_report_file $build/reports/congestion.rpt -allow_conges
 
 # REPAIR ON ROUTED PARASITICS
 # Slews after detailed routing came out up to 5% over those of the global routes: on the partition with the macro
-# grid, 24 scan-enable pins in the record FIFO reached 335 ps against 320 ps. Repair keeps a 10% margin.
+# grid, 24 scan-enable pins in the record FIFO reached 335 ps against 320 ps. Repair keeps a 10% margin. The top
+# keeps 20% (SLEW_MARGIN): its longer nets came out up to 8% over after detailed routing with 10% on top route 3.
 estimate_parasitics -global_routing
-repair_design -slew_margin 10
+repair_design -slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 10}]
 global_route -start_incremental
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
@@ -87,7 +88,10 @@ if {![info exists ::env(HOLD_DELAY_CELLS)] || $::env(HOLD_DELAY_CELLS)} {
     # insert_buffer appends a number to the names given. A delay cell costs setup at SS too: HB2 took 65 ps from
     # scan_in[2] to u_burst_track/u_record/restart_cycle_reg[5]/SI, which had 50 ps. Each new cell is swapped for a
     # faster one while setup at SS is left under 10 ps.
+    # Each round's cells are legalized and routed before they are timed: timed on unrouted nets in a second round, the
+    # estimate stopped with EST-0104 (partition route 5).
     set inserted {}
+    global_route -start_incremental
     foreach pin $endpoints {
       set db_pin [sta::sta_to_db_pin $pin]
       lassign [[$db_pin getInst] getLocation] x y
@@ -98,6 +102,8 @@ if {![info exists ::env(HOLD_DELAY_CELLS)] || $::env(HOLD_DELAY_CELLS)} {
       # The new cell drives the pin's net now.
       lappend inserted $pin [[[$db_pin getNet] getFirstOutput] getInst]
     }
+    detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
+    global_route -end_incremental
     estimate_parasitics -global_routing
     foreach {pin inst} $inserted {
       foreach faster {HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R} {

@@ -1,5 +1,6 @@
 source flow/kit.tcl
 source flow/checks.tcl
+source flow/extract.tcl
 set build $::env(LEVEL_DIR)
 set design $::env(DESIGN)
 set out $::env(OUT_DIR)
@@ -7,8 +8,13 @@ set mode $::env(MODE)
 read_db $build/final.odb
 
 # ROUTED PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# The functional session writes the hand-off SPEF. The others read their own copy and remove it.
+if {$mode eq "func"} {
+  extract_routed $out/$design.spef
+} else {
+  extract_routed $out/$design.$mode.spef
+  file delete $out/$design.$mode.spef
+}
 
 # NETLIST AND SPEF
 # Taps, fillers and decaps have neither logic nor timing, so the netlist leaves them out. The GDS holds them.
@@ -22,13 +28,6 @@ if {$mode eq "func"} {
     }
   }
   write_verilog -remove_cells $physical $out/$design.v
-
-  # write_spef only reports an empty extraction, so a missing file stops the run here.
-  file delete $out/$design.spef
-  write_spef $out/$design.spef
-  if {![file exists $out/$design.spef]} {
-    error "no SPEF written: $build/final.odb has no routed wires"
-  }
 }
 
 # MODE CONSTRAINTS

@@ -1,5 +1,6 @@
 source flow/kit.tcl
 source flow/checks.tcl
+source flow/extract.tcl
 set build $::env(LEVEL_DIR)
 set stage $::env(STAGE)
 set mode $::env(MODE)
@@ -36,8 +37,7 @@ check_constraints
 source $platform/setRC.tcl
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 if {$stage eq "final"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_routed $build/reports/$stage.$mode.$::env(CORNER).spef
 } else {
   if {$routed} {
     set_wire_rc -clock -layer M5

@@ -266,7 +266,60 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $tree_cell -root_
   -repair_clock_nets -apply_ndr none
 puts "[move_onto_rows] cells moved onto the rows"
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
-set_propagated_clock [all_clocks]
+
+# LONG LEAF WIRES
+# A tree buffer put over a partition is moved to the spine, where it can land far from its registers: on top route 3
+# a counter's leaf buffer drove registers up to 87 um away, and six of their clock pins reached 87 ps of slew at TT
+# (limit 60 ps). The sinks more than 30 um from their leaf buffer are moved to a twin of it, placed at their centre and
+# driven from the same net, so that they keep their level. repair_clock_nets cannot be used here, because it would
+# also buffer the trunk and the forwarded clock, and stops on a net that is held (RSZ-3006).
+set units [$block getDbUnitsPerMicron]
+set reach [expr {30 * $units}]
+set twins 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set far {}
+  foreach term [$net getITerms] {
+    if {[$term getIoType] ne "INPUT" || [string match BUF* [[[$term getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [[$term getInst] getLocation] sink_x sink_y
+    if {abs($sink_x - $x) + abs($sink_y - $y) > $reach} {
+      lappend far $term $sink_x $sink_y
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set name "clkleaf_twin_[incr twins]"
+  set twin [odb::dbInst_create $block [$inst getMaster] $name]
+  set twin_net [odb::dbNet_create $block "${name}_net"]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$inst findITerm A] getNet]
+  [$twin findITerm Y] connect $twin_net
+  set sum_x 0
+  set sum_y 0
+  foreach {term sink_x sink_y} $far {
+    $term disconnect
+    $term connect $twin_net
+    incr sum_x $sink_x
+    incr sum_y $sink_y
+  }
+  set count [expr {[llength $far] / 3}]
+  $twin setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $twin setPlacementStatus PLACED
+  puts "[$inst getName]: $count sinks beyond 30 um moved to $name"
+}
+puts "[move_onto_rows] cells moved onto the rows"
+detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 estimate_parasitics -placement
 
 # BALANCE
@@ -321,11 +374,23 @@ for {set round 1} {$round <= 6} {incr round} {
   set stage_delay [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
 }
 
+# LEAF BALANCE
+# The chains set each tap by whole stages, and the builder's leaves behind one tap differ by a buffer level: on top
+# route 3 the top's registers spread 347.5 to 447.1 ps flat at SS, up to 80.7 ps ahead of the partitions' mean. Every
+# leaf is then brought to the same target. The partitions' pins and the two clock generators hold the trunk above them.
+source flow/balance.tcl
+set target [expr {[dict get [arrival_spread $partition_pins] mean] + $partition_insertion}]
+set held_sinks [lmap pin [concat $partition_pins [list $divider_pin $forward_pin]] {string map {\\ {}} [get_full_name $pin]}]
+balance_leaves 5 $target $held_sinks
+move_onto_rows
+detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
+estimate_parasitics -placement
+
 # HELD CELLS
 # Repair leaves the trunk, the taps and the chains as they were balanced. Their supplies are connected first, because
 # global_connect skips a cell that is marked dont_touch.
 global_connect
-set held_cells [get_cells {clk_trunk_* clk_divider_* clk_tap_* clk_delay*}]
+set held_cells [get_cells {clk_trunk_* clk_divider_* clk_tap_* clk_delay* clkbalance_buf_*}]
 set_dont_touch $held_cells
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $held_cells -filter "direction == output"]]
 
@@ -338,7 +403,10 @@ read_constraints $::env(SDC)
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -skip_last_gasp
-repair_timing -hold -hold_margin 10
+# The divider and axi_clk_out registers are clocked about 250 ps ahead of the rest and stand in a top chain, so the
+# scan input after each needs about that much delay, on top of some 5,800 endpoints a few ps under the margin. With
+# the default cap of 20% of the instances repair stopped at 6,664 buffers with -177 ps left there (RSZ-0060).
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 
 # LEGALIZATION
 puts "[move_onto_rows] cells moved onto the rows"

@@ -37,6 +37,34 @@ foreach port {test_mode} {
   }
 }
 
+# scan_out[0:35] are constant in the flow's functional mode, so buffer_ports left them driven by their test_mode
+# gates on top route 3, as on the partition. They get their buffers as the partition's do, kept from repair. The
+# other output buffers stay free: hold repair must reach the AXI outputs through them (RSZ-3009 when kept).
+set block [ord::get_db_block]
+set port_buffers {}
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {[$term getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set name [string map {[ _ ] _} [$term getName]]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] -buffer_name ${name}_buffer \
+      -net_name ${name}_buffered
+    set buffer [[[$term getNet] getFirstOutput] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      error "output port [$term getName] has no port buffer"
+    }
+    lappend port_buffers $buffer
+  }
+}
+global_connect
+foreach buffer $port_buffers {
+  $buffer setDoNotTouch 1
+}
+puts "port buffers inserted and kept: [llength $port_buffers]"
+
 # ELECTRICAL AND SETUP REPAIR
 # Repair leaves a net alone while case analysis holds it constant, and the flow's constraints hold test_mode at 0:
 # on the first routed top its net reached the partitions and the test muxes with 1.27 ns of slew (sign-off's limit

@@ -1,11 +1,12 @@
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set out_dir [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : "build/checks/flat_timing"}]
 set signoff_dir [expr {[info exists ::env(SIGNOFF_DIR)] ? $::env(SIGNOFF_DIR) : "build/signoff"}]
 set top_netlist [expr {[info exists ::env(TOP_NETLIST)] ? $::env(TOP_NETLIST) : "$signoff_dir/dbc_top/layout/final.v"}]
 set part_netlist [expr {[info exists ::env(PART_NETLIST)] ? $::env(PART_NETLIST) : "$signoff_dir/dbc_part/layout/final.v"}]
 set top_spef [expr {[info exists ::env(TOP_SPEF)] ? $::env(TOP_SPEF) : "$signoff_dir/dbc_top/parasitics/$corner.spef"}]
 set part_spef [expr {[info exists ::env(PART_SPEF)] ? $::env(PART_SPEF) : "$signoff_dir/dbc_part/parasitics/$corner.spef"}]
-set sdc constraints/dbc_top/func.sdc
+set sdc constraints/dbc_top/$mode.sdc
 set partitions {u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7}
 
 # BUDGETS
@@ -46,7 +47,7 @@ proc has_loads {name} {
   } else {
     return 1
   }
-  if {[llength $net] == 0} {
+  if {[llength $net] == 0 || $net eq "NULL"} {
     return 0
   }
   expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0}
@@ -56,6 +57,9 @@ proc has_loads {name} {
 # PART_SPEF and TOP_SPEF set to "none" time the netlists without parasitics, for a trial before routing.
 if {$corner ni {SS FF}} {
   stop "CORNER is $corner, not SS or FF"
+}
+if {$mode ni {func shift capture mbist}} {
+  stop "MODE is $mode, not func, shift, capture or mbist"
 }
 if {![info exists ::env(FLOW_HOME)]} {
   stop "FLOW_HOME is not set"
@@ -113,7 +117,7 @@ if {$with_parasitics} {
     read_spef -path $partition $part_spef
   }
   set parasitics "$top_spef, and $part_spef in each partition"
-  set annotation $out_dir/annotation_$corner.rpt
+  set annotation $out_dir/annotation_${mode}_$corner.rpt
   report_parasitic_annotation -report_unannotated > $annotation
   set file [open $annotation]
   set text [read $file]
@@ -150,12 +154,14 @@ if {$tree_built} {
 }
 
 # CONSTRAINTS
-source $sdc
+if {[catch {source $sdc} message]} {
+  stop "$sdc: $message"
+}
 if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-puts "flat timing of dbc_top at $corner, func mode, $cell_count cells"
+puts "flat timing of dbc_top at $corner, $mode mode, $cell_count cells"
 puts "top netlist $top_netlist, partition netlist $part_netlist in [llength $partitions] instances"
 puts "parasitics: $parasitics"
 
@@ -172,45 +178,52 @@ if {$with_parasitics} {
 # SLACK
 set setup_wns [worst_slack -max]
 set hold_wns [worst_slack -min]
+if {$setup_wns > 1e9 || $hold_wns > 1e9} {
+  stop "no path is timed in $mode mode"
+}
 verdict "setup WNS" [format "%.1f ps" $setup_wns] "at least 0" [expr {$setup_wns >= 0}]
 verdict "hold WNS" [format "%.1f ps" $hold_wns] "at least 0" [expr {$hold_wns >= 0}]
 
-set report $out_dir/flat_$corner.rpt
+set report $out_dir/flat_${mode}_$corner.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $report
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
 
 # INSERTION AND SKEW
-# The dividers are clock generators and take no part in the skew rule: the divider register in front of the axi_clk
-# buffer, and the second divider register that runs in step with it and drives axi_clk_out (specification, Clocks and
-# modes). Both are clocked from a tap near the root on purpose.
-set dividers {}
-foreach {what pins} [list "u_clock_reset/u_axi_clk_buf" [get_pins -quiet u_clock_reset/u_axi_clk_buf/A] \
-                         "axi_clk_out" [get_ports -quiet axi_clk_out]] {
-  if {![llength $pins]} {
-    stop "$what not found"
-  }
-  set found ""
-  foreach cell [get_fanin -to $pins -flat -only_cells] {
-    foreach pin [get_pins -of_objects $cell] {
-      if {[get_property $pin is_register_clock]} {
-        set found [get_full_name $cell]
-      }
-    }
-  }
-  if {$found eq ""} {
-    stop "no divider register found in front of $what"
-  }
-  lappend dividers $found
-}
-
+# Insertion and skew are judged in func alone. The tree is the same in every mode, and the test modes define no
+# axi_clk.
 set names {partition "partition registers" top "top registers on clk" axi "axi_clk registers"}
-if {!$tree_built} {
+if {$mode ne "func"} {
+  puts "insertion and skew are judged in func mode"
+} elseif {!$tree_built} {
   puts "clocks are ideal: $direct_sinks register clock pins hang straight on the clk nets, so no clock tree is built"
   foreach name {"clk insertion" "partition register skew" "top registers against partition mean" \
                   "axi_clk registers against partition mean" "skew through the hierarchy"} {
     verdict $name "ideal" "not judged yet" 0
   }
 } else {
+  # The dividers are clock generators and take no part in the skew rule: the divider register in front of the
+  # axi_clk buffer, and the second divider register that runs in step with it and drives axi_clk_out (specification,
+  # Clocks and modes). Both are clocked from a tap near the root on purpose.
+  set dividers {}
+  foreach {what pins} [list "u_clock_reset/u_axi_clk_buf" [get_pins -quiet u_clock_reset/u_axi_clk_buf/A] \
+                           "axi_clk_out" [get_ports -quiet axi_clk_out]] {
+    if {![llength $pins]} {
+      stop "$what not found"
+    }
+    set found ""
+    foreach cell [get_fanin -to $pins -flat -only_cells] {
+      foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin is_register_clock]} {
+          set found [get_full_name $cell]
+        }
+      }
+    }
+    if {$found eq ""} {
+      stop "no divider register found in front of $what"
+    }
+    lappend dividers $found
+  }
+
   # Arrivals are the late ones, derate included, of the rising clock edge at each register and macro clock pin,
   # counted from the edge at the clk port. axi_clk counts from there too, through the divider.
   set times [dict create partition {} top {} axi {}]
@@ -265,9 +278,9 @@ if {!$tree_built} {
 }
 
 # SUMMARY
-set figures $out_dir/flat_$corner.txt
+set figures $out_dir/flat_${mode}_$corner.txt
 set file [open $figures w]
-puts $file "flat timing of dbc_top at $corner, func mode, $cell_count cells"
+puts $file "flat timing of dbc_top at $corner, $mode mode, $cell_count cells"
 puts $file "parasitics: $parasitics"
 puts $file [join $summary \n]
 close $file

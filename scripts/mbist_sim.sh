@@ -5,8 +5,8 @@ cd "$(dirname "$0")/.."
 PART_NETLIST=${PART_NETLIST:-build/dbc_part/synth.v}
 TOP_NETLIST=${TOP_NETLIST:-build/dbc_top/synth.v}
 OUT_DIR=${OUT_DIR:-build/checks/mbist}
-FAULT_PATH=${FAULT_PATH:-u_part5.u_viol_log}   # instance path text of the macro that gets the planted fault
-FAULT_BIT=${FAULT_BIT:-17}                     # index of its fail bit, 3 p + m
+# One planted fault per macro type, each as instance path text and the index 3 p + m of its fail bit.
+FAULTS=${FAULTS:-"u_part5.u_viol_log:17 u_part2.u_record_fifo/u_rf_high:7"}
 KIT_MODELS=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
 HARNESS=tests/cases/mbist/mbist_tap_tb.sv
 
@@ -47,17 +47,23 @@ iverilog -g2012 -o "$OUT_DIR/mbist.vvp" -s mbist_tap_tb $HARNESS "$TOP_NETLIST" 
 echo "compiled $TOP_NETLIST and $PART_NETLIST in $((SECONDS - start)) s"
 
 # RUNS
-# The fault-free run and the planted fault run go side by side.
+# The fault-free run and the planted fault runs go side by side.
 vvp -n "$OUT_DIR/mbist.vvp" +expect_fail=-1 > "$OUT_DIR/clean.log" 2>&1 &
-clean_job=$!
-vvp -n "$OUT_DIR/mbist.vvp" "+macro_fault=$FAULT_PATH" +expect_fail=$FAULT_BIT > "$OUT_DIR/fault.log" 2>&1 &
-fault_job=$!
-wait $clean_job || true
-wait $fault_job || true
+jobs_started="$!"
+index=0
+for fault in $FAULTS; do
+  vvp -n "$OUT_DIR/mbist.vvp" "+macro_fault=${fault%:*}" "+expect_fail=${fault##*:}" > "$OUT_DIR/fault$index.log" 2>&1 &
+  jobs_started="$jobs_started $!"
+  index=$((index + 1))
+done
+for job in $jobs_started; do
+  wait $job || true
+done
 echo "simulated in $((SECONDS - start)) s"
 
 # VERDICT
 status=0
+grep -h '^MBIST_MARCH' "$OUT_DIR/clean.log" | sed 's/^/fault-free: /'
 grep -h '^MBIST_STATUS' "$OUT_DIR/clean.log" | tail -1 | sed 's/^/fault-free: /'
 if ! grep -q '^MBIST PASS' "$OUT_DIR/clean.log"; then
   tail -5 "$OUT_DIR/clean.log"
@@ -65,18 +71,25 @@ if ! grep -q '^MBIST PASS' "$OUT_DIR/clean.log"; then
   status=1
 fi
 
-grep -h '^MBIST_STATUS' "$OUT_DIR/fault.log" | tail -1 | sed "s/^/fault in $FAULT_PATH: /"
-planted=$(grep -c 'reads stuck at 1' "$OUT_DIR/fault.log" || true)
-if [ "$planted" -ne 1 ]; then
-  echo "$FAULT_PATH matched $planted macros, not exactly one"
-  status=1
-elif ! grep -q '^MBIST PASS' "$OUT_DIR/fault.log"; then
-  tail -5 "$OUT_DIR/fault.log"
-  echo "planted fault run failed"
-  status=1
-fi
+index=0
+for fault in $FAULTS; do
+  path=${fault%:*}
+  log="$OUT_DIR/fault$index.log"
+  grep -h '^MBIST_STATUS' "$log" | tail -1 | sed "s|^|fault in $path: |"
+  planted=$(grep -c 'reads stuck at 1' "$log" || true)
+  if [ "$planted" -ne 1 ]; then
+    echo "$path matched $planted macros, not exactly one"
+    status=1
+  elif ! grep -q '^MBIST PASS' "$log"; then
+    tail -5 "$log"
+    echo "planted fault run in $path failed"
+    status=1
+  fi
+  index=$((index + 1))
+done
 
 if [ $status -ne 0 ]; then
   fail "see $OUT_DIR"
 fi
-echo "MBIST SIM PASS: all 24 macros pass, and a fault in $FAULT_PATH fails bit $FAULT_BIT alone"
+summary=$(for fault in $FAULTS; do printf ', a fault in %s fails bit %s alone' "${fault%:*}" "${fault##*:}"; done)
+echo "MBIST SIM PASS: all 24 macros pass$summary"

@@ -17,7 +17,7 @@ PROJECT_MODELS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", 
 FLAVOUR = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 PERIOD = 10.0                  # ns, the shift clock
 EXTRA_CYCLES = 64              # bits checked at each scan output
-THREADS = 4
+THREADS = 3
 
 # Pins whose fan-in decides a shift. With scan_en high a scan flop ignores D and a clock gate ignores ENA.
 SHIFT_PINS = {"SDF": ("SI", "SE", "CLK"), "DLL": ("D", "CLK"), "DHL": ("D", "CLK"), "ICG": ("CLK", "SE")}

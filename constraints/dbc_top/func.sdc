@@ -11,3 +11,9 @@ source constraints/dbc_top/drive.sdc
 source constraints/dbc_top/axi.sdc
 source constraints/dbc_top/ports.sdc
 source constraints/dbc_top/crossings.sdc
+
+# SCAN INPUTS
+# Each scan_in reaches one endpoint, the SI pin of its chain head. The kit's scan flop checks SI whatever SE holds,
+# but with scan_en at 0 every SE pin is 0 and the flop's next state is D alone (QN = !D & !SE | !D & !SI | SE & !SI),
+# so scan_in cannot change a register in this mode. Its setup is not timed here; its hold stays timed.
+set_false_path -setup -from [get_ports scan_in[*]]

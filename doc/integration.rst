@@ -1,0 +1,391 @@
+Integration of Hazel-DBC
+========================
+
+Chip integration takes ``dbc_top`` as one hard block of 543.888 x 272.160 um. It holds eight instances of the hardened
+partition ``dbc_part`` and the shared logic in the spine between them, and it is fed from bumps placed straight over
+it. The chip sees it through its pins on the four die edges, its bumps, one core clock, an AXI4-Lite port on a
+forwarded clock, a TAP and 36 scan chains. Ports and registers are specified in *Interface of Hazel-DBC*, and the
+budgets are derived in the specification.
+
+The figures below are those of partition route 4 and top route 3, whose final databases the hand-off reads. The
+partition is signed off, and the top is not: its sign-off of top route 3 fails on one hold endpoint, clock pin slew on
+six registers, slew on 27 pins, unbuffered scan outputs and the levels check, and flat timing misses skew through the
+hierarchy and setup on three scan inputs. Figures that rest on the register files' single typical model are marked as
+estimates.
+
+Outline and placement
+---------------------
+
+The partitions stand in two rows of four, the south row as drawn (R0) and the north row mirrored about the x axis
+(MX), so that every partition faces the spine with its inner edge. Coordinates are the lower left corner of each
+instance, in um from the block's origin.
+
+=================== ================== ================================== ============
+Object              Size (um)          Origin (um)                        Orientation
+=================== ================== ================================== ============
+``dbc_top`` die     543.888 x 272.160  0, 0                               R0
+u_part0 to u_part3  119.448 x 109.080  x 12.096, 141.264, 270.864,        R0
+                                       400.464; y 3.780
+u_part4 to u_part7  119.448 x 109.080  same x; y 159.300                  MX
+=================== ================== ================================== ============
+
+The core is inset by 0.54 um on every side of each level for the end caps and pins.
+
+The channels between columns are 9.72 um wide and hold no cells. The spine is about 46 um high, the west margin
+12.1 um and the east margin 24.0 um, which holds the trace output stage.
+
+Signals use M1 to M7 in the top and M1 to M6 in the partitions. Over the partitions the top routes on M7 alone, which
+runs north and south, and top route 3 put only 31 um of signal wire on it. M8 and M9 carry power only. The block
+thus occupies every layer up to M9, and chip signals do not cross it.
+
+Pins
+^^^^
+
+Every signal pin is 0.24 um deep on the die edge. The hand-off pin order lists each with its layer and position.
+
+===== ====== ========= =====================================================================================
+Edge  Pins   Layer     Contents, in order along the edge
+===== ====== ========= =====================================================================================
+south 1,605  M5        ``fe0_*`` to ``fe3_*``, each straight below its partition's fe pin, and ``clk`` at
+                       x = 265.788 um, in the centre channel
+north 1,604  M5        ``fe4_*`` to ``fe7_*``, each straight above its partition's fe pin
+east  522    M4        from y = 98.556 to 173.580 um, south to north: ``trace_valid[k]`` and
+                       ``trace_data`` of lane k for k = 0 to 3, then ``trace_ready``, ``trace_trig_in``,
+                       ``trace_trig_out``, ``trace_ts_sync``
+west  196    M4        from y = 98.652 to 173.532 um, south to north: ``s_axi_aresetn``, ``axi_clk_out``,
+                       the AW, W, B, AR and R channels, ``rst_n``, ``tck``, ``tms``, ``tdi``, ``tdo``,
+                       ``trst_n``, ``scan_en``, ``test_mode``, ``scan_in[35:0]``, ``scan_out[35:0]``
+===== ====== ========= =====================================================================================
+
+The partition's own 650 pins are on M5: its 401 fe pins on the outer edge and the other 249 on the inner edge.
+
+Supply
+------
+
+The block's supply pins are VDD and VSS on M9. Its grid has M1/M2 rails, M5 and M6 straps in the spine and margins
+(5.4 um pitch), M7 straps of 0.544 um every 2.7 um across the whole die, and a mesh of 1.6 um straps on M8
+(horizontal) and M9 (vertical). Each partition carries its own grid up to M6, where the M7 straps land on its 20 pins
+of each net.
+
+The mesh is laid out for bumps on a 50 um grid centred on the die, 11 columns by 6 rows:
+
+- Bump centres stand at x = 21.945 + 50 i um (i = 0 to 10) and y = 11.080 + 50 j um (j = 0 to 5).
+- VDD and VSS alternate along rows and columns, with VDD at i + j even (the south-west corner), so each net has 33
+  bumps. Pads are 16 um and lie wholly on the die.
+- The M8 and M9 pair pitch is 6.25 um, an eighth of the bump pitch. A VDD strap runs 1.5625 um below or left of
+  every bump centre and a VSS strap as far above or right, so three straps of the pad's own net run under each pad.
+
+The chip's bump plan must keep this map: a bump of the wrong net lands on no strap of its own. flow/bumps.py reads
+the map off the built grid and writes sign-off's feed points, 12 a bump along its three M9 straps (396 a net), into
+signoff/dbc_top_power.toml.
+
+Power and static drop are given in the specification (Power grid, Budgets). In short, the whole block draws 350 mW on
+the workload at TT (an estimate, because 24.5 mW of each partition's 42.3 mW is in the register files). The top's
+sign-off drop of 0.374% was read without the partitions' current, so the drop of the whole block on this grid is
+not known yet.
+
+Clock
+-----
+
+``clk`` enters on the south edge in the centre channel. Its driver is taken as BUFx4_ASAP7_75t_R in every mode. A
+scripted trunk along the spine taps each partition's clk pin and the top's own sinks. The divider for ``axi_clk``
+and ``axi_clk_out`` hangs on a tap near the trunk root.
+
+Insertion from the ``clk`` pin, flat over both final netlists with their extracted parasitics, functional mode (top
+route 3, ``make flat-timing``):
+
+================================================= ============= ============= ===============
+Figure                                            SS            FF            Limit
+================================================= ============= ============= ===============
+latest register (insertion)                       468.0 ps      322.6 ps      595 ps
+partition registers                               373.7 to      253.9 to
+                                                  468.0 ps      322.6 ps
+mean of the partition registers                   428.1 ps
+top registers on clk                              347.5 to      230.6 to
+                                                  447.1 ps      308.7 ps
+axi_clk registers from the partitions' mean       33.9 ps       34.4 ps       40 ps
+top registers from the partitions' mean, worst    80.7 ps       63.9 ps       40 ps
+skew through the hierarchy                        120.6 ps      92.0 ps       100 ps
+================================================= ============= ============= ===============
+
+The trunk was balanced so that the partitions' registers arrive at a mean of 411.4 ps at SS, from the partition's
+own figure: its registers are clocked 131.3 to 182.2 ps after its clk pin at SS (mean 169.4 ps) and 79.2 to 116.0 ps
+at FF (mean 106.5 ps), on the view sessions of partition route 4. The front ends' clock trees should be balanced to
+the partitions' flat mean, since the partitions' fe registers capture the front-end data. Skew through the hierarchy
+and the top registers' window are open misses.
+
+Port budgets
+------------
+
+Each budget is an outside delay against the clock named, counted from the clock pin of the register nearest the mean
+arrival of that clock among the top's own registers. The hand-off SDC of each mode names that pin (for ``clk`` a
+register of trace lane 0). Every output carries a 5 fF load, every input other than ``clk`` and ``tck`` is driven by
+BUFx2_ASAP7_75t_R, and ``clk`` and ``tck`` by BUFx4_ASAP7_75t_R. Uncertainty is 30 ps for setup and 8 ps for hold.
+Figures are max and min in ps.
+
+Sign-off of top route 3 meets setup with at least 54.9 ps in every mode and corner, and hold everywhere but on one
+internal scan path (-1.7 ps at FF).
+
+Front end
+^^^^^^^^^
+
+=============================== ===== ========= ======================= =======================
+Ports                           Dir   Clock     func, mbist             shift, capture
+=============================== ===== ========= ======================= =======================
+``feN_valid``, ``feN_dq``,      in    clk       400, 50                 4000, 0
+``feN_dqs``, ``feN_ca``,
+``feN_cs_n`` (N = 0 to 7)
+=============================== ===== ========= ======================= =======================
+
+Trace port
+^^^^^^^^^^
+
+=============================== ===== ========= ======================= =======================
+Ports                           Dir   Clock     func, mbist             shift, capture
+=============================== ===== ========= ======================= =======================
+``trace_ready``,                in    clk       500, 50                 4000, 0
+``trace_trig_in``,
+``trace_ts_sync``
+``trace_data``,                 out   clk       500, 0                  4000, 0
+``trace_valid``,
+``trace_trig_out``
+=============================== ===== ========= ======================= =======================
+
+The trace port runs on ``clk``. Every output leaves a register of the output stage in the east margin, and
+``trace_ready`` reaches only the load enables of the four output stages. ``trace_trig_in`` and ``trace_ts_sync`` are
+registered on entry and are not synchronized, so the capture side must drive them on ``clk`` within the budget.
+
+AXI4-Lite
+^^^^^^^^^
+
+=============================== ===== ============= =================== =======================
+Ports                           Dir   Clock         func, mbist         shift, capture
+=============================== ===== ============= =================== =======================
+``s_axi_*`` inputs              in    axi_clk_out   900, 100            4000, 0 (clk)
+``s_axi_*`` outputs             out   axi_clk_out   900, 0              4000, 0 (clk)
+``axi_clk_out``                 out   generated     clk / 2             4000, 0 (clk), held low
+=============================== ===== ============= =================== =======================
+
+``axi_clk_out`` is ``clk`` divided by two, from a register that runs in step with the ``axi_clk`` divider and then
+an AND gate with ``test_mode``. The host launches and captures every s_axi_* signal on its rising edge at the pin,
+2.0 ns apart. An input may change from 100 ps after that edge and must be stable 900 ps after it. An output is
+valid 1,100 ps after the edge at the latest and holds until the next edge. The outputs come straight from ``axi_clk``
+registers. In shift and capture the test clock mux puts the AXI registers on ``clk``, and ``axi_clk_out`` is low.
+
+Test access port
+^^^^^^^^^^^^^^^^
+
+=============================== ===== ========= ================================================
+Ports                           Dir   Clock     every mode
+=============================== ===== ========= ================================================
+``tms``, ``tdi``                in    tck       8000, 0 (40% of the 20 ns period)
+``tdo``                         out   tck       8000, 0
+=============================== ===== ========= ================================================
+
+``tck`` is asynchronous to ``clk``. ``tdo`` changes on the falling edge of ``tck``.
+
+Scan
+^^^^
+
+=============================== ===== ========= ======================= =======================
+Ports                           Dir   Clock     func, mbist             shift, capture
+=============================== ===== ========= ======================= =======================
+``scan_in[35:0]``               in    clk       400, 0                  4000, 0
+``scan_out[35:0]``              out   clk       400, 0                  4000, 0
+``scan_en``, ``test_mode``      in    none      constant                constant
+=============================== ===== ========= ======================= =======================
+
+``scan_en`` and ``test_mode`` are held by case analysis in every mode (see the specification, Clocks and modes), so
+they carry no budget. ``scan_en`` changes only between shift and capture, with a whole 10 ns test cycle before the
+next capturing edge. Flat timing of top route 3 misses setup from ``scan_in[29:31]`` to chain heads in u_part7 at
+speed (-25.0, -9.7 and -3.8 ps at SS), although each level meets its own budget.
+
+Resets
+------
+
+``rst_n``, ``s_axi_aresetn`` and ``trst_n`` are asynchronous. Each path from these pins is bounded at 1.0 ns with no
+hold check, so the board may drive them from any clock. ``rst_n`` and ``s_axi_aresetn`` are each synchronized on
+``clk`` by two registers, and ``trst_n`` clears the TAP directly.
+
+=================== ===================================================================================================
+Reset alone         What it does
+=================== ===================================================================================================
+``rst_n``           Resets the partitions, trace merge, counters, cross-triggers, timestamp and MBIST sequencer. Core
+                    AXI transfers end with SLVERR, and new ones wait for every partition's ``cfg_ready``. The
+                    AXI-domain registers keep their contents.
+``s_axi_aresetn``   Resets the AXI slave and its registers. The partitions and the trace port keep running, and a late
+                    core acknowledge is dropped.
+``trst_n``          Returns the TAP to Test-Logic-Reset with IDCODE selected. A running MBIST stops at the end of its
+                    March element and reports not done.
+=================== ===================================================================================================
+
+The exact timing of each is in *Interface of Hazel-DBC*, Clocks and resets at the top. Two points matter to the
+chip:
+
+- While ``rst_n`` and ``s_axi_aresetn`` are both asserted, the dividers stop after four cycles and ``axi_clk_out``
+  stays low, so the AXI host loses its clock. When either reset ends the clock restarts, and the AXI domain stays
+  in reset for at least four more ``axi_clk`` edges.
+- ``clk`` must run while the resets are asserted, because every register outside the TAP has a synchronous reset.
+
+At power-up we assert all three together with ``clk`` running and hold them for 40 ``clk`` cycles, as the four-state
+reset simulation and the MBIST simulation do, and then release them in any order. After ``rst_n`` rises, core
+accesses are held off until CORE_STATUS (0x0008) reads 0xFF in bits 7:0 and 0 in bit 8, so the host may simply issue
+them.
+
+MBIST
+-----
+
+The TAP's instruction register is four bits long, shifted in least significant bit first, and captures 0b0001.
+
+============ ======= ========== =======================================================================
+Instruction  IR      DR length  Data register
+============ ======= ========== =======================================================================
+IDCODE       0b0001  32         0x1DBC_0001, selected after Test-Logic-Reset
+MBIST_CTRL   0b1000  1          run; loaded at Update-DR, cleared in Test-Logic-Reset
+MBIST_STATUS 0b1001  26         captured: [0] done, [1] busy, [25:2] fail bits
+BYPASS       0b1111  1          every other code too
+============ ======= ========== =======================================================================
+
+A run, as the MBIST simulation drives it:
+
+#. Reset the TAP (``trst_n`` low, or five ``tck`` cycles with TMS high) and go to Run-Test/Idle.
+#. Shift IR = MBIST_CTRL and DR = 1. The rising edge of run starts the sequencer, so a run bit that is still set
+   from an earlier run must be cleared first.
+#. The sequencer synchronizes run into ``clk``, clears every fail bit, raises ``mbist_en`` and waits 8 cycles for
+   the partitions to hand the macros over. It then runs March C- on all 24 macros at once: up w0; up r0 w1; up r1
+   w0; down r0 w1; down r1 w0; up r0, over addresses 0 to 127, one operation per ``clk`` cycle. That is 1,280
+   cycles (640 writes and 640 reads), and the 64-word violation-log macros ignore addresses 64 to 127. A drain of
+   16 cycles lets the last compares reach the fail registers, so ``mbist_en`` is high for 1,304 cycles (1.3 us at
+   1.0 GHz).
+#. Shift IR = MBIST_STATUS and shift 26-bit DRs until bit 0 (done) reads 1. Busy (bit 1) is then 0, and bits 25:2
+   hold the fail bits, 1 for a failing macro. The fail bits read zero while done is low.
+
+The IDCODE may be read while the March runs. Clearing run stops the March at the end of its element with done low,
+and a core reset stops it at once.
+
+The fail bit of macro m in partition p is bit 2 + 3p + m of MBIST_STATUS, where m is 0 for the low half of the record
+FIFO, 1 for its high half and 2 for the violation log:
+
+=========== ============================ ============================ ============================
+Partition   u_record_fifo/u_rf_low       u_record_fifo/u_rf_high      u_viol_log/u_rf
+            (fakeregfile_128x64)         (fakeregfile_128x64)         (fakeregfile_64x64)
+=========== ============================ ============================ ============================
+u_part0     2                            3                            4
+u_part1     5                            6                            7
+u_part2     8                            9                            10
+u_part3     11                           12                           13
+u_part4     14                           15                           16
+u_part5     17                           18                           19
+u_part6     20                           21                           22
+u_part7     23                           24                           25
+=========== ============================ ============================ ============================
+
+On the final netlists of top route 3 (``make mbist-sim``) all 24 macros pass, and a stuck bit planted in
+u_part5.u_viol_log fails its bit alone (MBIST_STATUS bit 19, fail bit 17). The March runs in the mbist mode at
+1.0 ns, whose paths through the register files are estimates.
+
+Scan chains
+-----------
+
+The tester has 36 channels. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``: chains 4p to 4p+3 pass through
+u_partp as its chains 0 to 3, and chains 32 to 35 are the top's own. Shift and capture run at 100 MHz with
+``test_mode`` high; ``scan_en`` is high in shift and low in capture. The TAP and its data registers (62 flip-flops)
+are left out of scan. Lengths are those of the databases of partition route 4 and top route 3.
+
+=========== ============================ =========== ================================= ==============
+Chains      Through                      Flip-flops  Lockup latch (DLLx1)              scan_out
+=========== ============================ =========== ================================= ==============
+4p          u_partp chain 0              2,163       after flop 2,163, before scan_out inverted
+4p + 1      u_partp chain 1              2,163       after flop 2,163                  inverted
+4p + 2      u_partp chain 2              2,162       after flop 2,162                  in phase
+4p + 3      u_partp chain 3              2,163       after flop 2,163                  inverted
+32          top                          1,466       after flop 157, axi_clk to clk    in phase
+33          top                          1,465       none                              inverted
+34          top                          1,465       none                              inverted
+35          top                          1,466       none                              in phase
+=========== ============================ =========== ================================= ==============
+
+- A load takes 2,163 shift cycles, 21.6 us. The shift simulation on the final netlists of top route 3 passes all 36
+  chains in 2,227 cycles (``make shift-sim-top``).
+- ASAP7's scan flip-flop has only an inverted output, so a chain of odd length returns the complement of the bit
+  shifted in. The lockup latches do not invert.
+- Every scan output passes an AND gate with ``test_mode``, so it is low in func and mbist.
+- In chain 32 the first 157 flip-flops are the AXI slave's, on ``axi_clk``, which the test clock mux puts on ``clk``
+  in shift and capture.
+
+Chain definitions
+^^^^^^^^^^^^^^^^^
+
+The hand-off writes ``dbc_part.chains`` and ``dbc_top.chains`` with flow/chain_defs.py. The script reads the scan
+stage's chain file and traces each chain through the hand-off netlist, from every scan input pin back through
+buffers and inverters to the cell before it. It stops with an error if a flop stands in the netlist's chain and not in
+the file or the reverse, if a lockup cell is not a DLL latch, if an excluded register stands in a chain, if a scan
+output does not come from its ``test_mode`` gate, or if a length or a phase differs. The top's file lists the
+partition chains flat, with their cells under the instance name.
+
+The file starts with four comment lines (``#``): the design, the number of chains and the netlist traced, then the
+meaning of the columns. Each chain then has one line::
+
+   chain 32 scan_in scan_in[32] scan_out scan_out[32] length 1466 clocks axi_clk,clk lockups_after 157 scan_out_phase in_phase
+
+followed by one line for each cell in shift order from ``scan_in``::
+
+   1 flop u_axi_slave/addr_q_reg[11] SDFHx1_ASAP7_75t_L axi_clk in_phase
+
+================= ==================================================================================================
+Field             Meaning
+================= ==================================================================================================
+chain line        index, scan input and output ports, flip-flop count, clock domains, positions of lockup latches
+                  (``none`` if there is none), ``inverted`` or ``in_phase`` at ``scan_out``, and for a chain through a
+                  partition ``partition u_partP partition_chain K``
+index             flip-flops counted from ``scan_in`` from 1; a lockup latch takes the index of the flop before it
+kind              ``flop`` or ``lockup``
+instance, cell    instance path and library cell
+clock             clock domain of the cell (``clk`` or ``axi_clk``)
+phase             ``in_phase`` if the cell holds the bit applied at ``scan_in``, ``inverted`` if it holds its
+                  complement
+================= ==================================================================================================
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view of both levels from their final databases as they stand, so ``make route-part
+abstract-part route-top`` comes first, and it never rebuilds a database. The files land in ``build/handoff/dbc_part``
+and ``build/handoff/dbc_top`` (``HANDOFF=`` names another folder).
+
+===================== ===================================================================================================
+File                  Content
+===================== ===================================================================================================
+LEVEL.gds             Layout in GDSII. The top's includes the partition's. The register files are LEF abstracts in the
+                      kit, so they stand as empty cells that the chip fills with the macros' own layout.
+LEVEL.lef             Abstract with pins, obstructions and supply pins (M6 for the partition, M9 for the top)
+LEVEL_SS.lib,         Timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each written in a
+LEVEL_TT.lib,         session with that corner alone, on the extracted layout. The partition's come from its clock
+LEVEL_FF.lib          alone with no case analysis, so they hold the arcs of every mode. The top's come from the
+                      functional mode: they carry the clock port's driving cell in every arc, have no scan arcs, and
+                      give the AXI4-Lite ports no arcs at all. Chip timing of the top should use its netlist and SPEF.
+LEVEL.v               Netlist without taps, fillers and decaps. The top's instantiates ``dbc_part`` eight times.
+LEVEL.spef            Parasitics of one extraction, which serves SS, TT and FF, because the kit has one set of
+                      extraction rules
+LEVEL.MODE.sdc        Constraints of func, shift, capture and mbist, read on the extracted layout and written out whole,
+                      with the reference pins of the port budgets fixed and nothing sourced
+LEVEL.pins            Pin order: a header with the die size and the supply layers, then one line per pin with edge,
+                      index along the edge, name, direction, layer and centre in um. North and south run west to east,
+                      east and west south to north.
+LEVEL.chains          Chain definitions, as above
+handoff.list          One line per file above: SHA-256, size in bytes, path relative to the hand-off folder and the
+                      view. It is written only when every file is present and not empty.
+===================== ===================================================================================================
+
+Timing through the register files in every view rests on their single typical Liberty view, derated by 10% in
+sign-off, so it is an estimate at every corner.
+
+Open at hand-off
+----------------
+
+- The top is not signed off (top route 3). Its misses stand in the sign-off pending list.
+- The top's static drop with the partitions' current has not been measured on the current grid.
+- The register files' timing and power are estimates, and their layout is not in the GDS.
+- The top's Liberty views leave out the AXI4-Lite and scan arcs.
+- The IDCODE carries a manufacturer field of zero (0x1DBC_0001). It is a constant of the TAP's RTL, left for
+  integration to set.
