@@ -271,8 +271,15 @@ runs/%_place.png: build/$$*/place.odb flow/layout_boxes.py flow/picture.py
 	  $(OPENROAD_PYTHON) -log build/$*/pictures/boxes.log flow/layout_boxes.py > /dev/null
 	$(PYTHON_EXE) flow/picture.py build/$*/pictures/place.boxes $@
 
+# The routed top, drawn the same way from its final database.
+runs/dbc_top_final.png: $(TOP)/final.odb flow/layout_boxes.py flow/picture.py
+	@mkdir -p $(TOP)/pictures
+	@LEVEL_DIR=$(TOP) STAGE=final OUT=$(TOP)/pictures/final.boxes BLOCKS=$(PART)/dbc_part \
+	  $(OPENROAD_PYTHON) -log $(TOP)/pictures/final_boxes.log flow/layout_boxes.py > /dev/null
+	$(PYTHON_EXE) flow/picture.py $(TOP)/pictures/final.boxes $@
+
 picture-part: runs/dbc_part_place.png
-picture-top: runs/dbc_top_place.png
+picture-top: runs/dbc_top_place.png runs/dbc_top_final.png
 
 # MODEL, TESTS AND SIGN-OFF
 model:

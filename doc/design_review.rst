@@ -5,8 +5,8 @@ The plan was read against the requirements before design work, in three independ
 limits, errors and mode changes; and the budgets. A second reading of the plan and the requirements added the cases
 S1 to S5. Every finding below was worked through with a concrete case, and the plan was changed.
 
-Later work found more faults in the architecture, the floorplan and the budgets. They are listed as L1 to L12, each
-with the run that showed it. Three of them (L7, L8, L10) are still open.
+Later work found more faults in the architecture, the floorplan and the budgets. They are listed as L1 to L17, each
+with the run that showed it. L8, L15 and L16 are still open.
 
 The last column names the run or check that covers each finding. Bench runs are written as ``part:NAME`` and
 ``top:NAME`` (the benches' own test names), the project's own checks by their make target, and flow runs by their name
@@ -95,8 +95,8 @@ Plan review
        while the partition's own drop is near 0.2%.
      - The split is top 1.9% and partition 0.5% (2.4% at peak). The M8/M9 mesh is sized from a static IR run of the
        top alone with the real bump map.
-     - top IR run (*Static IR drop of the top*), sign-off ir at partition route 4 (0.394%). The top's share is not
-       yet covered with the partitions' current (L7).
+     - top IR run (*Static IR drop of the top*), sign-off ir at partition route 5 (0.395%) and top route 4 (1.688%
+       with the partitions' current)
    * - R11
      - medium
      - With the divider register as an ordinary sink at the mean arrival, the AXI registers come 240 ps later
@@ -142,7 +142,7 @@ Plan review
        one entry while sign-off stays clean.
      - No case value on the MBIST enable in func at either level, so all its paths are timed at 1.0 ns. The mbist
        mode keeps its case value on the sequencer's enable register.
-     - func SDC of both levels, sign-off setup at partition route 4 (+1.62 ps) and top route 3 (+54.9 ps)
+     - func SDC of both levels, sign-off setup at partition route 5 (+11.5 ps) and top route 4 (+26.1 ps)
    * - S5
      - medium
      - One read can break the rank-to-rank, write-to-read and ODT checks in one cycle, and two offending commands can
@@ -204,24 +204,24 @@ Later findings
        current enters through the macro's M4 pins, which the M5 straps met only every 5.4 um and then 2.7 um.
      - M5 straps at 2.7 um, and a macro grid of M5 straps at 0.9 um over each register file, joined to its M4
        stripes.
-     - sign-off ir at partition route 4 (0.394% VDD, 0.356% VSS)
+     - sign-off ir at partition route 4 (0.394% VDD, 0.356% VSS) and partition route 5 (0.395%)
    * - L7
      - high
      - With 42.3 mW in every partition and M7 straps at 5.4 um, the top dropped 2.13% on VDD and 1.99% on VSS at the
        middle of a partition, over its 1.9% share (top route 2).
-     - M7 straps at 2.7 um. Open: the sign-off of top route 3 gave the partitions no power (its analysis totals
-       11.4 mW) and read 0.374%, so the fix is not yet measured with their current.
-     - none yet; a whole top sign-off in which the levels check passes
+     - M7 straps at 2.7 um. Top route 3 had read 0.374% with no partition power, because its levels check failed.
+     - sign-off ir at top route 4, the first with the partitions' current: 1.688% against 1.9%
    * - L8
      - high
      - The top's trunk was balanced to the midpoint of the partition view's clock paths (390.5 ps at SS), while the
        partition registers arrive at a flat mean of 432.9 ps, and they spread 85.4 ps flat against their 50 ps share
        (top route 2).
-     - The partition's view sessions write the registers' own mean arrival, the trunk is balanced to it (411.4 ps),
-       and the dividers are left out of the skew. Open: after that change, top route 3 still reads 120.6 ps of skew
-       through the hierarchy at SS (limit 100 ps), partition registers spread over 94.3 ps, and top registers up to
-       80.7 ps before the partitions' mean (window 40 ps).
-     - ``make flat-timing`` (top route 2, top route 3)
+     - The partition's view sessions write the registers' own mean arrival from read-back SPEF (L13), the trunk and
+       the top's leaves are balanced to it, and the dividers are left out of the skew. The partition's tree is
+       balanced by delay (skew 38.2 ps on partition route 5). Open: top route 3 read 120.6 ps of skew through the
+       hierarchy at SS (limit 100 ps) and top registers up to 80.7 ps before the partitions' mean (window 40 ps), and
+       top route 4 has not yet been timed flat.
+     - ``make flat-timing`` (top route 2, top route 3), sign-off clocks at partition route 5
    * - L9
      - medium
      - The core reset register stood beside its synchronizer in the west margin, and its reset reached the east end
@@ -233,8 +233,8 @@ Later findings
      - Scan inputs on the west edge reach chain heads in u_part7, in the north-east corner, at speed in the functional
        mode. Each level meets its own budget (400 ps at the top, 750 ps at the partition), yet flat setup of
        scan_in[29:31] is -25.0, -9.7 and -3.8 ps at SS, so the split does not cover that distance.
-     - none yet
-     - ``make flat-timing`` (top route 3)
+     - The path carries no data in func and mbist (L17), so its setup is a two-cycle multicycle path there.
+     - ``make flat-timing`` (top route 3: +1.6 ps at SS with the scan_in setup lifted), func and mbist SDC
    * - L11
      - medium
      - Case analysis in the flow's constraints held scan_en and test_mode constant, so repair never buffered them:
@@ -242,8 +242,8 @@ Later findings
        the top (top route 2).
      - The flow reads constraints of its own, the functional mode with scan_en free, and the top's first electrical
        repair runs with test_mode free.
-     - sign-off electrical at partition route 4. At top route 3 electrical still fails on 27 pins (up to 344.5 ps)
-       and on the scan outputs.
+     - sign-off electrical at partition route 5. At top route 4 the scan outputs have port buffers, and electrical
+       still fails on 6 pins (up to 695 ps on two long nets, 27 pins on top route 3).
    * - L12
      - medium
      - The test modes take every input at clk's mean arrival with no minimum delay and put the AXI registers on clk,
@@ -251,8 +251,50 @@ Later findings
        capture at FF, by up to 16.7 ps (top route 2).
      - The flow gives the front-end and trace inputs the test modes' minimum delay of zero and the AXI inputs 40 ps
        less than the functional minimum, and keeps 7 ps more hold uncertainty than sign-off.
-     - sign-off hold at top route 3 (one endpoint left, -1.7 ps on a counter's scan path in every mode)
+     - sign-off hold at top route 4 (+7.6 ps at FF in every mode)
 
-The other misses of top route 3 are faults of the implementation, not of the design: clock pin slew on six counter
-registers (87.4 ps at TT against 60 ps), scan outputs driven straight by their test_mode gates, and the levels check.
-They stand in the sign-off pending list with the partition's register skew and the surviving mutants.
+   * - L13
+     - high
+     - The views were written right after an extraction held in memory, which does not annotate the timer, so every
+       net had no wire capacitance. The partition's registers came out 45 ps early behind the clk pin (179.6 against
+       224.9 ps at SS), the top's trunk was balanced that much short, and the views' boundary arcs disagreed with
+       flat timing by up to 80 ps (scan_in[29], top route 3).
+     - Every session that extracts (views, ECO, timing reports, hand-off) writes the SPEF and reads it back
+       (flow/extract.tcl).
+     - partition route 5 (views from the SPEF: 224.9 ps at SS, 144.8 ps at FF), ``make flat-timing`` (top route 3)
+   * - L14
+     - high
+     - The trunk was balanced on placement estimates, where the partition clk pins stood within 5 ps. Routed, the
+       west half came out slower (153 to 160 ps against 137 to 139 ps at FF), and the fe pins of u_part0, u_part1,
+       u_part4 and u_part5 missed hold in shift and capture at FF (-10.7 ps flat).
+     - The hold ECO stage after routing balances the trunk again on the routed parasitics, by threshold voltage
+       alone on the trunk cells over early pins.
+     - top route 4 (clk pins 214.9 to 218.0 ps at SS, hold +7.6 ps at FF)
+   * - L15
+     - medium
+     - The clock generator registers u_clock_reset/axi_div_q_reg and axi_out_q_reg are clocked about 250 ps ahead of
+       the other registers by design, yet stand in a top scan chain. The SI pin after each of them needs about 250 ps
+       of hold delay (252.7 ps at axi_hold_count_q_reg[3]/SI), which hold repair supplies as a long buffer chain.
+     - Open. A lockup latch after each of them would be the structural fix.
+     - top route 4 (hold repair)
+   * - L16
+     - high
+     - In the four-state power-up case on the final netlists the divider can be held high from the first clk edge,
+       before the AXI registers have taken their reset, so they keep their power-up state until the first
+       axi_clk_out edge. s_axi_awready is unknown at 40.1 ns, and every AXI output from the release at 40.0 ns to
+       43.5 ns. The RTL run passes, because the RTL model counts the divider's X-to-1 change as an edge.
+     - Open. The remedy is in dbc_clock_reset, an RTL change after freeze.
+     - ``make reset-sim-final`` (partition route 4, top route 3), listed in the sign-off pending list
+   * - L17
+     - low
+     - scan_in was timed for setup at 1 GHz in func and mbist, because the kit's SDFH checks SI whatever SE holds.
+       With scan_en at 0 the flop's next state is D alone, so the path cannot change a register. A setup false path
+       then left the ports unbounded, and sign-off took the 32 partition chain heads for unlisted asynchronous inputs
+       (crossings, top route 4).
+     - A two-cycle multicycle path for setup from scan_in, counted in the capturing clock, with hold kept at its own
+       edge. The proof stands in the func and mbist SDC.
+     - func and mbist SDC of the top, ``make flat-timing`` (top route 4), sign-off crossings on top route 4
+
+The other misses of top route 4 are faults of the implementation, not of the design: six pins over the slew limit on
+two long nets (electrical), and the top registers' 41.7 ps from the partitions' mean at FF in flat timing. They stand
+in the sign-off pending list with the surviving mutants.

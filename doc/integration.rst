@@ -7,11 +7,11 @@ it. The chip sees it through its pins on the four die edges, its bumps, one core
 forwarded clock, a TAP and 36 scan chains. Ports and registers are specified in *Interface of Hazel-DBC*, and the
 budgets are derived in the specification.
 
-The figures below are those of partition route 4 and top route 3, whose final databases the hand-off reads. The
-partition is signed off, and the top is not: its sign-off of top route 3 fails on one hold endpoint, clock pin slew on
-six registers, slew on 27 pins, unbuffered scan outputs and the levels check, and flat timing misses skew through the
-hierarchy and setup on three scan inputs. Figures that rest on the register files' single typical model are marked as
-estimates.
+The figures below are those of partition route 5 and top route 4, whose final databases the hand-off reads, unless
+another run is named. The partition is signed off. The top is not: its whole sign-off on top route 4 ends SIGNOFF
+OPEN, 29 checks passed and electrical open on six pins over the slew limit. Flat timing of top route 4 passes setup
+and hold in every mode at SS and FF, and skew through the hierarchy (56.9 ps at SS, 62.5 ps at FF). Figures that rest
+on the register files' single typical model are marked as estimates.
 
 Outline and placement
 ---------------------
@@ -35,8 +35,8 @@ The channels between columns are 9.72 um wide and hold no cells. The spine is ab
 12.1 um and the east margin 24.0 um, which holds the trace output stage.
 
 Signals use M1 to M7 in the top and M1 to M6 in the partitions. Over the partitions the top routes on M7 alone, which
-runs north and south, and top route 3 put only 31 um of signal wire on it. M8 and M9 carry power only. The block
-thus occupies every layer up to M9, and chip signals do not cross it.
+runs north and south, and top route 3 put only 31 um of signal wire on it (not measured again on top route 4). M8
+and M9 carry power only. The block thus occupies every layer up to M9, and chip signals do not cross it.
 
 Pins
 ^^^^
@@ -79,40 +79,55 @@ The chip's bump plan must keep this map: a bump of the wrong net lands on no str
 the map off the built grid and writes sign-off's feed points, 12 a bump along its three M9 straps (396 a net), into
 signoff/dbc_top_power.toml.
 
-Power and static drop are given in the specification (Power grid, Budgets). In short, the whole block draws 350 mW on
-the workload at TT (an estimate, because 24.5 mW of each partition's 42.3 mW is in the register files). The top's
-sign-off drop of 0.374% was read without the partitions' current, so the drop of the whole block on this grid is
-not known yet.
+Power and static drop are given in the specification (Power grid, Budgets). In short, the whole block draws 351.5 mW
+on the workload at TT, with 42.4 mW in each partition (an estimate, because 24.5 mW of the partition's power is in the
+register files, a figure of partition route 4). The top's sign-off drop is 1.688%, read with the partitions' current
+(350 mW in the analysis) against the top's share of 1.9%. The partition drops 0.395% against its 0.5%.
 
 Clock
 -----
 
 ``clk`` enters on the south edge in the centre channel. Its driver is taken as BUFx4_ASAP7_75t_R in every mode. A
 scripted trunk along the spine taps each partition's clk pin and the top's own sinks. The divider for ``axi_clk``
-and ``axi_clk_out`` hangs on a tap near the trunk root.
+and ``axi_clk_out`` hangs on a branch of its own off the trunk root.
 
-Insertion from the ``clk`` pin, flat over both final netlists with their extracted parasitics, functional mode (top
-route 3, ``make flat-timing``):
+The partition's tree is balanced by delay at every leaf net. Behind its clk pin the registers are clocked at a mean
+of 224.9 ps at SS and 144.8 ps at FF, as the views of partition route 5 give them from the read-back SPEF. The top's
+leaves were balanced to the partitions' pins plus 1.05 times that mean (472.8 ps at SS), and after routing the trunk
+was balanced again by threshold voltage, so the eight clk pins stand within 3.1 ps of each other at SS (214.9 to
+218.0 ps).
+
+=================================== =============== =============== =============== ==============================
+Figure                              dbc_part        dbc_top         Limit           Run
+=================================== =============== =============== =============== ==============================
+clock latency                       244.1 ps                        290 ps          partition route 5 sign-off
+clock skew                          38.2 ps                         50 ps           partition route 5 sign-off
+clock latency, skew                                 424.0, 278.7 ps                 top route 4 sign-off, dividers
+                                                                                    included
+clock pin slew                      30.6 ps         34.5 ps (TT)    60 ps           partition route 5, top route 4
+=================================== =============== =============== =============== ==============================
+
+Flat timing over both final netlists of top route 4 and partition route 5, functional mode (``make flat-timing``):
 
 ================================================= ============= ============= ===============
 Figure                                            SS            FF            Limit
 ================================================= ============= ============= ===============
-latest register (insertion)                       468.0 ps      322.6 ps      595 ps
-partition registers                               373.7 to      253.9 to
-                                                  468.0 ps      322.6 ps
-mean of the partition registers                   428.1 ps
-top registers on clk                              347.5 to      230.6 to
-                                                  447.1 ps      308.7 ps
-axi_clk registers from the partitions' mean       33.9 ps       34.4 ps       40 ps
-top registers from the partitions' mean, worst    80.7 ps       63.9 ps       40 ps
-skew through the hierarchy                        120.6 ps      92.0 ps       100 ps
+latest register (insertion)                       472.5 ps      325.5 ps      595 ps
+partition registers                               434.7 to      281.9 to
+                                                  472.5 ps      325.5 ps
+mean of the partition registers                   454.7 ps      304.7 ps
+top registers on clk                              415.6 to      263.0 to
+                                                  467.7 ps      319.0 ps
+axi_clk registers from the partitions' mean       7.5 ps        8.0 ps        40 ps
+top registers from the partitions' mean, worst    39.1 ps       41.7 ps       40 ps
+skew through the hierarchy                        56.9 ps       62.5 ps       100 ps
 ================================================= ============= ============= ===============
 
-The trunk was balanced so that the partitions' registers arrive at a mean of 411.4 ps at SS, from the partition's
-own figure: its registers are clocked 131.3 to 182.2 ps after its clk pin at SS (mean 169.4 ps) and 79.2 to 116.0 ps
-at FF (mean 106.5 ps), on the view sessions of partition route 4. The front ends' clock trees should be balanced to
-the partitions' flat mean, since the partitions' fe registers capture the front-end data. Skew through the hierarchy
-and the top registers' window are open misses.
+On top route 3 the trunk had been balanced to a partition register mean of 169.4 ps at SS. That figure came from
+views written from an extraction held in memory, which left every net without wire capacitance, and it was 42 ps
+short of the partition's registers with parasitics. Top route 4 balances to the read-back figure and its own leaves
+to the partitions' mean. The top's earliest registers still reach 41.7 ps before that mean at FF, 1.7 ps outside the
+window, because their leaves were balanced at SS on placement estimates.
 
 Port budgets
 ------------
@@ -123,8 +138,8 @@ register of trace lane 0). Every output carries a 5 fF load, every input other t
 BUFx2_ASAP7_75t_R, and ``clk`` and ``tck`` by BUFx4_ASAP7_75t_R. Uncertainty is 30 ps for setup and 8 ps for hold.
 Figures are max and min in ps.
 
-Sign-off of top route 3 meets setup with at least 54.9 ps in every mode and corner, and hold everywhere but on one
-internal scan path (-1.7 ps at FF).
+Sign-off of top route 4 meets setup with at least 26.1 ps and hold at FF with at least 7.6 ps in every mode and
+corner.
 
 Front end
 ^^^^^^^^^
@@ -197,8 +212,17 @@ Ports                           Dir   Clock     func, mbist             shift, c
 
 ``scan_en`` and ``test_mode`` are held by case analysis in every mode (see the specification, Clocks and modes), so
 they carry no budget. ``scan_en`` changes only between shift and capture, with a whole 10 ns test cycle before the
-next capturing edge. Flat timing of top route 3 misses setup from ``scan_in[29:31]`` to chain heads in u_part7 at
-speed (-25.0, -9.7 and -3.8 ps at SS), although each level meets its own budget.
+next capturing edge.
+
+In func and mbist ``scan_in`` reaches only the SI pins of the chain heads, which cannot change a register while
+``scan_en`` is 0. Its setup there is a multicycle path of two cycles, counted in the capturing clock, and its hold
+stays at the same edge, so the 400 ps budget above binds hold alone in these modes. A false path would leave the
+ports without a bound, and sign-off would take them for asynchronous inputs. Flat timing of top route 3 had missed
+setup from ``scan_in[29:31]`` to chain heads in u_part7 at speed (-25.0, -9.7 and -3.8 ps at SS). With the setup
+check from scan_in lifted, its worst func and mbist setup at SS is +1.6 ps, inside the partitions.
+
+Every ``scan_out`` port has its own port buffer after the ``test_mode`` gate (36 on top route 4), kept out of
+repair.
 
 Resets
 ------
@@ -231,6 +255,13 @@ At power-up we assert all three together with ``clk`` running and hold them for 
 reset simulation and the MBIST simulation do, and then release them in any order. After ``rst_n`` rises, core
 accesses are held off until CORE_STATUS (0x0008) reads 0xFF in bits 7:0 and 0 in bit 8, so the host may simply issue
 them.
+
+On the final netlists (partition route 4 and top route 3, and again partition route 5 and top route 4) the power-up
+case of the four-state reset simulation fails.
+The divider can be held high from the first ``clk`` edge, before the AXI registers have taken their reset, so they
+keep their power-up state until the first ``axi_clk_out`` edge after release (every AXI output is unknown from
+40.0 to 43.5 ns). The host must not sample the AXI outputs before that edge. The remedy lies in dbc_clock_reset and
+is not made yet.
 
 MBIST
 -----
@@ -280,7 +311,7 @@ u_part6     20                           21                           22
 u_part7     23                           24                           25
 =========== ============================ ============================ ============================
 
-On the final netlists of top route 3 (``make mbist-sim``) all 24 macros pass, and a stuck bit planted in
+On the final netlists of top route 3 and again of top route 4 (``make mbist-sim``) all 24 macros pass, and a stuck bit planted in
 u_part5.u_viol_log fails its bit alone (MBIST_STATUS bit 19, fail bit 17). The March runs in the mbist mode at
 1.0 ns, whose paths through the register files are estimates.
 
@@ -290,7 +321,8 @@ Scan chains
 The tester has 36 channels. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``: chains 4p to 4p+3 pass through
 u_partp as its chains 0 to 3, and chains 32 to 35 are the top's own. Shift and capture run at 100 MHz with
 ``test_mode`` high; ``scan_en`` is high in shift and low in capture. The TAP and its data registers (62 flip-flops)
-are left out of scan. Lengths are those of the databases of partition route 4 and top route 3.
+are left out of scan. Partition route 5 was rebuilt from the clock tree on, so its chains are those of route 4. Top
+route 4 was rebuilt from its floorplan on the same stitched database, and its 36 chains shift on its final netlists.
 
 =========== ============================ =========== ================================= ==============
 Chains      Through                      Flip-flops  Lockup latch (DLLx1)              scan_out
@@ -305,7 +337,7 @@ Chains      Through                      Flip-flops  Lockup latch (DLLx1)       
 35          top                          1,466       none                              in phase
 =========== ============================ =========== ================================= ==============
 
-- A load takes 2,163 shift cycles, 21.6 us. The shift simulation on the final netlists of top route 3 passes all 36
+- A load takes 2,163 shift cycles, 21.6 us. The shift simulation on the final netlists of top route 3, and again of top route 4, passes all 36
   chains in 2,227 cycles (``make shift-sim-top``).
 - ASAP7's scan flip-flop has only an inverted output, so a chain of odd length returns the complement of the bit
   shifted in. The lockup latches do not invert.
@@ -360,8 +392,10 @@ LEVEL.gds             Layout in GDSII. The top's includes the partition's. The r
                       kit, so they stand as empty cells that the chip fills with the macros' own layout.
 LEVEL.lef             Abstract with pins, obstructions and supply pins (M6 for the partition, M9 for the top)
 LEVEL_SS.lib,         Timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each written in a
-LEVEL_TT.lib,         session with that corner alone, on the extracted layout. The partition's come from its clock
-LEVEL_FF.lib          alone with no case analysis, so they hold the arcs of every mode. The top's come from the
+LEVEL_TT.lib,         session with that corner alone, on the extraction written as SPEF and read back. Timed from the
+LEVEL_FF.lib          extraction in memory, the timer sees no wire capacitance and clocked the partition's registers
+                      45 ps early. The partition's views come from its clock alone with no case analysis, so they hold
+                      the arcs of every mode. The top's come from the
                       functional mode: they carry the clock port's driving cell in every arc, have no scan arcs, and
                       give the AXI4-Lite ports no arcs at all. Chip timing of the top should use its netlist and SPEF.
 LEVEL.v               Netlist without taps, fillers and decaps. The top's instantiates ``dbc_part`` eight times.
@@ -383,8 +417,11 @@ sign-off, so it is an estimate at every corner.
 Open at hand-off
 ----------------
 
-- The top is not signed off (top route 3). Its misses stand in the sign-off pending list.
-- The top's static drop with the partitions' current has not been measured on the current grid.
+- The top is not signed off (top route 4, SIGNOFF OPEN). Electrical fails on six pins over the 320 ps slew limit at
+  SS, up to 695 ps on two long nets.
+- Flat timing of top route 4 misses one figure of the skew budget: the top's own registers reach 41.7 ps before the
+  partitions' mean at FF, against a 40 ps window. Skew through the hierarchy passes.
+- The four-state power-up case of the reset simulation fails in dbc_clock_reset (see Resets).
 - The register files' timing and power are estimates, and their layout is not in the GDS.
 - The top's Liberty views leave out the AXI4-Lite and scan arcs.
 - The IDCODE carries a manufacturer field of zero (0x1DBC_0001). It is a constant of the TAP's RTL, left for

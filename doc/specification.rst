@@ -89,7 +89,7 @@ Clock           Source                                                 Period   
                                                                        capture)
 ``axi_clk``     divide-by-2 of clk in dbc_clock_reset, defined on the  2.0 ns   AXI slave, AXI-domain registers, the
                 buffer after the divider register                               AXI side of the bridge
-``axi_clk_out`` a second divide-by-2 register in step with the        2.0 ns   the external AXI4-Lite host
+``axi_clk_out`` a second divide-by-2 register in step with the         2.0 ns   the external AXI4-Lite host
                 divider, gated by test_mode, at the top port
 ``tck``         top port ``tck``, asynchronous                         20 ns    TAP controller and its data registers
 =============== ====================================================== ======== =========================================
@@ -212,11 +212,14 @@ Test architecture
   register is left out.
 - The scan stage stitches the chains after global placement, in the order of a path through the placed flip-flops
   of each chain's region. Each partition chain holds 2,162 or 2,163 flip-flops and ends on a lockup latch (DLLx1),
-  and the top's chains hold 1,464 or 1,465, with one lockup latch where chain 32 passes from the axi_clk registers
+  and the top's chains hold 1,465 or 1,466, with one lockup latch where chain 32 passes from the axi_clk registers
   to the clk registers. ASAP7's scan flip-flop has only an inverted output, so a chain with an odd number of
   flip-flops returns its data complemented.
-- The chain definitions (order, length, lockup positions, inversion) are written for the hand-off by the scan stage
-  as ``scan_chains.json`` and as a DEF SCANCHAINS section beside each level's database.
+- The scan stage keeps its chains as ``scan_chains.json`` and a DEF SCANCHAINS section beside each level's
+  database. The chain definitions of the hand-off (order, length, lockup positions, inversion) are
+  ``dbc_part.chains`` and ``dbc_top.chains``, written by flow/chain_defs.py, which traces each chain of the scan
+  stage through the hand-off netlist and stops on any difference. The format is given in *Integration of
+  Hazel-DBC*, section Scan chains.
 - Scan outputs are gated by test_mode, so they are constant in func and mbist.
 - MBIST is started through the TAP. The sequencer runs March C- on all 24 macros at 1.0 GHz, broadcasting commands to
   the collars. Each collar compares in its partition, so only commands go out and sticky fail bits come back. The
@@ -303,7 +306,7 @@ carries only power and is fed by the bumps.
 ========= ============ ============================== ===================================================
 Layer     Width (um)   VDD and VSS pair pitch (um)    Share of the layer for each net
 ========= ============ ============================== ===================================================
-M7        0.544        5.4                            10%
+M7        0.544        2.7                            20%
 M8, M9    1.6          6.25                           26%
 ========= ============ ============================== ===================================================
 
@@ -313,39 +316,38 @@ M8, M9    1.6          6.25                           26%
 - The M8 and M9 pitch is an eighth of the bump pitch. A VDD strap runs a quarter of that pitch below or left of
   every bump centre and a VSS strap a quarter above or right, so three straps of each net run under every pad,
   whichever net the pad carries.
-- The M7 straps land on every partition supply pin every 5.4 um, the partitions' own strap pitch. The analysis
-  joins each partition's current to the middle of each of its 0.288 um M6 pins, and with M7 at 10.8 um that
-  stretch of pin alone read 6 mV.
+- The M7 straps land on every partition supply pin every 2.7 um, half the partitions' own M6 pitch. The analysis
+  joins each partition's current to the middle of each of its 0.288 um M6 pins, so the run of pin between two M7
+  straps adds to the drop. At 10.8 um that stretch alone read 6 mV, and at 5.4 um the top missed its share (top
+  route 2).
 - In sign-off each net is fed at points every 4 um along its own M9 straps under its pads. flow/bumps.py writes
   them from the grid into signoff/dbc_top_power.toml.
 
 We sized the mesh at the planned 265 mW, with every partition at 30 mW and the top at 25 mW. At 0.63 V that is
 421 mA a net, 12.8 mA a bump, and the top alone dropped 8.7 mV (1.38%) on its grid and 10.5 mV (1.67%) at the
 partition instances, both on VSS at SS (*Static IR drop of the top*). The measured power is higher (see Budgets): at
-350 mW and 0.70 V each net carries 500 mA, 15.2 mA a bump.
+351.5 mW and 0.70 V each net carries 502 mA, 15.2 mA a bump.
 
 Sign-off reads the static drop of each level at TT (0.70 V), with the power of the sign-off workload and ideal
-supplies at the level's own sources: the partition's M6 pins, and the top's bumps.
+supplies at the level's own sources: the partition's M6 pins, and the top's bumps. The top's run counts each
+partition's power once the levels check ties that partition to its own sign-off run.
 
-========== =================== =================== ======= ==========================================
-Level      VDD                 VSS                 Share   Run
-========== =================== =================== ======= ==========================================
-partition  2.76 mV, 0.394%     2.49 mV, 0.356%     0.5%    partition route 4, 42.3 mW
-top        2.62 mV, 0.374%     2.28 mV, 0.326%     1.9%    top route 3, 11.4 mW (the top's own only)
-========== =================== =================== ======= ==========================================
+========== ============= ======= ============================================================
+Level      Worst drop    Share   Run
+========== ============= ======= ============================================================
+partition  0.395%        0.5%    partition route 5, 42.4 mW
+top        1.688% (VDD)  1.9%    top route 4, with the partitions' current (350 mW in all)
+========== ============= ======= ============================================================
 
-- The partition keeps 0.106 points of its 0.5% share. Static drop scales with current, so the partition's power can
-  grow by about a quarter (0.5 / 0.394) before its drop reaches the share. Its worst VDD point is a macro clock buffer
-  in the north-east corner, beside the FIFO column, and its worst VSS point the violation-log macro. The macros' power
-  is an estimate (see Budgets), so this headroom is one too.
-- The top's figure does not yet show its headroom. Sign-off of top route 3 gave the eight partition instances no
-  power: its analysis totals 11.4 mW, the top's own. That run's levels check, which ties each partition to its own
-  sign-off run and its power, had failed on the partition's GDS. 0.374% is therefore the drop of the top's own current
-  alone, worst at the clock buffers in the spine. With 42.3 mW in every partition (350 mW in all) and M7 straps at
-  5.4 um, the trial sign-off of top route 2 read 2.13% on VDD and 1.99% on VSS at the middle of a partition, over the 1.9%
-  share. The M7 straps were then halved to 2.7 um, and that grid has not been analysed with the partitions' current.
-- With both levels at their share the drop is 2.4% at peak, 3% at 1.25 times peak. The partition's 0.394% leaves 2.0%
-  for the top once its run carries the partitions' current.
+- The partition keeps 0.105 points of its 0.5% share, so its power can grow by about a quarter (0.5 / 0.395) before
+  its drop reaches the share. On partition route 4 its worst VDD point was a macro clock buffer in the north-east
+  corner, beside the FIFO column, and its worst VSS point the violation-log macro. The macros' power is an estimate
+  (see Budgets), so this headroom is one too.
+- The top keeps 0.21 points of its 1.9% share with M7 straps at 2.7 um. At 5.4 um, with 42.3 mW in every partition,
+  the trial sign-off of top route 2 had read 2.13% on VDD and 1.99% on VSS at the middle of a partition. Top route 3
+  read 0.374% only because its levels check failed and the partitions carried no power.
+- Both levels together drop 2.08% at peak (1.688 + 0.395) against 2.4%, so 2.6% at 1.25 times peak against the 3%
+  limit.
 
 Clock tree
 ^^^^^^^^^^
@@ -361,6 +363,27 @@ that arrives well ahead of the registers they exchange data with. After the tree
 of its own, a copy of the leaf buffer of the nearest register that no clock gate follows and driven from the same
 net, so the macro is clocked with that leaf. Hung on the leaf net itself, the macro pins slowed the leaf's edge past
 the 60 ps clock slew limit.
+
+The tree builder balances buffer levels, not delays, and the clock gate groups of the partition came out up to 47 ps
+apart at SS. The tree therefore ends with a leaf balance (flow/balance.tcl). Every leaf net is brought to the latest
+leaf's mean arrival by BUFx4 SLVT stages in front of the highest tree cell whose leaves all need the delay, and a
+need under one stage is made up by a slower threshold voltage on one cell. The stage delay is measured on the stages
+already placed, and the rounds stop when nothing is added. On partition route 5 this brought the register skew from
+64.2 to 38.2 ps.
+
+In the top, every group of sinks gets a delay chain in front of its tap, and the same leaf balance then runs over
+the top's leaves with the partitions' clk pins and the two clock generators held. The target is the partitions' pin
+arrival plus their registers' mean behind the pin, as the partition's views give it, so the top's registers land on
+the partitions' mean. The views are written from the extraction read back as SPEF, because the extraction in memory
+leaves the timer without wire capacitance and clocks the partition's registers 45 ps early. Sinks more than 30 um
+from their leaf buffer are moved to a twin of that buffer, placed at their centre and driven from the same net, so
+they keep their level and their edge stays under the slew limit.
+
+The trunk is balanced on placement estimates, and routing can leave one half slower (on top route 4 the west
+partitions' clk pins came out 14 to 23 ps late at FF). The ECO stage after routing (flow/eco.tcl) balances the trunk
+again on the routed parasitics. Each trunk cell over early partition pins is made slower by its threshold voltage
+alone, one step a round, which keeps its footprint and its wires. On top route 4 the eight pins ended within 3.1 ps
+of each other at SS (214.9 to 218.0 ps).
 
 Budgets
 -------
@@ -388,19 +411,20 @@ power is left out.
 ===================== ============ ============ ==============================================
 Power                 Planned      Measured     Run
 ===================== ============ ============ ==============================================
-partition             30 mW        42.3 mW      partition route 4
+partition             30 mW        42.4 mW      partition route 5
 of it in macros       8 mW         24.5 mW      partition route 4, estimate
-top, its own logic    25 mW        11.4 mW      top route 3
-whole design          265 mW       350 mW       8 x 42.3 + 11.4
+top, its own logic    25 mW        12.3 mW      top route 4, whole less 8 x 42.4
+whole design          265 mW       351.5 mW     top route 4, with the eight partitions
 ===================== ============ ============ ==============================================
 
-The runs are recorded in *Fourth routed partition: signed off* and *Third route of the top: on the signed-off
-partition*.
+The runs are recorded in *Fifth routed partition: the clock tree balanced by delay* and *Fourth route of the top:
+trunk and leaves balanced on read-back parasitics*.
 
-- The partition is 41% over its plan because of its register files, which draw 16.5 mW more than planned. The rest of
-  the partition draws 17.8 mW (clock 4.3 mW, registers 7.9 mW, logic 5.7 mW) against 22 mW planned. The macros' figure
-  rests on their single typical Liberty view, so it and everything derived from it are estimates.
-- The top's own logic draws less than half of its plan. Its clock tree takes 4.7 mW of the 11.4 mW.
+- The partition is 41% over its plan because of its register files, which drew 16.5 mW more than planned on
+  partition route 4. The rest of the partition drew 17.8 mW there (clock 4.3 mW, registers 7.9 mW, logic 5.7 mW)
+  against 22 mW planned. The macros' figure rests on their single typical Liberty view, so it and everything derived
+  from it are estimates.
+- The top's own logic draws less than half of its plan. On top route 3 its clock tree took 4.7 mW of the 11.4 mW.
 - On the die of 543.89 x 272.16 um the whole design is 2.4 W/mm2, and each of the 33 VDD bumps feeds about 4,500 um2.
 
 Port budgets

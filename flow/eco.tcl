@@ -31,6 +31,87 @@ foreach net [$block getNets] {
   }
 }
 
+# TRUNK BALANCE
+# The top's trunk is balanced on placement estimates, where its partition clk pins stood within 5 ps. Routed, the
+# west half came out slower: 153 to 160 ps against 137 to 139 ps at FF on top route 4, and the fe pins of the four
+# west partitions missed hold in the test modes by about 11 ps. Each trunk cell over early pins is made slower by
+# its threshold voltage alone, one step a round, which keeps its footprint and its wires.
+proc trunk_below {inst} {
+  set pins {}
+  foreach term [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$term getIoType] ne "INPUT"} {
+      continue
+    }
+    set load [$term getInst]
+    if {[string match clk_trunk_* [$load getName]]} {
+      lappend pins {*}[trunk_below $load]
+    } elseif {[[$load getMaster] isBlock]} {
+      lappend pins [get_pins "[$load getName]/[[$term getMTerm] getName]"]
+    }
+  }
+  return $pins
+}
+
+set trunk [lmap inst [$block getInsts] {expr {[string match clk_trunk_* [$inst getName]] ? $inst : [continue]}}]
+for {set round 1} {$round <= 6 && [llength $trunk]} {incr round} {
+  set arrivals [dict create]
+  foreach inst $trunk {
+    foreach pin [trunk_below $inst] {
+      dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+    }
+  }
+  if {$round == 1} {
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  }
+  puts [format "trunk balance round %d: partition clk pins %.1f to %.1f ps at SS (target %.1f ps)" $round \
+    [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] $latest]
+  if {$round == 6} {
+    break
+  }
+  set needs [dict create]
+  foreach inst $trunk {
+    set below [trunk_below $inst]
+    if {[llength $below]} {
+      dict set needs $inst [tcl::mathfunc::min {*}[lmap pin $below {expr {max(0.0, $latest - [dict get $arrivals [get_full_name $pin]])}}]]
+    }
+  }
+  # From the root down, a cell takes what its pins still need beyond what the cells above it take this round, at
+  # about 8 ps a step, and a cell already at the slowest threshold voltage leaves it to the cells below. The target
+  # stays the latest pin of the first round, so the pins rise to it from below.
+  set swapped 0
+  set taken [dict create]
+  set pending [lmap inst [dict keys $needs] {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    expr {$driver ne "NULL" && [dict exists $needs [$driver getInst]] ? [continue] : $inst}
+  }]
+  foreach inst $pending {
+    dict set taken $inst 0.0
+  }
+  while {[llength $pending]} {
+    set inst [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set above [dict get $taken $inst]
+    set master [[$inst getMaster] getName]
+    set slower [string map {_SL _L _L _R} $master]
+    if {[dict get $needs $inst] - $above >= 4.0 && $slower ne $master && ![string match *_R $master]} {
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster [[ord::get_db] findMaster $slower]
+      $inst setDoNotTouch $held
+      set above [expr {$above + 8.0}]
+      incr swapped
+    }
+    foreach term [[[$inst findITerm Y] getNet] getITerms] {
+      set load [$term getInst]
+      if {[$term getIoType] eq "INPUT" && [dict exists $needs $load]} {
+        dict set taken $load $above
+        lappend pending $load
+      }
+    }
+  }
+  puts "trunk balance round $round: $swapped cells one threshold voltage slower"
+}
+
 # HOLD ENDPOINTS
 # Hold repair before routing leaves a few endpoints in every round (RSZ-0064). Each endpoint still under the margin
 # at FF gets a delay cell in front of its pin, placed beside it, as long as setup at SS keeps its own margin. Flat
@@ -51,6 +132,11 @@ foreach {pin slack} $candidates {
   set name [get_full_name $pin]
   if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} {
     puts [format "ECO hold: %s left alone (%.1f ps), not a cell input" $name $slack]
+    continue
+  }
+  # A partition pin has no row beside it at the die edge, so its hold is the trunk balance's to mend.
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    puts [format "ECO hold: %s left alone (%.1f ps), a partition pin" $name $slack]
     continue
   }
   set setup_paths [find_timing_paths -path_delay max -corner SS -to $pin]

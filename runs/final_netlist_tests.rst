@@ -192,6 +192,20 @@ after that edge, so no transfer can be accepted. A fix belongs in ``dbc_clock_re
 registers a rising edge of ``axi_clk`` with ``axi_reset`` set from every power-up state. That is an RTL change
 after the freeze, which this run does not make, so the case stays a failing test of ``reset-sim-final``.
 
+Final netlists of partition route 5 and top route 4
+---------------------------------------------------
+
+The same three checks ran again on the netlists that sign-off wrote from partition route 5 and top route 4
+(``build/signoff/*/layout/final.v``), with the same harnesses and results:
+
+- ``make shift-sim shift-sim-cut``: 4 of 4 partition chains and 36 of 36 top chains shift in 2,227 cycles (693 s for
+  the top); the cut probe fails chain 1 alone (3 of 4 chains shift).
+- ``make mbist-sim``: all 24 macros pass fault-free; the fault in u_part5.u_viol_log fails bit 17 alone and the one
+  in u_part2.u_record_fifo/u_rf_high fails bit 7 alone (MBIST_STATUS 0x0000201).
+- ``make reset-sim-final``: the partition case and the top's joint, core, AXI and TAP cases pass, each with its first
+  access after the release answered OKAY; the top's power-up case fails as before (``s_axi_awready`` unknown at
+  40.1 ns), and the broken-netlist probe fails as it must. ``make reset-sim`` on the RTL passes all six cases.
+
 What failed or was not run
 --------------------------
 

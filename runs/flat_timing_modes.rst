@@ -11,8 +11,9 @@ time, about three minutes each.
 Results
 -------
 
-The columns on the views are OpenSTA on the top netlist with the partition's Liberty views, the top SPEF and the same
-SDC. They give +55.2 ps for func setup at SS, against +54.9 ps from sign-off, which extracts the top afresh.
+These runs used the constraints of top route 3, before the setup false path from scan_in described below. The
+columns on the views are OpenSTA on the top netlist with the partition's Liberty views, the top SPEF and the same SDC.
+They give +55.2 ps for func setup at SS, against +54.9 ps from sign-off, which extracts the top afresh.
 
 ======= ====== ================ ================ ================ ================
 Mode    Corner Flat setup       Flat hold        Views setup      Views hold
@@ -135,13 +136,77 @@ it:
   cannot change any register.
 
 The scan_out ports are already untimed there. Each is driven by its test_mode gate, which case analysis holds at 0.
-A false path for setup from scan_in in func and mbist is therefore a true statement, and it would clear the only setup
-miss. Hold stays timed, since sign-off keeps the hold check of every clocked port.
+A false path for setup from scan_in in func and mbist is therefore a true statement. Hold stays timed, since
+sign-off keeps the hold check of every clocked port. Flat timing on the same netlists, before and after the false
+path:
+
+======= ====== ================ ================ ================
+Mode    Corner Setup before     Setup after      Hold after
+======= ====== ================ ================ ================
+func    SS     -25.0 ps         +1.6 ps          +16.0 ps
+mbist   SS     -25.0 ps         +1.6 ps          +16.0 ps
+func    FF     +179.4 ps        +186.2 ps        -1.7 ps
+mbist   FF     +179.4 ps        +186.2 ps        -1.7 ps
+======= ====== ================ ================ ================
+
+The worst setup path at SS is then inside the partitions (u_burst_track/fill_reg[0] to a_window_reg[6], +1.6 ps),
+and func and mbist at SS pass.
 
 Meeting 400 ps at speed instead would need at least 25 ps on the u_part7 chains. A repeater next to the partition's
 scan_in pins would cut the 107 to 146 ps edges and win most of the slew term. Dropping the partition's hold delay cell
 on each chain head (86 ps on scan_in[1]) would need a scan_in hold budget that counts the top's wire, and so a new
 partition. Both buy time on a path that carries no data in these modes.
+
+The false path did not stand at sign-off: it removed the ports' bound, and the command's crossing check then took
+the 32 partition chain heads for unlisted asynchronous inputs (top route 4). The SDC now gives scan_in two cycles of
+setup instead, with hold at its own edge, both counted in the capturing clock (``-end``). With the hold counted in
+the launching clock, the default, the hold of scan_in[32], whose chain head is on axi_clk, was checked a whole
+axi_clk edge out (-746.9 ps flat), and that version was replaced before sign-off read it.
+
+Top route 4
+-----------
+
+The same script on the final netlists of top route 4 and partition route 5, with the multicycle above, the sign-off
+SPEF of each level and 3 threads (``make flat-timing``):
+
+======= ====== ================ ================
+Mode    Corner Setup            Hold
+======= ====== ================ ================
+func    SS     +11.5 ps         +14.6 ps
+shift   SS     +218.9 ps        +28.4 ps
+capture SS     +222.2 ps        +14.6 ps
+mbist   SS     +11.5 ps         +14.6 ps
+func    FF     +209.9 ps        +7.6 ps
+shift   FF     +547.2 ps        +10.0 ps
+capture FF     +543.5 ps        +7.6 ps
+mbist   FF     +209.9 ps        +7.6 ps
+======= ====== ================ ================
+
+The test modes' hold misses at the west partitions' fe pins are gone with the trunk balanced on routed parasitics
+(``top_route_4.rst``). Clock figures, func mode::
+
+   group                     sinks    min ps   mean ps    max ps   skew ps      (SS)
+   partition registers       69264     434.7     454.7     472.5      37.8
+   top registers on clk       5703     415.6     443.7     467.7      52.1
+   axi_clk registers           158     451.0     457.5     462.2      11.3
+   partition registers       69264     281.9     304.7     325.5      43.6     (FF)
+   top registers on clk       5703     263.0     290.2     319.0      56.0
+   axi_clk registers           158     296.7     300.8     304.2       7.5
+
+=========================================== ============= ============= ============= =============
+Figure                                      Route 3 SS    Route 4 SS    Route 4 FF    Limit
+=========================================== ============= ============= ============= =============
+clk insertion                               468.0 ps      472.5 ps      325.5 ps      595 ps
+partition register skew                     94.3 ps       37.8 ps       43.6 ps       50 ps
+top registers against the partitions' mean  80.7 ps       39.1 ps       41.7 ps       40 ps
+axi_clk registers against that mean         33.9 ps       7.5 ps        8.0 ps        40 ps
+skew through the hierarchy                  120.6 ps      56.9 ps       62.5 ps       100 ps
+=========================================== ============= ============= ============= =============
+
+Seven of the eight sessions pass. func at FF fails on the top registers' window alone, 1.7 ps over: the top's leaves
+were balanced at SS on placement estimates, and the earliest reach 263.0 ps against the partitions' 304.7 ps mean
+(``flat_clock_skew`` in signoff/pending). Skew through the hierarchy, the specification's figure, passes at both
+corners.
 
 Checks of the script
 --------------------

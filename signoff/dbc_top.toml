@@ -7,7 +7,8 @@ odb = "build/dbc_top/final.odb"
 gds = "build/dbc_top/final.gds"
 
 # SCAN PORTS IN FUNCTIONAL MODES
-# The scan-in pins of the first flops of each chain are timed in func and mbist too, against 40% of the clk period.
+# The scan ports keep 40% of the clk period in func and mbist. The setup of scan_in gets two cycles there, because with
+# scan_en at 0 the chain heads' SI cannot change a register (func.sdc), and scan_out is held by its test_mode gate.
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func", "mbist"]

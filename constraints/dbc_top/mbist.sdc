@@ -16,5 +16,9 @@ source constraints/dbc_top/crossings.sdc
 # SCAN INPUTS
 # Each scan_in reaches one endpoint, the SI pin of its chain head. The kit's scan flop checks SI whatever SE holds,
 # but with scan_en at 0 every SE pin is 0 and the flop's next state is D alone (QN = !D & !SE | !D & !SI | SE & !SI),
-# so scan_in cannot change a register in this mode. Its setup is not timed here; its hold stays timed.
-set_false_path -setup -from [get_ports scan_in[*]]
+# so scan_in cannot change a register in this mode, and any number of cycles is true for it. Setup is given two
+# cycles and hold stays where it was, both counted in the capturing clock's cycles (-end), since chain 32 starts on
+# axi_clk. A false path would leave the port without a bound, and sign-off then takes it for an unlisted
+# asynchronous input.
+set_multicycle_path -setup 2 -from [get_ports scan_in[*]]
+set_multicycle_path -hold 1 -end -from [get_ports scan_in[*]]
