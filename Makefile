@@ -160,7 +160,8 @@ $(eval $(call stage_rule,$(TOP),cts,$(TOP)/place.odb,flow/top_cts.tcl,$(TOP_RUN)
 # flow/grt.tcl).
 $(eval $(call stage_rule,$(TOP),grt,$(TOP)/cts.odb,flow/grt.tcl,$(TOP_RUN) HOLD_DELAY_CELLS=0 SLEW_MARGIN=20,$(OPENROAD),flow/corners.tcl $(TOP_FLOW_SDC) $(TOP_REPAIR_VIEWS)))
 $(eval $(call stage_rule,$(TOP),route,$(TOP)/grt.odb,flow/route.tcl,$(TOP_RUN),$(OPENROAD),flow/corners.tcl $(TOP_REPAIR_VIEWS)))
-$(eval $(call stage_rule,$(TOP),eco,$(TOP)/route.odb,flow/eco.tcl,$(TOP_RUN),$(OPENROAD),flow/corners.tcl flow/extract.tcl $(TOP_FLOW_SDC) $(TOP_REPAIR_VIEWS)))
+# The top's ECO also repairs, on routed parasitics, every slew over 90% of the limit (ECO_SLEW_MARGIN).
+$(eval $(call stage_rule,$(TOP),eco,$(TOP)/route.odb,flow/eco.tcl,$(TOP_RUN) ECO_SLEW_MARGIN=10,$(OPENROAD),flow/corners.tcl flow/extract.tcl flow/top_clock.tcl flow/balance.tcl $(TOP_FLOW_SDC) $(TOP_REPAIR_VIEWS)))
 $(eval $(call stage_rule,$(TOP),final,$(TOP)/eco.odb,flow/fill.tcl,$(TOP_RUN),$(OPENROAD),flow/corners.tcl $(TOP_REPAIR_VIEWS)))
 $(eval $(call timing_rule,$(TOP),$(TOP_RUN),$(TOP_SDC) $(TOP_VIEWS)))
 

@@ -283,8 +283,11 @@ Later findings
        before the AXI registers have taken their reset, so they keep their power-up state until the first
        axi_clk_out edge. s_axi_awready is unknown at 40.1 ns, and every AXI output from the release at 40.0 ns to
        43.5 ns. The RTL run passes, because the RTL model counts the divider's X-to-1 change as an edge.
-     - Open. The remedy is in dbc_clock_reset, an RTL change after freeze.
-     - ``make reset-sim-final`` (partition route 4, top route 3), listed in the sign-off pending list
+     - No run of synchronous logic can show a divider edge in a reset held from power-up, so the AXI control
+       outputs are gated by an enable register on clk that the joint reset clears directly (RTL change after freeze,
+       for this failing test). It loads on the clk edges where axi_clk rises, and its path to the ports has a
+       two-cycle multicycle path for setup with its proof in the constraints.
+     - ``make reset-sim`` and ``make reset-sim-final`` (power_up case), top route 5
    * - L17
      - low
      - scan_in was timed for setup at 1 GHz in func and mbist, because the kit's SDFH checks SI whatever SE holds.

@@ -382,8 +382,9 @@ Clocks and resets at the top
 
 ``axi_clk`` is ``clk`` divided by two, and its rising edges fall on rising edges of ``clk``. ``axi_clk_out`` comes
 from a second divider register that runs in step with the first, so it rises with ``axi_clk``. The AXI host samples
-and drives the s_axi_* signals on rising edges of ``axi_clk_out``. Every s_axi_* output comes straight from a register
-on ``axi_clk``.
+and drives the s_axi_* signals on rising edges of ``axi_clk_out``. Every s_axi_* output comes from a register on
+``axi_clk``. The ready, valid and response outputs also pass an AND gate with an enable register on ``clk`` that is
+low while the AXI domain is in reset (below).
 
 ``rst_n`` and ``s_axi_aresetn`` are each synchronized on ``clk`` by two registers. The synchronized core reset
 drives each partition's ``rst_n`` through one more register. The reset that acts in each domain:
@@ -396,15 +397,18 @@ drives each partition's ``rst_n`` through one more register. The reset that acts
   from the core that returns after the reset is dropped and never completes a later transfer. Partitions keep
   running and the trace port keeps draining. ``axi_clk`` keeps running.
 - **Both resets.** Once both synchronized resets have been asserted together for four cycles, the dividers are held,
-  ``axi_clk`` high and ``axi_clk_out`` low. By then the AXI registers have taken the reset on an ``axi_clk`` edge.
-  When either reset ends, the dividers restart, and the AXI domain stays in reset for at least four ``axi_clk`` edges
-  after the restart.
+  ``axi_clk`` high and ``axi_clk_out`` low. When either reset ends, the dividers restart, and the AXI domain stays in
+  reset for at least four ``axi_clk`` edges after the restart. From two cycles after both synchronized resets are
+  asserted, the output enable holds s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid,
+  s_axi_bresp and s_axi_rresp low, whether or not the AXI registers have seen an ``axi_clk`` edge. At power-up they
+  may not have, since the divider can be held from the first ``clk`` edge.
 - **TAP reset** (``trst_n`` low, or the Test-Logic-Reset state). The TAP returns to Test-Logic-Reset with IDCODE
   selected and clears MBIST_CTRL. A running MBIST stops at the end of its current March element and reports not done.
 
 The AXI registers take their reset on ``axi_clk`` edges. When ``s_axi_aresetn`` falls at the pin, the reset reaches them
 at the third rising edge of ``axi_clk_out`` after the fall at the latest. s_axi_awready, s_axi_wready, s_axi_arready,
-s_axi_bvalid and s_axi_rvalid are low after that edge until the AXI domain leaves reset.
+s_axi_bvalid and s_axi_rvalid are low after that edge until the AXI domain leaves reset. The output enable changes on
+the same ``clk`` edges as the AXI registers, those on which ``axi_clk`` rises.
 
 While a domain is in reset, no port in front of it accepts a transfer.
 

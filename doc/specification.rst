@@ -137,7 +137,10 @@ What each reset does alone is stated in *Interface of Hazel-DBC*, section Clocks
   after the reset, so it never completes a new transfer.
 - Both resets together hold the divider high and axi_clk_out low, so both clocks stop. Because the AXI registers have
   synchronous resets, the AXI reset is set before the hold, and a counter on clk keeps the AXI domain in reset for at
-  least four axi_clk edges after the divider restarts, so the AXI valid and ready outputs are low until then.
+  least four axi_clk edges after the divider restarts, so the AXI valid and ready outputs are low until then. A
+  power-up can leave the divider held from the first clk edge, before the AXI registers have seen an axi_clk edge in
+  reset, so their control outputs are also gated by an enable register on clk that the joint reset clears directly.
+  It loads on the clk edges where axi_clk rises, and its path to the ports is timed over two clk cycles.
 - TAP reset returns the TAP to Test-Logic-Reset. A running MBIST stops at the end of its current March element and
   reports not done.
 

@@ -112,6 +112,96 @@ for {set round 1} {$round <= 6 && [llength $trunk]} {incr round} {
   puts "trunk balance round $round: $swapped cells one threshold voltage slower"
 }
 
+# LEAF BALANCE
+# The top's leaves are balanced at the tree stage on placement estimates, to the partitions' mean register arrival.
+# Routed, and after the trunk balance above, the top's registers on clk reached 39.1 ps at SS and 41.7 ps at FF
+# before the partitions' flat mean (top route 4), against the 40 ps window. Leaf cells whose registers are early
+# are made slower by threshold voltage, as the tree stage does, which keeps wires and footprints. A cell is left as
+# it is when the registers below it launch a path with less than 30 ps of setup at SS.
+set partition_pins [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isBlock] ? [get_pins "[$inst getName]/clk"] : [continue]}
+}]
+if {[llength $partition_pins]} {
+  source flow/top_clock.tcl
+  source flow/balance.tcl
+  set divider_pin [clock_register axi_clk]
+  set forward_pin [clock_register axi_clk_out]
+  set ::fixed_sinks [lmap pin [concat $partition_pins [list $divider_pin $forward_pin]] {
+    string map {\\ {}} [get_full_name $pin]
+  }]
+  proc registers_below {inst} {
+    set registers {}
+    set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+    if {$output eq "" || [$output getNet] eq "NULL"} {
+      return {}
+    }
+    foreach term [[$output getNet] getITerms] {
+      set load [$term getInst]
+      if {[$term getIoType] ne "INPUT"} {
+        continue
+      }
+      if {[tree_cell $load]} {
+        lappend registers {*}[registers_below $load]
+      } elseif {![[$load getMaster] isBlock]} {
+        lappend registers [get_pins "[$load getName]/[[$term getMTerm] getName]"]
+      }
+    }
+    return $registers
+  }
+  set leaf_setup_margin 30.0
+  set leaf_rounds 5
+  for {set round 1} {$round <= $leaf_rounds} {incr round} {
+    set arrivals [sink_arrivals]
+    clock_tree $arrivals
+    set target [expr {[dict get [arrival_spread $partition_pins] mean] + [partition_insertion SS]}]
+    set times {}
+    foreach terms [dict values $::sinks_of] {
+      foreach term $terms {
+        lappend times [dict get $arrivals [string map {\\ {}} "[[$term getInst] getName]/[[$term getMTerm] getName]"]]
+      }
+    }
+    puts [format "leaf balance round %d: %d top registers on clk %.1f to %.1f ps, mean %.1f ps, at SS (target %.1f ps)" $round \
+      [llength $times] [tcl::mathfunc::min {*}$times] \
+      [tcl::mathfunc::max {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $target]
+    if {$round == $leaf_rounds} {
+      break
+    }
+    set ::needs [dict create root 0.0]
+    foreach inst [dict get $::children_of root] {
+      leaf_need $inst $target
+    }
+    set swapped 0
+    set guarded 0
+    dict for {inst need} $::needs {
+      if {$inst eq "root" || $need > 1000.0} {
+        continue
+      }
+      set parent [dict get $::parent_of $inst]
+      set own [expr {$need - [dict get $::needs $parent]}]
+      set master [[$inst getMaster] getName]
+      set slower [string map {_SL _L _L _R} $master]
+      if {$own < 8.0 || $slower eq $master || [string match *_R $master] || ![regexp {^BUF} $master]} {
+        continue
+      }
+      set registers [registers_below $inst]
+      set paths [find_timing_paths -path_delay max -corner SS -from $registers]
+      if {[llength $paths] && [get_property [lindex $paths 0] slack] < $leaf_setup_margin} {
+        incr guarded
+        continue
+      }
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster [[ord::get_db] findMaster $slower]
+      $inst setDoNotTouch $held
+      incr swapped
+    }
+    puts "leaf balance round $round: $swapped cells one threshold voltage slower, $guarded left for setup"
+    if {!$swapped} {
+      break
+    }
+  }
+}
+
 # HOLD ENDPOINTS
 # Hold repair before routing leaves a few endpoints in every round (RSZ-0064). Each endpoint still under the margin
 # at FF gets a delay cell in front of its pin, placed beside it, as long as setup at SS keeps its own margin. Flat
@@ -149,23 +239,172 @@ foreach {pin slack} $candidates {
   lappend endpoints $pin
 }
 
+# LONG NETS
+# Repair at global route keeps a slew margin, yet detailed routing took two nets of top route 4 far past it: a scan
+# input to a chain head 464 um away behind one repeater (695 ps), and a partition output 245 um from its load with
+# none (383 ps). Each cell input over the limit less ECO_SLEW_MARGIN percent at SS, on routed parasitics, gets
+# repeaters on the line from its driver, one every 150 um, and a net shorter than 60 um gets a stronger driver.
+set slew_limit 320.0    ;# the constraints' max_transition
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
+set_max_transition [expr {$slew_limit * (1.0 - $slew_margin / 100.0)}] [current_design]
+utl::redirectStringBegin
+report_check_types -max_slew -violators
+set report [utl::redirectStringEnd]
+set_max_transition $slew_limit [current_design]
+
+proc pin_point {term} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  if {[string match *dbBTerm* $term]} {
+    set box [[lindex [$term getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+  }
+  lassign [$term getAvgXY] found x y
+  return [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+}
+
+# A repeater that would fall on a partition goes to the nearest point outside it.
+proc outside_blocks {x y} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] / double($units) - 1.0}]
+    set y0 [expr {[$box yMin] / double($units) - 1.0}]
+    set x1 [expr {[$box xMax] / double($units) + 1.0}]
+    set y1 [expr {[$box yMax] / double($units) + 1.0}]
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+    }
+  }
+  return [list $x $y]
+}
+
+proc stronger_master {master} {
+  if {![regexp {^(.*x)([0-9]+)(f?)(_ASAP7_75t_[A-Z]+)$} $master -> stem drive fast suffix]} {
+    return ""
+  }
+  foreach size {2 3 4 5 6 8 10 12 16 20 24} {
+    if {$size <= $drive} {
+      continue
+    }
+    foreach flavour [list $fast f ""] {
+      set found [[ord::get_db] findMaster "$stem$size$flavour$suffix"]
+      if {$found ne "NULL"} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+set repeater_cell BUFx4_ASAP7_75t_R
+set repeater_pitch 150.0
+set long_pins {}
+set weak_drivers {}
+foreach {line name limit slew} [regexp -all -inline -line {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $report] {
+  set split [string last / $name]
+  if {$split < 0} {
+    puts [format "ECO slew: port %s at %.1f ps left alone" $name $slew]
+    continue
+  }
+  set inst [$block findInst [string map {/ \\/ [ \\[ ] \\]} [string range $name 0 [expr {$split - 1}]]]]
+  if {$inst eq "NULL"} {
+    error "ECO slew: no instance for $name"
+  }
+  set term [$inst findITerm [string range $name [expr {$split + 1}] end]]
+  set net [$term getNet]
+  if {[$term isOutputSignal]} {
+    set driver $term
+  } else {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set driver [lindex [$net getBTerms] 0]
+    }
+  }
+  lassign [pin_point $driver] x0 y0
+  lassign [pin_point $term] x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  if {![$term isOutputSignal] && $length >= 60.0} {
+    if {[lsearch -exact $long_pins $term] < 0} {
+      puts [format "ECO slew: %s at %.1f ps, %.0f um from its driver" $name $slew $length]
+      lappend long_pins $term
+    }
+  } elseif {[string match *dbITerm* $driver] && ![[[$driver getInst] getMaster] isBlock]} {
+    if {[lsearch -exact $weak_drivers [$driver getInst]] < 0} {
+      puts [format "ECO slew: %s at %.1f ps, driver %s made stronger" $name $slew [[$driver getInst] getName]]
+      lappend weak_drivers [$driver getInst]
+    }
+  } else {
+    puts [format "ECO slew: %s at %.1f ps left alone, its driver is a port or a partition" $name $slew]
+  }
+}
+
 proc destroy_wire {net} {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 
-if {[llength $endpoints]} {
+if {[llength $endpoints] || [llength $long_pins] || [llength $weak_drivers]} {
   global_route -start_incremental
   set earlier {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $weak_drivers $inst] < 0} {
       lappend earlier $inst
       $inst setPlacementStatus LOCKED
     }
   }
-  # insert_buffer appends a number to the names given, so the new net is read back from the pin.
   set touched {}
+
+  # Drivers are swapped in place and legalized with the new cells, so every net on them is routed again.
+  foreach inst $weak_drivers {
+    set master [stronger_master [[$inst getMaster] getName]]
+    if {$master eq ""} {
+      puts "ECO slew: no stronger cell than [[$inst getMaster] getName] for [$inst getName]"
+      continue
+    }
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $master
+    $inst setDoNotTouch $held
+    foreach term [$inst getITerms] {
+      if {[$term getNet] ne "NULL" && ([$term isInputSignal] || [$term isOutputSignal])} {
+        lappend touched [$term getNet]
+      }
+    }
+  }
+
+  # Repeaters are inserted from the load back towards the driver, each on the pin of the one before.
+  set index 0
+  foreach term $long_pins {
+    set net [$term getNet]
+    lappend touched $net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set driver [lindex [$net getBTerms] 0]
+    }
+    lassign [pin_point $driver] x0 y0
+    lassign [pin_point $term] x1 y1
+    set count [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $repeater_pitch)) - 1)}]
+    set load [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+    for {set step $count} {$step >= 1} {incr step -1} {
+      set fraction [expr {double($step) / ($count + 1)}]
+      set point [outside_blocks [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]]
+      incr index
+      insert_buffer -buffer_cell $repeater_cell -load_pins $load -location $point \
+        -buffer_name eco_repeater_$index -net_name eco_repeater_net_$index
+      set repeater [[[sta::sta_to_db_pin $load] getNet] getFirstOutput]
+      lappend touched [[sta::sta_to_db_pin $load] getNet]
+      set load [get_pins "[[$repeater getInst] getName]/A"]
+    }
+  }
+  puts "ECO slew: $index repeaters, [llength $weak_drivers] stronger drivers"
+
+  # insert_buffer appends a number to the names given, so the new net is read back from the pin.
   set index 0
   foreach pin $endpoints {
     set db_pin [sta::sta_to_db_pin $pin]
@@ -223,8 +462,9 @@ write_db $build/eco.odb
 
 # ECO TIMING
 # The database is written first because extraction rewrites the wires.
-if {[llength $endpoints]} {
+if {[llength $endpoints] || [llength $long_pins] || [llength $weak_drivers]} {
   extract_routed $build/eco.spef {SS FF}
+  report_check_types -max_slew -violators
   foreach pin $endpoints {
     set path [lindex [find_timing_paths -path_delay min -corner FF -to $pin] 0]
     puts [format "ECO hold: %s now %.1f ps at FF" [get_full_name $pin] [get_property $path slack]]

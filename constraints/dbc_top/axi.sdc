@@ -22,3 +22,12 @@ set_input_delay -clock axi_clk_out -max 900 $axi_inputs
 set_input_delay -clock axi_clk_out -min 100 $axi_inputs
 set_output_delay -clock axi_clk_out -max 900 $axi_outputs
 set_output_delay -clock axi_clk_out -min 0 $axi_outputs
+
+# AXI OUTPUT ENABLE
+# The register that gates the slave's control outputs loads only on the clk edges where axi_clk rises (its enable
+# is the inverted divider phase), so its output changes together with the AXI registers, and the next axi_clk_out
+# edge that can sample it comes two clk cycles later. Setup is given two clk cycles, counted in the launching clock
+# (-start), and hold stays on the edge on which it changes, as for the AXI registers' own outputs.
+set outputs_enable [get_pins u_clock_reset/axi_outputs_enable_q_reg/CLK]
+set_multicycle_path -setup 2 -start -from $outputs_enable -to $axi_outputs
+set_multicycle_path -hold 1 -start -from $outputs_enable -to $axi_outputs
