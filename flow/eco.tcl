@@ -118,8 +118,10 @@ for {set round 1} {$round <= 6 && [llength $trunk]} {incr round} {
 # before the partitions' flat mean (top route 4), against the 40 ps window. Leaf cells whose registers are early
 # are made slower by threshold voltage, as the tree stage does, which keeps wires and footprints. A cell is left as
 # it is when the registers below it launch a path with less than 30 ps of setup at SS.
+set late_groups {}
+set partition_names [lmap name [expr {[info exists ::env(BLOCKS)] ? $::env(BLOCKS) : ""}] {file tail $name}]
 set partition_pins [lmap inst [$block getInsts] {
-  expr {[[$inst getMaster] isBlock] ? [get_pins "[$inst getName]/clk"] : [continue]}
+  expr {[[$inst getMaster] getName] in $partition_names ? [get_pins "[$inst getName]/clk"] : [continue]}
 }]
 if {[llength $partition_pins]} {
   source flow/top_clock.tcl
@@ -199,6 +201,49 @@ if {[llength $partition_pins]} {
     if {!$swapped} {
       break
     }
+  }
+
+  # LATE LEAVES
+  # A counter's registers spread along the spine up to 140 um from their clock gate, and repair at global route
+  # drove the farthest from one repeater 136 um away: 515.7 ps at SS, 55 ps after the partitions' mean, and 116.7 ps
+  # of clock pin slew at TT (top route 5). With those moved, counter 30's register at 29.8 ps after the target still
+  # had 62.0 ps, so registers more than 20 ps after the target, whose driver stands over 60 um away, take a chain of
+  # delay stages from the lowest cell above them that is early enough for one stage, with the stages spread from
+  # that cell to the registers' centre.
+  set units [$block getDbUnitsPerMicron]
+  set stage_delay 26.0
+  set by_driver [dict create]
+  dict for {inst terms} $::sinks_of {
+    foreach term $terms {
+      set arrival [dict get $arrivals [string map {\\ {}} "[[$term getInst] getName]/[[$term getMTerm] getName]"]]
+      lassign [$term getAvgXY] found x y
+      lassign [[[$term getNet] getFirstOutput] getAvgXY] found driver_x driver_y
+      if {$arrival > $target + 20.0 && (abs($x - $driver_x) + abs($y - $driver_y)) / $units > 60.0} {
+        dict lappend by_driver $inst $term
+      }
+    }
+  }
+  dict for {inst terms} $by_driver {
+    set source [dict get $::parent_of $inst]
+    while {$source ne "root" && [string match clk_* [$source getName]] == 0} {
+      set output [lindex [lmap term [$source getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+      set arrival [get_property [get_pins "[$source getName]/[[$output getMTerm] getName]"] arrival_max_rise]
+      if {$arrival <= $target - $stage_delay - 10.0} {
+        break
+      }
+      set source [dict get $::parent_of $source]
+    }
+    if {$source eq "root" || [string match clk_* [$source getName]]} {
+      puts "late leaf: [llength $terms] registers on [$inst getName] left, no cell above them is early enough"
+      continue
+    }
+    set count [expr {max(1, int(round(($target - $arrival - 10.0) / $stage_delay)))}]
+    set xs [lmap term $terms {lindex [$term getAvgXY] 1}]
+    set ys [lmap term $terms {lindex [$term getAvgXY] 2}]
+    set centre [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]]
+    puts [format "late leaf: %d registers on %s take %d stages from %s (%.1f ps)" [llength $terms] [$inst getName] \
+      $count [$source getName] $arrival]
+    lappend late_groups [list $source $count $centre $terms]
   }
 }
 
@@ -349,7 +394,7 @@ proc destroy_wire {net} {
   }
 }
 
-if {[llength $endpoints] || [llength $long_pins] || [llength $weak_drivers]} {
+if {[llength $endpoints] || [llength $long_pins] || [llength $weak_drivers] || [llength $late_groups]} {
   global_route -start_incremental
   set earlier {}
   foreach inst [$block getInsts] {
@@ -359,6 +404,47 @@ if {[llength $endpoints] || [llength $long_pins] || [llength $weak_drivers]} {
     }
   }
   set touched {}
+
+  # Late leaves: each chain hangs on the source cell's output net and takes the registers from their driver. A
+  # driver left with no load is removed.
+  set late_index 0
+  foreach group $late_groups {
+    lassign $group source count centre terms
+    set output [lindex [lmap term [$source getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+    set net [$output getNet]
+    lappend touched $net
+    lassign [$output getAvgXY] found x0 y0
+    lassign $centre x1 y1
+    for {set stage 1} {$stage <= $count} {incr stage} {
+      set name eco_clock_stage_[incr late_index]
+      set buffer [odb::dbInst_create $block $::balance_master $name]
+      set next [odb::dbNet_create $block ${name}_net]
+      $next setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $next
+      set fraction [expr {double($stage) / $count}]
+      $buffer setLocation [expr {int($x0 + $fraction * ($x1 - $x0))}] [expr {int($y0 + $fraction * ($y1 - $y0))}]
+      $buffer setPlacementStatus PLACED
+      set net $next
+    }
+    foreach term $terms {
+      set old [$term getNet]
+      lappend touched $old
+      $term disconnect
+      $term connect $net
+      set driver [$old getFirstOutput]
+      if {[llength [lmap load [$old getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]] == 0 && $driver ne "NULL"} {
+        set dead [$driver getInst]
+        set input [[$dead findITerm A] getNet]
+        lappend touched $input
+        set touched [lsearch -all -inline -not -exact $touched $old]
+        odb::dbInst_destroy $dead
+        odb::dbNet_destroy $old
+      }
+    }
+    lappend touched $net
+  }
+  puts "late leaf: $late_index delay stages"
 
   # Drivers are swapped in place and legalized with the new cells, so every net on them is routed again.
   foreach inst $weak_drivers {
@@ -462,7 +548,7 @@ write_db $build/eco.odb
 
 # ECO TIMING
 # The database is written first because extraction rewrites the wires.
-if {[llength $endpoints] || [llength $long_pins] || [llength $weak_drivers]} {
+if {[llength $endpoints] || [llength $long_pins] || [llength $weak_drivers] || [llength $late_groups]} {
   extract_routed $build/eco.spef {SS FF}
   report_check_types -max_slew -violators
   foreach pin $endpoints {

@@ -206,11 +206,30 @@ The same three checks ran again on the netlists that sign-off wrote from partiti
   access after the release answered OKAY; the top's power-up case fails as before (``s_axi_awready`` unknown at
   40.1 ns), and the broken-netlist probe fails as it must. ``make reset-sim`` on the RTL passes all six cases.
 
+Final netlists of partition route 5 and top route 5
+---------------------------------------------------
+
+Top route 5 (``top_route_5.rst``) carries the AXI output enable. The checks ran on copies of the netlists that
+sign-off wrote (``build/snap_r5b``, the same bytes as ``build/signoff/*/layout/final.v`` of the second sign-off of top
+route 5), with ``make ... PART_FINAL=... TOP_FINAL=...``:
+
+- ``make reset-sim-final``: all six cases pass, the top's power-up case among them::
+
+     top power_up   RESET PASS: case power_up, 1077 records and 83 AXI transfers, first access after the release
+                    write with response 00 after 12 cycles, every control output known to 1043.0 ns
+
+  The broken-netlist probe still fails as it must (``rec_valid is X at 43.6 ns``). The run took 21 min 21 s at 3
+  threads. The netlists of the first ECO of top route 5 gave the same results.
+- ``make shift-sim shift-sim-cut``: 4 of 4 partition chains and 36 of 36 top chains shift in 2,227 cycles (572 s for
+  the top); the cut probe fails chain 1 alone.
+- ``make mbist-sim``: all 24 macros pass fault-free; the fault in u_part5.u_viol_log fails bit 17 alone and the one
+  in u_part2.u_record_fifo/u_rf_high fails bit 7 alone.
+
 What failed or was not run
 --------------------------
 
-- ``make reset-sim-final`` fails on the ``power_up`` case of the top, as described above. All other cases pass on
-  both netlists.
+- On the netlists of top route 4 and earlier, ``make reset-sim-final`` failed on the ``power_up`` case of the top,
+  as described above. It passes from top route 5 on.
 - The MBIST layout was checked by planted faults at two of the 24 bit positions (7 and 17). The other 22 rest on
   the fault-free run and on the same collar and sequencer paths.
 - The four-state TAP case resets the TAP while it reads MBIST_STATUS, not during a March, so the stop at the end of

@@ -9,51 +9,52 @@ holds three SRAM macros, 24 in all.
 
 ![Routed top](runs/dbc_top_final.png)
 
-The routed top of top route 4 (`runs/top_route_4.rst`, `make picture-top`): eight partitions (dark blocks) in two rows
+The routed top of top route 5 (`runs/top_route_5.rst`, `make picture-top`): eight partitions (dark blocks) in two rows
 facing the spine, the trace lanes (cyan) in the spine under the east half of their columns, the trace output stage at
 the east edge, and the counters (grey), AXI, TAP and reset logic in the west half of the spine.
 
-**State.** The design is not signed off as a whole. RTL freeze is declared at commit 0d8c167. The partition is signed
-off: `signoff run` gives SIGNOFF PASS on it, 29 checks, with a register clock skew of 38.2 ps inside its 50 ps share
-(`runs/part_route_5.rst`). The top is routed to GDS on the signed-off partition, and its whole sign-off ends SIGNOFF
-OPEN with 29 checks passed, among them setup, hold, DRC, LVS, IR (1.688% with the partitions' power), clocks,
-crossings and levels; electrical stays open on six pins over the slew limit (`runs/top_route_4.rst`). Flat timing of
-both final netlists passes setup and hold in every mode at SS and FF and the skew through the hierarchy (56.9 ps at
-SS); the top's own registers sit 1.7 ps outside their 40 ps window at FF. Shift simulation through all 36 chains and
-the MBIST simulation pass on the final netlists; the four-state reset simulation passes on the RTL and fails one
-power-up case on the final netlists. No `make signoff` from a clean checkout has run on these scripts yet, and no
-release is named. Every miss is listed in `signoff/pending`.
+**State.** The design is not signed off as a whole. RTL freeze is declared at commit 0d8c167; one change after it
+gates the AXI control outputs by a register that the joint reset clears, for a failing power-up case of the reset
+simulation (`runs/top_route_5.rst`). The partition is signed off: `signoff run` gives SIGNOFF PASS on it, 29 checks
+(`runs/part_route_5.rst`). The top is routed to GDS on the signed-off partition, and its whole sign-off passes 29
+checks, among them setup, hold, electrical, DRC, LVS, IR (1.687% with the partitions' power), crossings and levels.
+It fails on one: a clock pin of a counter register 2.0 ps over the 60 ps slew limit at TT. Flat timing of both final
+netlists passes every figure in every mode at SS and FF, with the skew through the hierarchy at 56.3 ps. Shift
+simulation through all 36 chains, the MBIST simulation and the four-state reset simulation pass on the final
+netlists. No `make signoff` from a clean checkout has run on these scripts, and no release is named. Every miss is
+listed in `signoff/pending`.
 
 ## Targets and measured results
 
-Each figure names the run that gave it; the runs are recorded in `runs/`, and partition route 5 and top route 4 were
-built from the scripts of this commit.
+Each figure names the run that gave it; the runs are recorded in `runs/`. Top route 5 was built from the scripts of
+commit 2fb00c7 with the late-leaf step of this commit at its 30 ps threshold (the script now uses 20 ps), and
+partition route 5 from the scripts before this commit's ECO changes, which act only at the top.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Routed partition: every `signoff run` check | SIGNOFF PASS | SIGNOFF PASS, 29 checks | partition route 5, `runs/part_route_5.rst` |
 | Partition setup and hold, every mode and corner | >= 0 | setup +11.5 ps (SS), hold +6.8 ps (FF) | partition route 5 |
 | Partition clock latency, register skew, port skew | 290 ps budget, 50 ps share | 244.1 ps, 38.2 ps (64.2 ps on route 4), 20.2 ps | partition route 5 |
-| Routed top: every `signoff run` check | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, electrical open (listed) | top route 4, `runs/top_route_4.rst` |
-| Top setup and hold, every mode and corner | >= 0 | setup +26.1 ps (SS), hold +7.6 ps (FF) | top route 4 |
-| Slew at every pin | <= 320 ps | partition passes; top: 6 pins over, up to 695 ps (listed) | partition route 5, top route 4 |
-| Clock pin slew at TT | <= 60 ps | partition 30.6 ps, top 34.5 ps | partition route 5, top route 4 |
-| DRC, router violations, LVS | 0, 0, clean | 0, 0, clean at both levels | partition route 5, top route 4 |
-| Static IR drop at peak power | top 1.9%, partition 0.5% | partition 0.395%; top 1.688% with the eight partitions' power | partition route 5, top route 4 |
-| Power (sign-off workload, TT) | 30 mW a partition planned | 42.4 mW a partition, 351.5 mW in all | partition route 5, top route 4 |
-| clk insertion, top port to register, flat, SS | <= 595 ps | 472.5 ps at SS, 325.5 ps at FF | top route 4, `make flat-timing` |
-| clk skew through the hierarchy, flat | <= 100 ps | 56.9 ps at SS, 62.5 ps at FF; partition registers 37.8 ps; top registers 39.1 ps (SS) and 41.7 ps (FF) from the partitions' mean, 1.7 ps over the 40 ps window at FF (listed) | top route 4, `make flat-timing` |
-| Flat setup and hold, four modes, SS and FF | >= 0 | every mode passes at both corners: func and mbist setup +11.5 ps (SS), hold +7.6 ps (FF) | top route 4, `make flat-timing` |
+| Routed top: every `signoff run` check | SIGNOFF PASS | SIGNOFF FAIL: 29 checks pass, clocks fails on one pin (listed) | top route 5, `runs/top_route_5.rst` |
+| Top setup and hold, every mode and corner | >= 0 | setup +39.2 ps (SS), hold +8.2 ps (FF) | top route 5 |
+| Slew at every pin | <= 320 ps | both levels pass (top: 6 pins over on route 4, repaired in the ECO stage) | partition route 5, top route 5 |
+| Clock pin slew at TT | <= 60 ps | partition 30.6 ps; top 62.0 ps on one pin (listed), 34.5 ps on route 4 | partition route 5, top route 5 |
+| DRC, router violations, LVS | 0, 0, clean | 0, 0, clean at both levels | partition route 5, top route 5 |
+| Static IR drop at peak power | top 1.9%, partition 0.5% | partition 0.395%; top 1.687% with the eight partitions' power | partition route 5, top route 5 |
+| Power (sign-off workload, TT) | 30 mW a partition planned | 42.4 mW a partition, 351.1 mW in all | partition route 5, top route 5 |
+| clk insertion, top port to register, flat, SS | <= 595 ps | 488.3 ps at SS, 334.5 ps at FF | top route 5, `make flat-timing` |
+| clk skew through the hierarchy, flat | <= 100 ps | 56.3 ps at SS, 51.0 ps at FF; partition registers 40.2 ps; top registers within 28.6 ps (SS) and 26.1 ps (FF) of the partitions' mean (window 40 ps) | top route 5, `make flat-timing` |
+| Flat setup and hold, four modes, SS and FF | >= 0 | every mode passes at both corners: func and mbist setup +11.5 ps (SS), hold +8.2 ps (FF) | top route 5, `make flat-timing` |
 | Throughput, partition | >= 500 bursts per 1000 cycles | 500 | partition route 5 (`bench`) |
-| Throughput, trace port | >= 4000 records per 1000 cycles | 4000 | top route 4 (`bench`) |
-| Record latency, last beat to trace port | <= 12 cycles | 10 | top route 4 (`bench`) |
-| Benches, coverage and mutants | every run passes; 90% lines and branches; 85% and 70% mutants | partition: lines 97.8%, branches 95.6%, mutants 27 of 30, control 20 of 20; top: lines 97.8%, branches 94.2%, mutants 27 of 30, control 19 of 20 (survivors listed with reasons) | partition route 5, top route 4 |
-| SLVT share | <= 25% of instances per level | partition 3.3% at global placement, top 3.0% routed | `make check-vt`; top route 4 timing report |
-| Scan chains | 36 chains, each level within 5%, none over 2,500 | partition 2,162 to 2,163, top 1,465 to 1,466; shift simulation passes through all 36 chains on the final netlists (2,227 cycles), and the cut-chain probe fails chain 1 alone | `make shift-sim shift-sim-cut`, top route 4 |
-| MBIST through the TAP at 1.0 GHz on the final netlists | all 24 pass; a planted fault fails its bit alone | all 24 pass; a fault in u_part5.u_viol_log fails bit 17 alone, one in u_part2.u_record_fifo/u_rf_high fails bit 7 alone | `make mbist-sim`, top route 4 |
-| Four-state reset simulation | no control output unknown after reset | RTL: all six cases pass; final netlists: five cases pass, the top's power-up case fails (an AXI output unknown for one host clock after the release; listed) | `make reset-sim reset-sim-final`, top route 4 |
+| Throughput, trace port | >= 4000 records per 1000 cycles | 4000 | top route 5 (`bench`) |
+| Record latency, last beat to trace port | <= 12 cycles | 10 | top route 5 (`bench`) |
+| Benches, coverage and mutants | every run passes; 90% lines and branches; 85% and 70% mutants | partition: lines 97.8%, branches 95.6%, mutants 27 of 30, control 20 of 20; top: lines 97.8%, branches 94.3%, mutants 27 of 30, control 19 of 20 (survivors listed with reasons) | partition route 5, top route 5 |
+| SLVT share | <= 25% of instances per level | partition 3.3% at global placement, top 9.4% of its synthesized cells | `make check-vt`, top route 5 |
+| Scan chains | 36 chains, each level within 5%, none over 2,500 | partition 2,162 to 2,163, top 1,465 to 1,466; shift simulation passes through all 36 chains on the final netlists (2,227 cycles), and the cut-chain probe fails chain 1 alone | `make shift-sim shift-sim-cut`, top route 5 |
+| MBIST through the TAP at 1.0 GHz on the final netlists | all 24 pass; a planted fault fails its bit alone | all 24 pass; a fault in u_part5.u_viol_log fails bit 17 alone, one in u_part2.u_record_fifo/u_rf_high fails bit 7 alone | `make mbist-sim`, top route 5 |
+| Four-state reset simulation | no control output unknown after reset | all six cases pass on the RTL and on the final netlists (the power-up case failed on top route 4) | `make reset-sim reset-sim-final`, top route 5 |
 | Partition outline (RTL freeze) | die_area_um2 <= 13,030 | 119.45 x 109.08 um, 13,029.4 um2, 60.9% utilization | partition route 5 |
-| Top outline (RTL freeze) | die_area_um2 <= 148,025 | 543.89 x 272.16 um, 148,024.6 um2, 74.5% utilization | top route 4 |
+| Top outline (RTL freeze) | die_area_um2 <= 148,025 | 543.89 x 272.16 um, 148,024.6 um2, 74.5% utilization | top route 5 |
 
 ## Layout of the repository
 
