@@ -25,7 +25,7 @@ partition route 4        routed, GDS   +1.6 / +1.6 ps       0            +4.3 ps
 top route 3              routed, GDS   +54.9 all modes      0            -1.7 ps   0 grt     0     74.4%  5,105      ``top_route_3.rst``
 partition route 5        routed, GDS   +11.5 / +11.5 ps     0            +6.8 ps   0 grt     0     60.9%  6,944      ``part_route_5.rst``
 top route 4              routed, GDS   +26.1 / +26.1 ps     0            +7.6 ps   0 grt     0     74.5%  5,240      ``top_route_4.rst``
-top route 5              routed, GDS   +39.2 / +39.2 ps     0            +8.2 ps   0 grt     0     74.5%  5,204      ``top_route_5.rst``
+top route 5              routed, GDS   +39.2 / +39.2 ps     0            +8.1 ps   0 grt     0     74.5%  5,204      ``top_route_5.rst``
 ======================== ============= ==================== ============ ========= ========= ===== ====== ========== ======================
 
 The partition budgets that the constraints use are derived in ``budgets.rst``.

@@ -14,17 +14,17 @@ dbc_part,timed_endpoints,71663
 dbc_part,wire_length_um,238499
 dbc_top,bench_record_latency_cycles,10
 dbc_top,bench_records_per_kcycle,4000
-dbc_top,cell_area_um2,5204.3
+dbc_top,cell_area_um2,5204.51
 dbc_top,core_area_um2,147144
 dbc_top,die_area_um2,148025
 dbc_top,excepted_endpoints,874
 dbc_top,exceptions,22
-dbc_top,hold_slack_ns,0.008158
+dbc_top,hold_slack_ns,0.008149
 dbc_top,max_delays_ns,1
 dbc_top,multicycles,3
 dbc_top,period_ns,1
 dbc_top,power_mw,351.082
-dbc_top,setup_slack_ns,0.039223
+dbc_top,setup_slack_ns,0.039183
 dbc_top,synth_cells,19782
 dbc_top,timed_endpoints,64714
-dbc_top,wire_length_um,417840
+dbc_top,wire_length_um,417769

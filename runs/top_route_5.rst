@@ -112,6 +112,27 @@ coverage, lines and branches        97.8%, 94.2%            97.8%, 94.3%        
 
 The mutant draw did not change with the RTL: the same four survivors remain (top 7, 10, 22 and 99).
 
+Third ECO and sign-off
+----------------------
+
+With the late-leaf threshold at 20 ps (the committed script), the third ECO moved counter 30's register too::
+
+   late leaf: 1 registers on clkleaf_twin_19 take 2 stages from clkbuf_0_u_sc_counters\/g_counter\[30\].count_clk (391.3 ps)
+   late leaf: 3 registers on wire5995 take 2 stages from clkbuf_0_u_sc_counters\/g_counter\[14\].count_clk (397.3 ps)
+   ECO route: 0 violations after attempt 1
+
+Its first whole run (``--record``) failed on clocks alone, and only because the pending row ``dbc_top:clocks`` had
+nothing under it: the clock pin slew is now 44.9 ps at TT. With the row removed, a second whole run (``--out
+build/signoff/dbc_top_pass``) gave::
+
+   SIGNOFF PASS dbc_top: 31 passed; not applicable: frozen, antenna, faults
+
+Setup +39.2 ps (SS), hold +8.1 ps (FF), IR 1.687%, power 351.1 mW, clock latency 421.3 ps, port skew 55.5 ps.
+Flat timing on these netlists passes all eight sessions: insertion 479.1 ps (SS) and 329.3 ps (FF), partition
+registers 40.2 and 40.6 ps, top registers within 28.6 and 26.1 ps of the partitions' mean, skew through the
+hierarchy 47.1 and 45.9 ps, func setup +11.5 ps (SS), hold +8.1 ps (FF). Shift simulation passes through 36 of 36
+chains, and the cut probe fails chain 1 alone. The figures in the README come from this ECO.
+
 Own checks on the final netlists
 --------------------------------
 
@@ -141,9 +162,6 @@ All on the netlists and SPEF of the second sign-off.
 Open
 ----
 
-- clocks: one clock pin 2.0 ps over the slew limit at TT, listed as ``dbc_top:clocks`` in signoff/pending. The
-  late-leaf step now takes registers from 20 ps after the target; a third ECO with it has not been signed off at
-  this commit.
 - The partition's stages were not rebuilt with this ECO script, and no ``make signoff`` from a clean checkout has
   run on these scripts.
 - The counters' registers spread along the spine far from their clock gates. Placement that keeps each counter

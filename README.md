@@ -17,34 +17,34 @@ the east edge, and the counters (grey), AXI, TAP and reset logic in the west hal
 gates the AXI control outputs by a register that the joint reset clears, for a failing power-up case of the reset
 simulation (`runs/top_route_5.rst`). The partition is signed off: `signoff run` gives SIGNOFF PASS on it, 29 checks
 (`runs/part_route_5.rst`). The top is routed to GDS on the signed-off partition, and its whole sign-off passes 29
-checks, among them setup, hold, electrical, DRC, LVS, IR (1.687% with the partitions' power), crossings and levels.
-It fails on one: a clock pin of a counter register 2.0 ps over the 60 ps slew limit at TT. Flat timing of both final
-netlists passes every figure in every mode at SS and FF, with the skew through the hierarchy at 56.3 ps. Shift
+checks on its second ECO, among them setup, hold, electrical, DRC, LVS, IR (1.687% with the partitions' power),
+crossings and levels, and all checks on its third.
+A whole `signoff run` of the top gives SIGNOFF PASS, 31 checks. Flat timing of both final netlists passes every
+figure in every mode at SS and FF, with the skew through the hierarchy at 47.1 ps. Shift
 simulation through all 36 chains, the MBIST simulation and the four-state reset simulation pass on the final
 netlists. No `make signoff` from a clean checkout has run on these scripts, and no release is named. Every miss is
 listed in `signoff/pending`.
 
 ## Targets and measured results
 
-Each figure names the run that gave it; the runs are recorded in `runs/`. Top route 5 was built from the scripts of
-commit 2fb00c7 with the late-leaf step of this commit at its 30 ps threshold (the script now uses 20 ps), and
-partition route 5 from the scripts before this commit's ECO changes, which act only at the top.
+Each figure names the run that gave it; the runs are recorded in `runs/`. Top route 5 (third ECO) was built from the scripts
+of this commit, and partition route 5 from the scripts before this commit's ECO changes, which act only at the top.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Routed partition: every `signoff run` check | SIGNOFF PASS | SIGNOFF PASS, 29 checks | partition route 5, `runs/part_route_5.rst` |
 | Partition setup and hold, every mode and corner | >= 0 | setup +11.5 ps (SS), hold +6.8 ps (FF) | partition route 5 |
 | Partition clock latency, register skew, port skew | 290 ps budget, 50 ps share | 244.1 ps, 38.2 ps (64.2 ps on route 4), 20.2 ps | partition route 5 |
-| Routed top: every `signoff run` check | SIGNOFF PASS | SIGNOFF FAIL: 29 checks pass, clocks fails on one pin (listed) | top route 5, `runs/top_route_5.rst` |
-| Top setup and hold, every mode and corner | >= 0 | setup +39.2 ps (SS), hold +8.2 ps (FF) | top route 5 |
+| Routed top: every `signoff run` check | SIGNOFF PASS | SIGNOFF PASS, 31 checks | top route 5, `runs/top_route_5.rst` |
+| Top setup and hold, every mode and corner | >= 0 | setup +39.2 ps (SS), hold +8.1 ps (FF) | top route 5 |
 | Slew at every pin | <= 320 ps | both levels pass (top: 6 pins over on route 4, repaired in the ECO stage) | partition route 5, top route 5 |
-| Clock pin slew at TT | <= 60 ps | partition 30.6 ps; top 62.0 ps on one pin (listed), 34.5 ps on route 4 | partition route 5, top route 5 |
+| Clock pin slew at TT | <= 60 ps | partition 30.6 ps, top 44.9 ps | partition route 5, top route 5 |
 | DRC, router violations, LVS | 0, 0, clean | 0, 0, clean at both levels | partition route 5, top route 5 |
 | Static IR drop at peak power | top 1.9%, partition 0.5% | partition 0.395%; top 1.687% with the eight partitions' power | partition route 5, top route 5 |
 | Power (sign-off workload, TT) | 30 mW a partition planned | 42.4 mW a partition, 351.1 mW in all | partition route 5, top route 5 |
-| clk insertion, top port to register, flat, SS | <= 595 ps | 488.3 ps at SS, 334.5 ps at FF | top route 5, `make flat-timing` |
-| clk skew through the hierarchy, flat | <= 100 ps | 56.3 ps at SS, 51.0 ps at FF; partition registers 40.2 ps; top registers within 28.6 ps (SS) and 26.1 ps (FF) of the partitions' mean (window 40 ps) | top route 5, `make flat-timing` |
-| Flat setup and hold, four modes, SS and FF | >= 0 | every mode passes at both corners: func and mbist setup +11.5 ps (SS), hold +8.2 ps (FF) | top route 5, `make flat-timing` |
+| clk insertion, top port to register, flat, SS | <= 595 ps | 479.1 ps at SS, 329.3 ps at FF | top route 5, `make flat-timing` |
+| clk skew through the hierarchy, flat | <= 100 ps | 47.1 ps at SS, 45.9 ps at FF; partition registers 40.2 ps; top registers within 28.6 ps (SS) and 26.1 ps (FF) of the partitions' mean (window 40 ps) | top route 5, `make flat-timing` |
+| Flat setup and hold, four modes, SS and FF | >= 0 | every mode passes at both corners: func and mbist setup +11.5 ps (SS), hold +8.1 ps (FF) | top route 5, `make flat-timing` |
 | Throughput, partition | >= 500 bursts per 1000 cycles | 500 | partition route 5 (`bench`) |
 | Throughput, trace port | >= 4000 records per 1000 cycles | 4000 | top route 5 (`bench`) |
 | Record latency, last beat to trace port | <= 12 cycles | 10 | top route 5 (`bench`) |
