@@ -40,6 +40,9 @@ $(KIT)/%.lib:
 
 $(foreach corner,$(CORNERS),$(eval kit-$(corner): $(call kit_libs,$(corner))))
 
+# Repair stages load the slow and fast corners and timing reports name theirs, so layout stages take every corner.
+KIT_CORNERS := $(foreach corner,$(CORNERS),kit-$(corner))
+
 # SYNTHESIS
 # Synthesis maps at the slow corner for the 1.0 ns clock.
 define synth_rule
@@ -77,7 +80,7 @@ LAYOUT_INPUTS := flow/kit.tcl flow/checks.tcl
 define stage_rule
 $(1)/$(2).stamp: $(3) FORCE
 	@$$(STAMP) $$@ $(3) $(4) $(7) $$(LAYOUT_INPUTS) -- $(5)
-$(1)/$(2).odb: $(1)/$(2).stamp | kit-SS
+$(1)/$(2).odb: $(1)/$(2).stamp | $(KIT_CORNERS)
 	@echo "$(2) of $(1)"
 	@$(5) $(6) -log $(1)/$(2).log $(4) > /dev/null || { tail -20 $(1)/$(2).log; exit 1; }
 endef
@@ -85,7 +88,7 @@ endef
 # Each mode is timed in a session of its own, from the stage's database, at SS unless the name gives a corner
 # (reports/final.func.FF.rpt).
 define timing_rule
-$(1)/reports/%.rpt: $(1)/$$$$(word 1,$$$$(subst ., ,$$$$*)).odb flow/timing.tcl flow/extract.tcl $(3)
+$(1)/reports/%.rpt: $(1)/$$$$(word 1,$$$$(subst ., ,$$$$*)).odb flow/timing.tcl flow/extract.tcl $(3) | $(KIT_CORNERS)
 	@mkdir -p $$(@D)
 	@$(2) STAGE=$$(word 1,$$(subst ., ,$$*)) MODE=$$(word 2,$$(subst ., ,$$*)) CORNER=$$(or $$(word 3,$$(subst ., ,$$*)),SS) \
 	  SDC=constraints/$(notdir $(1))/$$(word 2,$$(subst ., ,$$*)).sdc \

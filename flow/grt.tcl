@@ -2,6 +2,7 @@ source flow/corners.tcl
 source flow/checks.tcl
 set build $::env(LEVEL_DIR)
 read_db $build/cts.odb
+file mkdir $build/reports
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
