@@ -6,7 +6,7 @@ limits, errors and mode changes; and the budgets. A second reading of the plan a
 S1 to S5. Every finding below was worked through with a concrete case, and the plan was changed.
 
 Later work found more faults in the architecture, the floorplan and the budgets. They are listed as L1 to L17, each
-with the run that showed it. L8, L15 and L16 are still open.
+with the run that showed it. L15 is still open.
 
 The last column names the run or check that covers each finding. Bench runs are written as ``part:NAME`` and
 ``top:NAME`` (the benches' own test names), the project's own checks by their make target, and flow runs by their name
@@ -218,10 +218,12 @@ Later findings
        (top route 2).
      - The partition's view sessions write the registers' own mean arrival from read-back SPEF (L13), the trunk and
        the top's leaves are balanced to it, and the dividers are left out of the skew. The partition's tree is
-       balanced by delay (skew 38.2 ps on partition route 5). Open: top route 3 read 120.6 ps of skew through the
-       hierarchy at SS (limit 100 ps) and top registers up to 80.7 ps before the partitions' mean (window 40 ps), and
-       top route 4 has not yet been timed flat.
-     - ``make flat-timing`` (top route 2, top route 3), sign-off clocks at partition route 5
+       balanced by delay (skew 38.2 ps on partition route 5). After routing, the ECO stage balances the trunk and
+       the top's leaves again on the routed parasitics and gives far registers behind a long leaf a chain of their
+       own. Skew through the hierarchy went from 120.6 ps (top route 3) to 47.1 ps at SS and 45.9 ps at FF (top
+       route 5), and the top's registers lie within 28.6 ps of the partitions' mean.
+     - ``make flat-timing`` (top route 2, top route 3, top route 5), sign-off clocks at partition route 5 and top
+       route 5
    * - L9
      - medium
      - The core reset register stood beside its synchronizer in the west margin, and its reset reached the east end
@@ -242,8 +244,9 @@ Later findings
        the top (top route 2).
      - The flow reads constraints of its own, the functional mode with scan_en free, and the top's first electrical
        repair runs with test_mode free.
-     - sign-off electrical at partition route 5. At top route 4 the scan outputs have port buffers, and electrical
-       still fails on 6 pins (up to 695 ps on two long nets, 27 pins on top route 3).
+     - sign-off electrical at partition route 5 and top route 5. The top's scan outputs have port buffers, and
+       its last slews over the limit (27 pins on top route 3, 6 on top route 4, up to 695 ps on two long nets) are
+       repaired on routed parasitics in the ECO stage.
    * - L12
      - medium
      - The test modes take every input at clk's mean arrival with no minimum delay and put the AXI registers on clk,
@@ -251,7 +254,7 @@ Later findings
        capture at FF, by up to 16.7 ps (top route 2).
      - The flow gives the front-end and trace inputs the test modes' minimum delay of zero and the AXI inputs 40 ps
        less than the functional minimum, and keeps 7 ps more hold uncertainty than sign-off.
-     - sign-off hold at top route 4 (+7.6 ps at FF in every mode)
+     - sign-off hold at top route 4 (+7.6 ps at FF in every mode) and top route 5 (+8.1 ps)
 
    * - L13
      - high
@@ -269,7 +272,7 @@ Later findings
        u_part4 and u_part5 missed hold in shift and capture at FF (-10.7 ps flat).
      - The hold ECO stage after routing balances the trunk again on the routed parasitics, by threshold voltage
        alone on the trunk cells over early pins.
-     - top route 4 (clk pins 214.9 to 218.0 ps at SS, hold +7.6 ps at FF)
+     - top route 4 (clk pins 214.9 to 218.0 ps at SS, hold +7.6 ps at FF), top route 5
    * - L15
      - medium
      - The clock generator registers u_clock_reset/axi_div_q_reg and axi_out_q_reg are clocked about 250 ps ahead of
@@ -296,8 +299,9 @@ Later findings
        (crossings, top route 4).
      - A two-cycle multicycle path for setup from scan_in, counted in the capturing clock, with hold kept at its own
        edge. The proof stands in the func and mbist SDC.
-     - func and mbist SDC of the top, ``make flat-timing`` (top route 4), sign-off crossings on top route 4
+     - func and mbist SDC of the top, ``make flat-timing`` (top route 4, top route 5), sign-off crossings on top
+       routes 4 and 5
 
-The other misses of top route 4 are faults of the implementation, not of the design: six pins over the slew limit on
-two long nets (electrical), and the top registers' 41.7 ps from the partitions' mean at FF in flat timing. They stand
-in the sign-off pending list with the surviving mutants.
+The misses of top route 4 that were faults of the implementation, not of the design (six pins over the slew limit
+on two long nets, and the top registers' 41.7 ps from the partitions' mean at FF in flat timing), were repaired in
+the ECO stage of top route 5. The sign-off pending list holds only the surviving mutants.

@@ -7,11 +7,11 @@ it. The chip sees it through its pins on the four die edges, its bumps, one core
 forwarded clock, a TAP and 36 scan chains. Ports and registers are specified in *Interface of Hazel-DBC*, and the
 budgets are derived in the specification.
 
-The figures below are those of partition route 5 and top route 4, whose final databases the hand-off reads, unless
-another run is named. The partition is signed off. The top is not: its whole sign-off on top route 4 ends SIGNOFF
-OPEN, 29 checks passed and electrical open on six pins over the slew limit. Flat timing of top route 4 passes setup
-and hold in every mode at SS and FF, and skew through the hierarchy (56.9 ps at SS, 62.5 ps at FF). Figures that rest
-on the register files' single typical model are marked as estimates.
+The figures below are those of partition route 5 and top route 5, whose final databases the hand-off reads, unless
+another run is named. Both levels are signed off: ``signoff run`` gives SIGNOFF PASS on the partition (29 checks) and
+on the top (31 checks). Flat timing of both final netlists passes setup and hold in every mode at SS and FF, and skew
+through the hierarchy (47.1 ps at SS, 45.9 ps at FF). Figures that rest on the register files' single typical model
+are marked as estimates.
 
 Outline and placement
 ---------------------
@@ -35,7 +35,7 @@ The channels between columns are 9.72 um wide and hold no cells. The spine is ab
 12.1 um and the east margin 24.0 um, which holds the trace output stage.
 
 Signals use M1 to M7 in the top and M1 to M6 in the partitions. Over the partitions the top routes on M7 alone, which
-runs north and south, and top route 3 put only 31 um of signal wire on it (not measured again on top route 4). M8
+runs north and south, and top route 5 puts only 15 um of signal wire on it. M8
 and M9 carry power only. The block thus occupies every layer up to M9, and chip signals do not cross it.
 
 Pins
@@ -79,9 +79,9 @@ The chip's bump plan must keep this map: a bump of the wrong net lands on no str
 the map off the built grid and writes sign-off's feed points, 12 a bump along its three M9 straps (396 a net), into
 signoff/dbc_top_power.toml.
 
-Power and static drop are given in the specification (Power grid, Budgets). In short, the whole block draws 351.5 mW
+Power and static drop are given in the specification (Power grid, Budgets). In short, the whole block draws 351.1 mW
 on the workload at TT, with 42.4 mW in each partition (an estimate, because 24.5 mW of the partition's power is in the
-register files, a figure of partition route 4). The top's sign-off drop is 1.688%, read with the partitions' current
+register files, a figure of partition route 4). The top's sign-off drop is 1.687%, read with the partitions' current
 (350 mW in the analysis) against the top's share of 1.9%. The partition drops 0.395% against its 0.5%.
 
 Clock
@@ -93,41 +93,42 @@ and ``axi_clk_out`` hangs on a branch of its own off the trunk root.
 
 The partition's tree is balanced by delay at every leaf net. Behind its clk pin the registers are clocked at a mean
 of 224.9 ps at SS and 144.8 ps at FF, as the views of partition route 5 give them from the read-back SPEF. The top's
-leaves were balanced to the partitions' pins plus 1.05 times that mean (472.8 ps at SS), and after routing the trunk
-was balanced again by threshold voltage, so the eight clk pins stand within 3.1 ps of each other at SS (214.9 to
-218.0 ps).
+leaves were balanced to the partitions' pins plus 1.05 times that mean at SS. After routing, the ECO stage balances
+the trunk again by threshold voltage, so the eight clk pins stand within 5.6 ps of each other at SS (218.3 to
+223.9 ps). It then moves the top's early leaves later by threshold voltage, and gives registers that stand far behind
+a long leaf a short chain of delay stages of their own.
 
 =================================== =============== =============== =============== ==============================
 Figure                              dbc_part        dbc_top         Limit           Run
 =================================== =============== =============== =============== ==============================
 clock latency                       244.1 ps                        290 ps          partition route 5 sign-off
 clock skew                          38.2 ps                         50 ps           partition route 5 sign-off
-clock latency, skew                                 424.0, 278.7 ps                 top route 4 sign-off, dividers
+clock latency, skew                                 421.3, 279.3 ps                 top route 5 sign-off, dividers
                                                                                     included
-clock pin slew                      30.6 ps         34.5 ps (TT)    60 ps           partition route 5, top route 4
+clock pin slew                      30.6 ps         44.9 ps (TT)    60 ps           partition route 5, top route 5
 =================================== =============== =============== =============== ==============================
 
-Flat timing over both final netlists of top route 4 and partition route 5, functional mode (``make flat-timing``):
+Flat timing over both final netlists of top route 5 and partition route 5, functional mode (``make flat-timing``):
 
 ================================================= ============= ============= ===============
 Figure                                            SS            FF            Limit
 ================================================= ============= ============= ===============
-latest register (insertion)                       472.5 ps      325.5 ps      595 ps
-partition registers                               434.7 to      281.9 to
-                                                  472.5 ps      325.5 ps
-mean of the partition registers                   454.7 ps      304.7 ps
-top registers on clk                              415.6 to      263.0 to
-                                                  467.7 ps      319.0 ps
-axi_clk registers from the partitions' mean       7.5 ps        8.0 ps        40 ps
-top registers from the partitions' mean, worst    39.1 ps       41.7 ps       40 ps
-skew through the hierarchy                        56.9 ps       62.5 ps       100 ps
+latest register (insertion)                       479.1 ps      329.3 ps      595 ps
+partition registers                               438.3 to      288.7 to
+                                                  478.5 ps      329.3 ps
+mean of the partition registers                   460.6 ps      309.6 ps
+top registers on clk                              432.0 to      283.4 to
+                                                  479.1 ps      326.4 ps
+axi_clk registers from the partitions' mean       26.1 ps       23.6 ps       40 ps
+top registers from the partitions' mean, worst    28.6 ps       26.1 ps       40 ps
+skew through the hierarchy                        47.1 ps       45.9 ps       100 ps
 ================================================= ============= ============= ===============
 
 On top route 3 the trunk had been balanced to a partition register mean of 169.4 ps at SS. That figure came from
 views written from an extraction held in memory, which left every net without wire capacitance, and it was 42 ps
-short of the partition's registers with parasitics. Top route 4 balances to the read-back figure and its own leaves
-to the partitions' mean. The top's earliest registers still reach 41.7 ps before that mean at FF, 1.7 ps outside the
-window, because their leaves were balanced at SS on placement estimates.
+short of the partition's registers with parasitics. Top route 4 balanced to the read-back figure and its own leaves
+to the partitions' mean, but on placement estimates, so its earliest registers reached 41.7 ps before that mean at
+FF. Top route 5 balances them again on the routed parasitics.
 
 Port budgets
 ------------
@@ -138,7 +139,7 @@ register of trace lane 0). Every output carries a 5 fF load, every input other t
 BUFx2_ASAP7_75t_R, and ``clk`` and ``tck`` by BUFx4_ASAP7_75t_R. Uncertainty is 30 ps for setup and 8 ps for hold.
 Figures are max and min in ps.
 
-Sign-off of top route 4 meets setup with at least 26.1 ps and hold at FF with at least 7.6 ps in every mode and
+Sign-off of top route 5 meets setup with at least 39.2 ps and hold at FF with at least 8.1 ps in every mode and
 corner.
 
 Front end
@@ -185,7 +186,10 @@ Ports                           Dir   Clock         func, mbist         shift, c
 an AND gate with ``test_mode``. The host launches and captures every s_axi_* signal on its rising edge at the pin,
 2.0 ns apart. An input may change from 100 ps after that edge and must be stable 900 ps after it. An output is
 valid 1,100 ps after the edge at the latest and holds until the next edge. The outputs come straight from ``axi_clk``
-registers. In shift and capture the test clock mux puts the AXI registers on ``clk``, and ``axi_clk_out`` is low.
+registers. The ready, valid and response outputs then pass an AND gate with an enable register on ``clk``
+(u_clock_reset/axi_outputs_enable_q_reg), which changes only on the ``clk`` edges where ``axi_clk`` rises, so its
+path to the ports is timed as a two-cycle setup multicycle path against the 2 ns host period. In shift and capture
+the test clock mux puts the AXI registers on ``clk``, and ``axi_clk_out`` is low.
 
 Test access port
 ^^^^^^^^^^^^^^^^
@@ -221,8 +225,7 @@ ports without a bound, and sign-off would take them for asynchronous inputs. Fla
 setup from ``scan_in[29:31]`` to chain heads in u_part7 at speed (-25.0, -9.7 and -3.8 ps at SS). With the setup
 check from scan_in lifted, its worst func and mbist setup at SS is +1.6 ps, inside the partitions.
 
-Every ``scan_out`` port has its own port buffer after the ``test_mode`` gate (36 on top route 4), kept out of
-repair.
+Every ``scan_out`` port has its own port buffer after the ``test_mode`` gate, 36 in all, kept out of repair.
 
 Resets
 ------
@@ -256,12 +259,11 @@ reset simulation and the MBIST simulation do, and then release them in any order
 accesses are held off until CORE_STATUS (0x0008) reads 0xFF in bits 7:0 and 0 in bit 8, so the host may simply issue
 them.
 
-On the final netlists (partition route 4 and top route 3, and again partition route 5 and top route 4) the power-up
-case of the four-state reset simulation fails.
-The divider can be held high from the first ``clk`` edge, before the AXI registers have taken their reset, so they
-keep their power-up state until the first ``axi_clk_out`` edge after release (every AXI output is unknown from
-40.0 to 43.5 ns). The host must not sample the AXI outputs before that edge. The remedy lies in dbc_clock_reset and
-is not made yet.
+At power-up the divider can be held from the first ``clk`` edge, before the AXI registers have taken their reset,
+so those registers keep their power-up state until the first ``axi_clk`` edge after the release. The output enable,
+which the joint reset clears directly, holds the ready, valid and response outputs low meanwhile. The AXI data
+outputs (s_axi_rdata) may be unknown until that edge, which the protocol allows while s_axi_rvalid is low. The
+four-state reset simulation passes in every case on the final netlists of top route 5.
 
 MBIST
 -----
@@ -311,9 +313,10 @@ u_part6     20                           21                           22
 u_part7     23                           24                           25
 =========== ============================ ============================ ============================
 
-On the final netlists of top route 3 and again of top route 4 (``make mbist-sim``) all 24 macros pass, and a stuck bit planted in
-u_part5.u_viol_log fails its bit alone (MBIST_STATUS bit 19, fail bit 17). The March runs in the mbist mode at
-1.0 ns, whose paths through the register files are estimates.
+On the final netlists of top route 5 (``make mbist-sim``) all 24 macros pass. A stuck bit planted in
+u_part5.u_viol_log fails its bit alone (MBIST_STATUS bit 19, fail bit 17), and one in u_part2.u_record_fifo/u_rf_high
+fails its bit alone (MBIST_STATUS bit 9, fail bit 7). The March runs in the mbist mode at 1.0 ns, whose paths through
+the register files are estimates.
 
 Scan chains
 -----------
@@ -321,8 +324,8 @@ Scan chains
 The tester has 36 channels. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``: chains 4p to 4p+3 pass through
 u_partp as its chains 0 to 3, and chains 32 to 35 are the top's own. Shift and capture run at 100 MHz with
 ``test_mode`` high; ``scan_en`` is high in shift and low in capture. The TAP and its data registers (62 flip-flops)
-are left out of scan. Partition route 5 was rebuilt from the clock tree on, so its chains are those of route 4. Top
-route 4 was rebuilt from its floorplan on the same stitched database, and its 36 chains shift on its final netlists.
+are left out of scan. The chains below are those of partition route 5 and top route 5, and all 36 shift on their
+final netlists.
 
 =========== ============================ =========== ================================= ==============
 Chains      Through                      Flip-flops  Lockup latch (DLLx1)              scan_out
@@ -337,7 +340,7 @@ Chains      Through                      Flip-flops  Lockup latch (DLLx1)       
 35          top                          1,466       none                              in phase
 =========== ============================ =========== ================================= ==============
 
-- A load takes 2,163 shift cycles, 21.6 us. The shift simulation on the final netlists of top route 3, and again of top route 4, passes all 36
+- A load takes 2,163 shift cycles, 21.6 us. The shift simulation on the final netlists of top route 5 passes all 36
   chains in 2,227 cycles (``make shift-sim-top``).
 - ASAP7's scan flip-flop has only an inverted output, so a chain of odd length returns the complement of the bit
   shifted in. The lockup latches do not invert.
@@ -417,12 +420,9 @@ sign-off, so it is an estimate at every corner.
 Open at hand-off
 ----------------
 
-- The top is not signed off (top route 4, SIGNOFF OPEN). Electrical fails on six pins over the 320 ps slew limit at
-  SS, up to 695 ps on two long nets.
-- Flat timing of top route 4 misses one figure of the skew budget: the top's own registers reach 41.7 ps before the
-  partitions' mean at FF, against a 40 ps window. Skew through the hierarchy passes.
-- The four-state power-up case of the reset simulation fails in dbc_clock_reset (see Resets).
 - The register files' timing and power are estimates, and their layout is not in the GDS.
+- The SI pin after each clock generator register carries about 250 ps of hold buffers, because those registers are
+  clocked about 250 ps ahead of the rest by design. A lockup latch after each would be the structural fix.
 - The top's Liberty views leave out the AXI4-Lite and scan arcs.
 - The IDCODE carries a manufacturer field of zero (0x1DBC_0001). It is a constant of the TAP's RTL, left for
   integration to set.

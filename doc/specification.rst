@@ -329,7 +329,7 @@ M8, M9    1.6          6.25                           26%
 We sized the mesh at the planned 265 mW, with every partition at 30 mW and the top at 25 mW. At 0.63 V that is
 421 mA a net, 12.8 mA a bump, and the top alone dropped 8.7 mV (1.38%) on its grid and 10.5 mV (1.67%) at the
 partition instances, both on VSS at SS (*Static IR drop of the top*). The measured power is higher (see Budgets): at
-351.5 mW and 0.70 V each net carries 502 mA, 15.2 mA a bump.
+351.1 mW and 0.70 V each net carries 502 mA, 15.2 mA a bump.
 
 Sign-off reads the static drop of each level at TT (0.70 V), with the power of the sign-off workload and ideal
 supplies at the level's own sources: the partition's M6 pins, and the top's bumps. The top's run counts each
@@ -339,7 +339,7 @@ partition's power once the levels check ties that partition to its own sign-off 
 Level      Worst drop    Share   Run
 ========== ============= ======= ============================================================
 partition  0.395%        0.5%    partition route 5, 42.4 mW
-top        1.688% (VDD)  1.9%    top route 4, with the partitions' current (350 mW in all)
+top        1.687% (VDD)  1.9%    top route 5, with the partitions' current (350 mW in all)
 ========== ============= ======= ============================================================
 
 - The partition keeps 0.105 points of its 0.5% share, so its power can grow by about a quarter (0.5 / 0.395) before
@@ -349,7 +349,7 @@ top        1.688% (VDD)  1.9%    top route 4, with the partitions' current (350 
 - The top keeps 0.21 points of its 1.9% share with M7 straps at 2.7 um. At 5.4 um, with 42.3 mW in every partition,
   the trial sign-off of top route 2 had read 2.13% on VDD and 1.99% on VSS at the middle of a partition. Top route 3
   read 0.374% only because its levels check failed and the partitions carried no power.
-- Both levels together drop 2.08% at peak (1.688 + 0.395) against 2.4%, so 2.6% at 1.25 times peak against the 3%
+- Both levels together drop 2.08% at peak (1.687 + 0.395) against 2.4%, so 2.6% at 1.25 times peak against the 3%
   limit.
 
 Clock tree
@@ -385,8 +385,15 @@ they keep their level and their edge stays under the slew limit.
 The trunk is balanced on placement estimates, and routing can leave one half slower (on top route 4 the west
 partitions' clk pins came out 14 to 23 ps late at FF). The ECO stage after routing (flow/eco.tcl) balances the trunk
 again on the routed parasitics. Each trunk cell over early partition pins is made slower by its threshold voltage
-alone, one step a round, which keeps its footprint and its wires. On top route 4 the eight pins ended within 3.1 ps
-of each other at SS (214.9 to 218.0 ps).
+alone, one step a round, which keeps its footprint and its wires. On top route 5 the eight pins ended within 5.6 ps
+of each other at SS (218.3 to 223.9 ps).
+
+The same stage then balances the top's own leaves on the routed parasitics. Leaf cells over registers ahead of the
+partitions' mean are made slower by threshold voltage, as long as the registers below keep 30 ps of setup slack.
+Registers more than 20 ps after the mean whose leaf driver stands over 60 um away get a chain of BUFx4 SLVT stages of
+their own, from the lowest tree cell above them that is early enough, placed beside them. Counter registers spread
+far from their clock gates along the spine, and on top route 5 this step moved four of them that had stood up to
+55 ps late with a clock slew of 117 ps. The top's registers then lie within 28.6 ps of the partitions' mean at SS.
 
 Budgets
 -------
@@ -416,12 +423,12 @@ Power                 Planned      Measured     Run
 ===================== ============ ============ ==============================================
 partition             30 mW        42.4 mW      partition route 5
 of it in macros       8 mW         24.5 mW      partition route 4, estimate
-top, its own logic    25 mW        12.3 mW      top route 4, whole less 8 x 42.4
-whole design          265 mW       351.5 mW     top route 4, with the eight partitions
+top, its own logic    25 mW        11.9 mW      top route 5, whole less 8 x 42.4
+whole design          265 mW       351.1 mW     top route 5, with the eight partitions
 ===================== ============ ============ ==============================================
 
-The runs are recorded in *Fifth routed partition: the clock tree balanced by delay* and *Fourth route of the top:
-trunk and leaves balanced on read-back parasitics*.
+The runs are recorded in *Fifth routed partition: the clock tree balanced by delay* and *Fifth route of the top:
+AXI output enable, slew and late-leaf repair in the ECO stage*.
 
 - The partition is 41% over its plan because of its register files, which drew 16.5 mW more than planned on
   partition route 4. The rest of the partition drew 17.8 mW there (clock 4.3 mW, registers 7.9 mW, logic 5.7 mW)
