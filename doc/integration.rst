@@ -7,10 +7,10 @@ it. The chip sees it through its pins on the four die edges, its bumps, one core
 forwarded clock, a TAP and 36 scan chains. Ports and registers are specified in *Interface of Hazel-DBC*, and the
 budgets are derived in the specification.
 
-The figures below are those of partition route 5 and top route 5, whose final databases the hand-off reads, unless
-another run is named. Both levels are signed off: ``signoff run`` gives SIGNOFF PASS on the partition (29 checks) and
-on the top (31 checks). Flat timing of both final netlists passes setup and hold in every mode at SS and FF, and skew
-through the hierarchy (47.1 ps at SS, 45.9 ps at FF). Figures that rest on the register files' single typical model
+The figures below are those of the release 1.0 run, one ``make signoff`` from a clean checkout, whose final
+databases the hand-off reads, unless another run is named. Both levels are signed off: ``signoff run`` gives SIGNOFF
+PASS on the partition (29 checks) and on the top (31 checks). Flat timing of both final netlists passes setup and
+hold in every mode at SS and FF, and skew through the hierarchy (52.4 ps at SS, 49.5 ps at FF). Figures that rest on the register files' single typical model
 are marked as estimates.
 
 Outline and placement
@@ -35,7 +35,7 @@ The channels between columns are 9.72 um wide and hold no cells. The spine is ab
 12.1 um and the east margin 24.0 um, which holds the trace output stage.
 
 Signals use M1 to M7 in the top and M1 to M6 in the partitions. Over the partitions the top routes on M7 alone, which
-runs north and south, and top route 5 puts only 15 um of signal wire on it. M8
+runs north and south, and the release run puts only 18 um of signal wire on it. M8
 and M9 carry power only. The block thus occupies every layer up to M9, and chip signals do not cross it.
 
 Pins
@@ -79,8 +79,8 @@ The chip's bump plan must keep this map: a bump of the wrong net lands on no str
 the map off the built grid and writes sign-off's feed points, 12 a bump along its three M9 straps (396 a net), into
 signoff/dbc_top_power.toml.
 
-Power and static drop are given in the specification (Power grid, Budgets). In short, the whole block draws 351.1 mW
-on the workload at TT, with 42.4 mW in each partition (an estimate, because 24.5 mW of the partition's power is in the
+Power and static drop are given in the specification (Power grid, Budgets). In short, the whole block draws 351.0 mW
+on the workload at TT, with 42.3 mW in each partition (an estimate, because 24.5 mW of the partition's power is in the
 register files, a figure of partition route 4). The top's sign-off drop is 1.687%, read with the partitions' current
 (350 mW in the analysis) against the top's share of 1.9%. The partition drops 0.395% against its 0.5%.
 
@@ -92,43 +92,46 @@ scripted trunk along the spine taps each partition's clk pin and the top's own s
 and ``axi_clk_out`` hangs on a branch of its own off the trunk root.
 
 The partition's tree is balanced by delay at every leaf net. Behind its clk pin the registers are clocked at a mean
-of 224.9 ps at SS and 144.8 ps at FF, as the views of partition route 5 give them from the read-back SPEF. The top's
+of 220.7 ps at SS and 143.1 ps at FF, as the partition's views give them from the read-back SPEF. The top's
 leaves were balanced to the partitions' pins plus 1.05 times that mean at SS. After routing, the ECO stage balances
-the trunk again by threshold voltage, so the eight clk pins stand within 5.6 ps of each other at SS (218.3 to
-223.9 ps). It then moves the top's early leaves later by threshold voltage, and gives registers that stand far behind
+the trunk again by threshold voltage, so the eight clk pins stand within 5.1 ps of each other at SS (213.8 to
+218.9 ps). It then moves the top's early leaves later by threshold voltage, and gives registers that stand far behind
 a long leaf a short chain of delay stages of their own.
 
 =================================== =============== =============== =============== ==============================
 Figure                              dbc_part        dbc_top         Limit           Run
 =================================== =============== =============== =============== ==============================
-clock latency                       244.1 ps                        290 ps          partition route 5 sign-off
-clock skew                          38.2 ps                         50 ps           partition route 5 sign-off
-clock latency, skew                                 421.3, 279.3 ps                 top route 5 sign-off, dividers
-                                                                                    included
-clock pin slew                      30.6 ps         44.9 ps (TT)    60 ps           partition route 5, top route 5
+clock latency                       239.5 ps                        290 ps          partition sign-off
+clock skew                          41.4 ps                         50 ps           partition sign-off
+clock latency, skew                                 414.0, 272.7 ps                 top sign-off, dividers included
+clock pin slew                      30.7 ps         33.6 ps (TT)    60 ps           sign-off of both levels
 =================================== =============== =============== =============== ==============================
 
-Flat timing over both final netlists of top route 5 and partition route 5, functional mode (``make flat-timing``):
+Flat timing over both final netlists, functional mode (``make flat-timing``):
 
 ================================================= ============= ============= ===============
 Figure                                            SS            FF            Limit
 ================================================= ============= ============= ===============
-latest register (insertion)                       479.1 ps      329.3 ps      595 ps
-partition registers                               438.3 to      288.7 to
-                                                  478.5 ps      329.3 ps
-mean of the partition registers                   460.6 ps      309.6 ps
-top registers on clk                              432.0 to      283.4 to
-                                                  479.1 ps      326.4 ps
-axi_clk registers from the partitions' mean       26.1 ps       23.6 ps       40 ps
-top registers from the partitions' mean, worst    28.6 ps       26.1 ps       40 ps
-skew through the hierarchy                        47.1 ps       45.9 ps       100 ps
+latest register (insertion)                       474.2 ps      326.1 ps      595 ps
+partition registers                               425.0 to      280.6 to
+                                                  474.2 ps      326.1 ps
+mean of the partition registers                   451.0 ps      303.7 ps
+top registers on clk                              421.8 to      276.6 to
+                                                  472.1 ps      321.2 ps
+axi_clk registers from the partitions' mean       19.6 ps       20.5 ps       40 ps
+top registers from the partitions' mean, worst    29.2 ps       27.1 ps       40 ps
+skew through the hierarchy                        52.4 ps       49.5 ps       100 ps
 ================================================= ============= ============= ===============
 
 On top route 3 the trunk had been balanced to a partition register mean of 169.4 ps at SS. That figure came from
 views written from an extraction held in memory, which left every net without wire capacitance, and it was 42 ps
 short of the partition's registers with parasitics. Top route 4 balanced to the read-back figure and its own leaves
 to the partitions' mean, but on placement estimates, so its earliest registers reached 41.7 ps before that mean at
-FF. Top route 5 balances them again on the routed parasitics.
+FF. Since top route 5 the ECO stage balances them again on the routed parasitics.
+
+The partition registers spread 49.1 ps flat at SS, within 0.9 ps of the partition's 50 ps share, against 41.4 ps
+inside one partition in its own sign-off. The eight clk pins arrive up to 5.1 ps apart, which explains part of the
+difference; the rest was not analysed.
 
 Port budgets
 ------------
@@ -139,7 +142,7 @@ register of trace lane 0). Every output carries a 5 fF load, every input other t
 BUFx2_ASAP7_75t_R, and ``clk`` and ``tck`` by BUFx4_ASAP7_75t_R. Uncertainty is 30 ps for setup and 8 ps for hold.
 Figures are max and min in ps.
 
-Sign-off of top route 5 meets setup with at least 39.2 ps and hold at FF with at least 8.1 ps in every mode and
+Sign-off of the top meets setup with at least 37.6 ps and hold at FF with at least 12.1 ps in every mode and
 corner.
 
 Front end
@@ -263,7 +266,7 @@ At power-up the divider can be held from the first ``clk`` edge, before the AXI 
 so those registers keep their power-up state until the first ``axi_clk`` edge after the release. The output enable,
 which the joint reset clears directly, holds the ready, valid and response outputs low meanwhile. The AXI data
 outputs (s_axi_rdata) may be unknown until that edge, which the protocol allows while s_axi_rvalid is low. The
-four-state reset simulation passes in every case on the final netlists of top route 5.
+four-state reset simulation passes in every case on the final netlists.
 
 MBIST
 -----
@@ -313,7 +316,7 @@ u_part6     20                           21                           22
 u_part7     23                           24                           25
 =========== ============================ ============================ ============================
 
-On the final netlists of top route 5 (``make mbist-sim``) all 24 macros pass. A stuck bit planted in
+On the final netlists (``make mbist-sim``) all 24 macros pass. A stuck bit planted in
 u_part5.u_viol_log fails its bit alone (MBIST_STATUS bit 19, fail bit 17), and one in u_part2.u_record_fifo/u_rf_high
 fails its bit alone (MBIST_STATUS bit 9, fail bit 7). The March runs in the mbist mode at 1.0 ns, whose paths through
 the register files are estimates.
@@ -324,8 +327,7 @@ Scan chains
 The tester has 36 channels. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``: chains 4p to 4p+3 pass through
 u_partp as its chains 0 to 3, and chains 32 to 35 are the top's own. Shift and capture run at 100 MHz with
 ``test_mode`` high; ``scan_en`` is high in shift and low in capture. The TAP and its data registers (62 flip-flops)
-are left out of scan. The chains below are those of partition route 5 and top route 5, and all 36 shift on their
-final netlists.
+are left out of scan. All 36 chains below shift on the final netlists.
 
 =========== ============================ =========== ================================= ==============
 Chains      Through                      Flip-flops  Lockup latch (DLLx1)              scan_out
@@ -340,7 +342,7 @@ Chains      Through                      Flip-flops  Lockup latch (DLLx1)       
 35          top                          1,466       none                              in phase
 =========== ============================ =========== ================================= ==============
 
-- A load takes 2,163 shift cycles, 21.6 us. The shift simulation on the final netlists of top route 5 passes all 36
+- A load takes 2,163 shift cycles, 21.6 us. The shift simulation on the final netlists passes all 36
   chains in 2,227 cycles (``make shift-sim-top``).
 - ASAP7's scan flip-flop has only an inverted output, so a chain of odd length returns the complement of the bit
   shifted in. The lockup latches do not invert.

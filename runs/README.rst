@@ -26,6 +26,8 @@ top route 3              routed, GDS   +54.9 all modes      0            -1.7 ps
 partition route 5        routed, GDS   +11.5 / +11.5 ps     0            +6.8 ps   0 grt     0     60.9%  6,944      ``part_route_5.rst``
 top route 4              routed, GDS   +26.1 / +26.1 ps     0            +7.6 ps   0 grt     0     74.5%  5,240      ``top_route_4.rst``
 top route 5              routed, GDS   +39.2 / +39.2 ps     0            +8.1 ps   0 grt     0     74.5%  5,204      ``top_route_5.rst``
+partition, release 1.0   routed, GDS   +4.3 / +4.3 ps       0            +3.7 ps   0 grt     0     60.9%  6,939      ``release_1_0.rst``
+top, release 1.0         routed, GDS   +37.6 / +37.6 ps     0            +12.1 ps  0 grt     0     74.5%  5,241      ``release_1_0.rst``
 ======================== ============= ==================== ============ ========= ========= ===== ====== ========== ======================
 
 The partition budgets that the constraints use are derived in ``budgets.rst``.

@@ -9,52 +9,50 @@ holds three SRAM macros, 24 in all.
 
 ![Routed top](runs/dbc_top_final.png)
 
-The routed top of top route 5 (`runs/top_route_5.rst`, `make picture-top`): eight partitions (dark blocks) in two rows
-facing the spine, the trace lanes (cyan) in the spine under the east half of their columns, the trace output stage at
-the east edge, and the counters (grey), AXI, TAP and reset logic in the west half of the spine.
+The routed top of release 1.0 (`runs/release_1_0.rst`, `make picture-top`): eight partitions (dark blocks) in two
+rows facing the spine, the trace lanes (cyan) in the spine under the east half of their columns, the trace output
+stage at the east edge, and the counters (grey), AXI, TAP and reset logic in the west half of the spine.
 
-**State.** The design is not signed off as a whole. RTL freeze is declared at commit 0d8c167; one change after it
-gates the AXI control outputs by a register that the joint reset clears, for a failing power-up case of the reset
-simulation (`runs/top_route_5.rst`). The partition is signed off: `signoff run` gives SIGNOFF PASS on it, 29 checks
-(`runs/part_route_5.rst`). The top is routed to GDS on the signed-off partition, and its whole sign-off passes 29
-checks on its second ECO, among them setup, hold, electrical, DRC, LVS, IR (1.687% with the partitions' power),
-crossings and levels, and all checks on its third.
-A whole `signoff run` of the top gives SIGNOFF PASS, 31 checks. Flat timing of both final netlists passes every
-figure in every mode at SS and FF, with the skew through the hierarchy at 47.1 ps. Shift
-simulation through all 36 chains, the MBIST simulation and the four-state reset simulation pass on the final
-netlists. No `make signoff` from a clean checkout has run on these scripts, and no release is named. Every miss is
-listed in `signoff/pending`.
+**State.** This is release 1.0, tagged v1.0. Both levels are signed off. One `make signoff` from a clean checkout
+of commit d05beda (`runs/release_1_0.rst`) rebuilt both levels from synthesis to GDS in 4 hours and gave SIGNOFF PASS
+on the partition (29 checks) and on the top (31 checks), and every own check passed: floorplan and chains, SLVT
+share, the four-state reset simulation on the RTL and on the final netlists, shift simulation through all 36 chains,
+MBIST through the TAP, and flat timing in all four modes at SS and FF. The commits after d05beda change only
+documents and records. RTL freeze is declared at commit 0d8c167; one change after it gates the AXI control outputs
+by a register that the joint reset clears, for a failing power-up case of the reset simulation
+(`runs/top_route_5.rst`). `signoff/pending` lists the seven surviving mutants with their reasons, under a key of
+the project's own. The register files' timing and power rest on their single typical model and are estimates.
 
 ## Targets and measured results
 
-Each figure names the run that gave it; the runs are recorded in `runs/`. Top route 5 (third ECO) was built from the scripts
-of this commit, and partition route 5 from the scripts before this commit's ECO changes, which act only at the top.
+Every figure below comes from the release run (`runs/release_1_0.rst`), from the sign-off of each level in
+`build/signoff/dbc_part` and `build/signoff/dbc_top` and from the own checks that `make signoff` ran after them.
 
-| Target (specification) | Limit | Measured | Run |
+| Target (specification) | Limit | Measured | Check |
 |---|---|---|---|
-| Routed partition: every `signoff run` check | SIGNOFF PASS | SIGNOFF PASS, 29 checks | partition route 5, `runs/part_route_5.rst` |
-| Partition setup and hold, every mode and corner | >= 0 | setup +11.5 ps (SS), hold +6.8 ps (FF) | partition route 5 |
-| Partition clock latency, register skew, port skew | 290 ps budget, 50 ps share | 244.1 ps, 38.2 ps (64.2 ps on route 4), 20.2 ps | partition route 5 |
-| Routed top: every `signoff run` check | SIGNOFF PASS | SIGNOFF PASS, 31 checks | top route 5, `runs/top_route_5.rst` |
-| Top setup and hold, every mode and corner | >= 0 | setup +39.2 ps (SS), hold +8.1 ps (FF) | top route 5 |
-| Slew at every pin | <= 320 ps | both levels pass (top: 6 pins over on route 4, repaired in the ECO stage) | partition route 5, top route 5 |
-| Clock pin slew at TT | <= 60 ps | partition 30.6 ps, top 44.9 ps | partition route 5, top route 5 |
-| DRC, router violations, LVS | 0, 0, clean | 0, 0, clean at both levels | partition route 5, top route 5 |
-| Static IR drop at peak power | top 1.9%, partition 0.5% | partition 0.395%; top 1.687% with the eight partitions' power | partition route 5, top route 5 |
-| Power (sign-off workload, TT) | 30 mW a partition planned | 42.4 mW a partition, 351.1 mW in all | partition route 5, top route 5 |
-| clk insertion, top port to register, flat, SS | <= 595 ps | 479.1 ps at SS, 329.3 ps at FF | top route 5, `make flat-timing` |
-| clk skew through the hierarchy, flat | <= 100 ps | 47.1 ps at SS, 45.9 ps at FF; partition registers 40.2 ps; top registers within 28.6 ps (SS) and 26.1 ps (FF) of the partitions' mean (window 40 ps) | top route 5, `make flat-timing` |
-| Flat setup and hold, four modes, SS and FF | >= 0 | every mode passes at both corners: func and mbist setup +11.5 ps (SS), hold +8.1 ps (FF) | top route 5, `make flat-timing` |
-| Throughput, partition | >= 500 bursts per 1000 cycles | 500 | partition route 5 (`bench`) |
-| Throughput, trace port | >= 4000 records per 1000 cycles | 4000 | top route 5 (`bench`) |
-| Record latency, last beat to trace port | <= 12 cycles | 10 | top route 5 (`bench`) |
-| Benches, coverage and mutants | every run passes; 90% lines and branches; 85% and 70% mutants | partition: lines 97.8%, branches 95.6%, mutants 27 of 30, control 20 of 20; top: lines 97.8%, branches 94.3%, mutants 27 of 30, control 19 of 20 (survivors listed with reasons) | partition route 5, top route 5 |
-| SLVT share | <= 25% of instances per level | partition 3.3% at global placement, top 9.4% of its synthesized cells | `make check-vt`, top route 5 |
-| Scan chains | 36 chains, each level within 5%, none over 2,500 | partition 2,162 to 2,163, top 1,465 to 1,466; shift simulation passes through all 36 chains on the final netlists (2,227 cycles), and the cut-chain probe fails chain 1 alone | `make shift-sim shift-sim-cut`, top route 5 |
-| MBIST through the TAP at 1.0 GHz on the final netlists | all 24 pass; a planted fault fails its bit alone | all 24 pass; a fault in u_part5.u_viol_log fails bit 17 alone, one in u_part2.u_record_fifo/u_rf_high fails bit 7 alone | `make mbist-sim`, top route 5 |
-| Four-state reset simulation | no control output unknown after reset | all six cases pass on the RTL and on the final netlists (the power-up case failed on top route 4) | `make reset-sim reset-sim-final`, top route 5 |
-| Partition outline (RTL freeze) | die_area_um2 <= 13,030 | 119.45 x 109.08 um, 13,029.4 um2, 60.9% utilization | partition route 5 |
-| Top outline (RTL freeze) | die_area_um2 <= 148,025 | 543.89 x 272.16 um, 148,024.6 um2, 74.5% utilization | top route 5 |
+| Routed partition: every `signoff run` check | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff run signoff/dbc_part.toml` |
+| Partition setup and hold, every mode and corner | >= 0 | setup +4.3 ps (SS), hold +3.7 ps (FF) | partition sign-off |
+| Partition clock latency, register skew, port skew | 290 ps budget, 50 ps share | 239.5 ps, 41.4 ps, 18.3 ps | partition sign-off |
+| Routed top: every `signoff run` check | SIGNOFF PASS | SIGNOFF PASS, 31 checks | `signoff run signoff/dbc_top.toml` |
+| Top setup and hold, every mode and corner | >= 0 | setup +37.6 ps (SS), hold +12.1 ps (FF) | top sign-off |
+| Slew at every pin | <= 320 ps | both levels pass | sign-off of both levels |
+| Clock pin slew at TT | <= 60 ps | partition 30.7 ps, top 33.6 ps | sign-off of both levels |
+| DRC, router violations, LVS | 0, 0, clean | 0, 0, clean at both levels | sign-off of both levels |
+| Static IR drop at peak power | top 1.9%, partition 0.5% | partition 0.395%; top 1.687% with the eight partitions' power | sign-off of both levels |
+| Power (sign-off workload, TT) | 30 mW a partition planned | 42.3 mW a partition, 351.0 mW in all | sign-off of both levels |
+| clk insertion, top port to register, flat | <= 595 ps at SS | 474.2 ps at SS, 326.1 ps at FF | `make flat-timing` |
+| clk skew through the hierarchy, flat | <= 100 ps | 52.4 ps at SS, 49.5 ps at FF; partition registers 49.1 ps (SS) and 45.5 ps (FF) against their 50 ps share; top registers within 29.2 ps (SS) and 27.1 ps (FF) of the partitions' mean (window 40 ps) | `make flat-timing` |
+| Flat setup and hold, four modes, SS and FF | >= 0 | every mode passes at both corners: func and mbist setup +4.3 ps (SS), worst hold +9.9 ps (capture, FF) | `make flat-timing` |
+| Throughput, partition | >= 500 bursts per 1000 cycles | 500 | partition sign-off (`bench`) |
+| Throughput, trace port | >= 4000 records per 1000 cycles | 4000 | top sign-off (`bench`) |
+| Record latency, last beat to trace port | <= 12 cycles | 10 | top sign-off (`bench`) |
+| Benches, coverage and mutants | every run passes; 90% lines and branches; 85% and 70% mutants | partition: lines 97.8%, branches 95.6%, mutants 27 of 30, control 20 of 20; top: lines 97.8%, branches 94.3%, mutants 27 of 30, control 19 of 20 (survivors listed with reasons) | sign-off of both levels |
+| SLVT share | <= 25% of instances per level | partition 3.3% at global placement, top 9.4% of its synthesized cells | `make check-vt` |
+| Scan chains | 36 chains, each level within 5%, none over 2,500 | partition 2,162 to 2,163, top 1,465 to 1,466; shift simulation passes through all 36 chains on the final netlists (2,227 cycles), and the cut-chain probe fails chain 1 alone | `make shift-sim shift-sim-cut` |
+| MBIST through the TAP at 1.0 GHz on the final netlists | all 24 pass; a planted fault fails its bit alone | all 24 pass; a fault in u_part5.u_viol_log fails bit 17 alone, one in u_part2.u_record_fifo/u_rf_high fails bit 7 alone | `make mbist-sim` |
+| Four-state reset simulation | no control output unknown after reset | all six cases pass on the RTL and on the final netlists | `make reset-sim reset-sim-final` |
+| Partition outline (RTL freeze) | die_area_um2 <= 13,030 | 119.45 x 109.08 um, 13,029.4 um2, 60.9% utilization | partition sign-off |
+| Top outline (RTL freeze) | die_area_um2 <= 148,025 | 543.89 x 272.16 um, 148,024.6 um2, 74.5% utilization | top sign-off |
 
 ## Layout of the repository
 
