@@ -16,7 +16,7 @@ MACRO_LIBS := $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM)/lib/NLDM/f
 MODES := func shift capture mbist
 CORNERS := SS TT FF
 
-.PHONY: ir-top cts-top grt-top route-top all synth-part floorplan-part pdn-part gpl-part place-part cts-part grt-part route-part abstract-part size-part \
+.PHONY: ir-top cts-top grt-top route-top hold-report derates all synth-part floorplan-part pdn-part gpl-part place-part cts-part grt-part route-part abstract-part size-part \
 	synth-top floorplan-top pdn-top gpl-top place-top picture-part picture-top model test test-part test-top signoff \
 	abstract-top handoff handoff-part handoff-top FORCE
 .DELETE_ON_ERROR:
@@ -97,7 +97,7 @@ $(1)/reports/%.rpt: $(1)/$$$$(word 1,$$$$(subst ., ,$$$$*)).odb flow/timing.tcl 
 endef
 
 # PARTITION LAYOUT
-PART_SDC := $(wildcard constraints/dbc_part/*.sdc)
+PART_SDC := $(wildcard constraints/dbc_part/*.sdc) constraints/macro_derates.sdc
 PART_RUN := LEVEL_DIR=$(PART) TOP_LAYER=M6 PLACE_DENSITY=0.62 TIMING_DRIVEN=1 MAX_DISPLACEMENT="500 100" \
   SDC=constraints/dbc_part/flow.sdc
 
@@ -106,8 +106,15 @@ $(eval $(call stage_rule,$(PART),pdn,$(PART)/floorplan.odb,flow/pdn.tcl,$(PART_R
 $(eval $(call stage_rule,$(PART),gpl,$(PART)/pdn.odb,flow/gpl.tcl,$(PART_RUN),$(OPENROAD),$(PART_SDC)))
 $(eval $(call stage_rule,$(PART),scan,$(PART)/gpl.odb,flow/scan_stitch.py,$(PART_RUN),$(OPENROAD_PYTHON),flow/session.py))
 $(eval $(call stage_rule,$(PART),place,$(PART)/scan.odb,flow/place.tcl,$(PART_RUN),$(OPENROAD),$(PART_SDC)))
-$(eval $(call stage_rule,$(PART),cts,$(PART)/place.odb,flow/cts.tcl,$(PART_RUN),$(OPENROAD),flow/corners.tcl flow/balance.tcl $(PART_SDC)))
-$(eval $(call stage_rule,$(PART),grt,$(PART)/cts.odb,flow/grt.tcl,$(PART_RUN),$(OPENROAD),flow/corners.tcl $(PART_SDC)))
+$(eval $(call stage_rule,$(PART),spares,$(PART)/place.odb,flow/spares.py,$(PART_RUN),$(OPENROAD_PYTHON),flow/session.py))
+$(eval $(call stage_rule,$(PART),tree,$(PART)/spares.odb,flow/cts.tcl,$(PART_RUN),$(OPENROAD),flow/corners.tcl flow/balance.tcl $(PART_SDC)))
+$(eval $(call stage_rule,$(PART),stitch,$(PART)/tree.odb,flow/scan_stitch.py,$(PART_RUN) SCAN_ORDER=leaf,$(OPENROAD_PYTHON),flow/session.py flow/checks.tcl $(PART)/scan_chains_place.json $(PART_SDC)))
+# The partition's register files need delay cells for hold, so its repair after the tree allows them. It repairs
+# hold to 10 ps above the constraints, as global route does. At 15 ps, on the first rebuild of release 1.1, it put
+# cells on 380 of the 670 scan connections between leaves, 156 of them at 10 to 15 ps, and on 68 within a leaf, all
+# at 14 ps or more.
+$(eval $(call stage_rule,$(PART),cts,$(PART)/stitch.odb,flow/cts_repair.tcl,$(PART_RUN) REPAIR_DESIGN=1 HOLD_DELAY_CELLS=1 HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=30,$(OPENROAD),flow/corners.tcl $(PART_SDC)))
+$(eval $(call stage_rule,$(PART),grt,$(PART)/cts.odb,flow/grt.tcl,$(PART_RUN) HOLD_MARGIN=10,$(OPENROAD),flow/corners.tcl $(PART_SDC)))
 $(eval $(call stage_rule,$(PART),route,$(PART)/grt.odb,flow/route.tcl,$(PART_RUN),$(OPENROAD),flow/corners.tcl))
 $(eval $(call stage_rule,$(PART),eco,$(PART)/route.odb,flow/eco.tcl,$(PART_RUN),$(OPENROAD),flow/corners.tcl flow/extract.tcl $(PART_SDC)))
 $(eval $(call stage_rule,$(PART),final,$(PART)/eco.odb,flow/fill.tcl,$(PART_RUN),$(OPENROAD),flow/corners.tcl))
@@ -119,6 +126,12 @@ $(PART)/gds.stamp: $(PART)/final.odb FORCE
 
 $(PART)/final.gds: $(PART)/gds.stamp
 	$(PYTHON_EXE) flow/gds.py dbc_part $(PART)/final.def $@ > $(PART)/gds.log || { tail -20 $(PART)/gds.log; exit 1; }
+
+# The chain files come with the stages that stitch.
+$(PART)/scan_chains_place.json: $(PART)/scan.odb ;
+$(PART)/scan_chains.json: $(PART)/stitch.odb ;
+$(TOP)/scan_chains_place.json: $(TOP)/scan.odb ;
+$(TOP)/scan_chains.json: $(TOP)/stitch.odb ;
 
 floorplan-part: $(PART)/floorplan.odb
 pdn-part: $(PART)/pdn.odb
@@ -144,9 +157,10 @@ $(PART)/dbc_part_%.clock: $(PART)/dbc_part_%.lib ;
 abstract-part: $(PART)/dbc_part.lef $(foreach corner,$(CORNERS),$(PART)/dbc_part_$(corner).lib)
 
 # TOP LAYOUT
-TOP_SDC := $(wildcard constraints/dbc_top/*.sdc)
+TOP_SDC := $(wildcard constraints/dbc_top/*.sdc) constraints/macro_derates.sdc
 # The layout stages read the flow's constraints alone, so the mode files are not their inputs.
-TOP_FLOW_SDC := $(addprefix constraints/dbc_top/,flow.sdc clocks.sdc drive.sdc axi.sdc ports.sdc crossings.sdc)
+TOP_FLOW_SDC := $(addprefix constraints/dbc_top/,flow.sdc clocks.sdc drive.sdc axi.sdc ports.sdc crossings.sdc) \
+  constraints/macro_derates.sdc
 TOP_VIEWS := $(PART)/dbc_part.lef $(PART)/dbc_part_SS.lib
 TOP_RUN := LEVEL_DIR=$(TOP) TOP_LAYER=M7 PLACE_DENSITY=0.55 TIMING_DRIVEN=0 MAX_DISPLACEMENT="500 40" \
   SDC=constraints/dbc_top/flow.sdc \
@@ -157,11 +171,17 @@ $(eval $(call stage_rule,$(TOP),pdn,$(TOP)/floorplan.odb,flow/top_pdn.tcl,$(TOP_
 $(eval $(call stage_rule,$(TOP),gpl,$(TOP)/pdn.odb,flow/gpl.tcl,$(TOP_RUN),$(OPENROAD),$(TOP_FLOW_SDC) $(TOP_VIEWS)))
 $(eval $(call stage_rule,$(TOP),scan,$(TOP)/gpl.odb,flow/scan_stitch.py,$(TOP_RUN),$(OPENROAD_PYTHON),flow/session.py $(PART)/scan_chains.json))
 $(eval $(call stage_rule,$(TOP),place,$(TOP)/scan.odb,flow/top_place.tcl,$(TOP_RUN),$(OPENROAD),flow/top_clock.tcl $(TOP_FLOW_SDC) $(TOP_VIEWS)))
+$(eval $(call stage_rule,$(TOP),spares,$(TOP)/place.odb,flow/spares.py,$(TOP_RUN),$(OPENROAD_PYTHON),flow/session.py $(TOP_VIEWS)))
 TOP_REPAIR_VIEWS := $(TOP_VIEWS) $(PART)/dbc_part_FF.lib $(PART)/dbc_part_SS.clock $(PART)/dbc_part_FF.clock
-$(eval $(call stage_rule,$(TOP),cts,$(TOP)/place.odb,flow/top_cts.tcl,$(TOP_RUN),$(OPENROAD),flow/corners.tcl flow/top_clock.tcl flow/balance.tcl $(TOP_FLOW_SDC) $(TOP_REPAIR_VIEWS)))
+$(eval $(call stage_rule,$(TOP),tree,$(TOP)/spares.odb,flow/top_cts.tcl,$(TOP_RUN),$(OPENROAD),flow/corners.tcl flow/top_clock.tcl flow/balance.tcl $(TOP_FLOW_SDC) $(TOP_REPAIR_VIEWS)))
+$(eval $(call stage_rule,$(TOP),stitch,$(TOP)/tree.odb,flow/scan_stitch.py,$(TOP_RUN) SCAN_ORDER=leaf,$(OPENROAD_PYTHON),flow/session.py flow/checks.tcl $(TOP)/scan_chains_place.json $(TOP_FLOW_SDC) $(TOP_REPAIR_VIEWS)))
+# The top's hold repair after the tree places no delay cells, which it takes at global route alone. Its cap on
+# buffers is 40% of the instances: at the default of 20% repair stopped at 6,664 buffers with -177 ps left (RSZ-0060),
+# on the 250 ps that the scan inputs after the clock generators needed before their chain end took a latch.
+$(eval $(call stage_rule,$(TOP),cts,$(TOP)/stitch.odb,flow/cts_repair.tcl,$(TOP_RUN) REPAIR_DESIGN=0 HOLD_DELAY_CELLS=0 HOLD_MARGIN=5 HOLD_BUFFER_PERCENT=40,$(OPENROAD),flow/corners.tcl flow/top_clock.tcl $(TOP_FLOW_SDC) $(TOP_REPAIR_VIEWS)))
 # The top's global route places no delay cells of its own on hold endpoints and keeps a wider slew margin (see
 # flow/grt.tcl).
-$(eval $(call stage_rule,$(TOP),grt,$(TOP)/cts.odb,flow/grt.tcl,$(TOP_RUN) HOLD_DELAY_CELLS=0 SLEW_MARGIN=20,$(OPENROAD),flow/corners.tcl $(TOP_FLOW_SDC) $(TOP_REPAIR_VIEWS)))
+$(eval $(call stage_rule,$(TOP),grt,$(TOP)/cts.odb,flow/grt.tcl,$(TOP_RUN) HOLD_DELAY_CELLS=0 SLEW_MARGIN=20 HOLD_MARGIN=5,$(OPENROAD),flow/corners.tcl $(TOP_FLOW_SDC) $(TOP_REPAIR_VIEWS)))
 $(eval $(call stage_rule,$(TOP),route,$(TOP)/grt.odb,flow/route.tcl,$(TOP_RUN),$(OPENROAD),flow/corners.tcl $(TOP_REPAIR_VIEWS)))
 # The top's ECO also repairs, on routed parasitics, every slew over 90% of the limit (ECO_SLEW_MARGIN).
 $(eval $(call stage_rule,$(TOP),eco,$(TOP)/route.odb,flow/eco.tcl,$(TOP_RUN) ECO_SLEW_MARGIN=10,$(OPENROAD),flow/corners.tcl flow/extract.tcl flow/top_clock.tcl flow/balance.tcl $(TOP_FLOW_SDC) $(TOP_REPAIR_VIEWS)))
@@ -174,6 +194,25 @@ $(TOP)/gds.stamp: $(TOP)/final.odb $(PART)/dbc_part.lef $(PART)/final.gds FORCE
 $(TOP)/final.gds: $(TOP)/gds.stamp
 	$(PYTHON_EXE) flow/gds.py dbc_top $(TOP)/final.def $@ $(PART)/dbc_part.lef $(PART)/final.gds > $(TOP)/gds.log \
 	  || { tail -20 $(TOP)/gds.log; exit 1; }
+
+# HOLD CELLS
+# Where the hold cells of a stage's database sit: by master, by the sinks they reach, on the scan connections, and
+# the clock arrivals of the hundred worst chains (reports/hold_cells.STAGE.txt).
+$(PART)/reports/hold_cells.%.txt: $(PART)/%.odb flow/hold_cells.py | $(KIT_CORNERS)
+	@mkdir -p $(@D)
+	@$(PART_RUN) STAGE=$* $(OPENROAD_PYTHON) -log $(@:.txt=.log) flow/hold_cells.py | grep -v '^\[' | head -12
+
+$(TOP)/reports/hold_cells.%.txt: $(TOP)/%.odb flow/hold_cells.py $(TOP_REPAIR_VIEWS) | $(KIT_CORNERS)
+	@mkdir -p $(@D)
+	@$(TOP_RUN) STAGE=$* $(OPENROAD_PYTHON) -log $(@:.txt=.log) flow/hold_cells.py | grep -v '^\[' | head -16
+
+hold-report: $(PART)/reports/hold_cells.final.txt $(TOP)/reports/hold_cells.final.txt
+
+# REGISTER-FILE DERATES
+# constraints/macro_derates.sdc is generated from the kit's Liberty and committed. This rewrites it; CI checks that
+# the committed file is what the kit gives.
+derates:
+	python3 flow/macro_derates.py
 
 # BUMPS AND TOP IR
 # The bump map is read off the built grid. Sign-off reads the committed copy, which must equal the built one.
@@ -232,6 +271,7 @@ $(HANDOFF)/$(2)/$(2).lef: $(HANDOFF)/$(2)/$(2)_SS.lib
 # The netlist and the SPEF come from the functional session. Each mode's SDC is read on the extracted layout and
 # written out whole, in a session of its own.
 $(HANDOFF)/$(2)/$(2).%.sdc: $(HANDOFF)/$(2)/handoff.stamp flow/handoff.tcl flow/extract.tcl $$(wildcard constraints/$(2)/*.sdc) \
+  constraints/macro_derates.sdc \
   $(if $(4),$(4).lef $(4)_SS.lib) | kit-SS
 	@echo "$$* mode of $(2)"
 	@LEVEL_DIR=$(1) DESIGN=$(2) OUT_DIR=$(HANDOFF)/$(2) MODE=$$* BLOCKS="$(4)" \
@@ -318,22 +358,29 @@ CHECKS := build/checks
 PART_FINAL ?= build/signoff/dbc_part/layout/final.v
 TOP_FINAL ?= build/signoff/dbc_top/layout/final.v
 
-.PHONY: own-checks check-floorplan check-floorplan-top check-floorplan-faults check-vt reset-sim reset-sim-broken \
+.PHONY: own-checks check-floorplan check-floorplan-top check-floorplan-faults check-chains check-vt reset-sim reset-sim-broken \
 	reset-sim-final shift-sim shift-sim-part shift-sim-top shift-sim-cut mbist-sim flat-timing
 
-own-checks: check-floorplan-top check-floorplan-faults check-vt reset-sim reset-sim-broken reset-sim-final shift-sim \
+own-checks: check-floorplan-top check-floorplan-faults check-chains check-vt reset-sim reset-sim-broken reset-sim-final shift-sim \
 	shift-sim-cut mbist-sim flat-timing
 
 # FLOORPLAN AND CHAINS
 # CI checks the partition alone after stitching, as it places no top. Both levels are checked once legalized.
 check-floorplan: $(PART)/scan.odb
-	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(PART)/scan.odb --chains
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(PART)/scan.odb --chains --chain-file scan_chains_place.json
 
 check-floorplan-top: $(PART)/place.odb $(TOP)/place.odb
-	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(PART)/place.odb --top $(TOP)/place.odb --chains
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(PART)/place.odb --top $(TOP)/place.odb --chains \
+	  --chain-file scan_chains_place.json
 
-check-floorplan-faults: $(PART)/scan.odb $(TOP)/scan.odb
+check-floorplan-faults: $(PART)/scan.odb $(TOP)/scan.odb $(PART)/final.odb $(TOP)/final.odb
 	$(OPENROAD_PYTHON) scripts/floorplan_faults.py $(PART)/scan.odb $(TOP)/scan.odb --work $(CHECKS)/floorplan_faults
+	$(OPENROAD_PYTHON) scripts/floorplan_faults.py $(PART)/final.odb $(TOP)/final.odb --leaf \
+	  --work $(CHECKS)/floorplan_faults_leaf
+
+# The chains as they stand after the last leaf move, held to their clock leaves too.
+check-chains: $(PART)/final.odb $(TOP)/final.odb
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(PART)/final.odb --top $(TOP)/final.odb --chains-only --leaf-order
 
 check-vt: $(PART)/gpl.odb $(TOP)/synth.v
 	$(OPENROAD_PYTHON) scripts/check_vt_share.py $(PART)/gpl.odb

@@ -302,6 +302,61 @@ Later findings
      - func and mbist SDC of the top, ``make flat-timing`` (top route 4, top route 5), sign-off crossings on top
        routes 4 and 5
 
+Review of the first revision's plan
+-----------------------------------
+
+The plan of release 1.1 (scan order by clock leaf, hold-cell recovery, a lockup latch after the clock generator
+registers, register-file derates from the kit, spare cells) was read once against the released design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 40 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - V1
+     - high
+     - A lockup latch after axi_div_q_reg and axi_out_q_reg, clocked like its neighbours at the partitions' mean, is
+       still transparent when the generators launch about 250 ps early, so the next scan input needs the same buffer
+       chain. A latch on the generators' branch is then a top register outside the 40 ps window in flat timing.
+     - The generators end their chain behind a latch clocked from their branch. The latch is held with them in the
+       ECO's leaf balance and exempt with them from the register skew rule in flat timing.
+     - top sign-off (shift and capture hold at FF), ``make flat-timing``, ``make hold-report``
+   * - V2
+     - high
+     - The tree builder takes no sink groups, and leaves change after it (the partition's leaf balance; the top's
+       twins, tap chains, leaf balance and the ECO's late leaves), so an order read off the builder's leaves is stale
+       at sign-off, while the chain files and checks read the scan stage's order.
+     - The stitch stage stitches again after the last leaf move and before hold repair, and every reader takes its
+       chain files. The counters stand near their clock gates, so the ECO has no late leaves to add. The chain
+       check holds the final databases to the leaf order.
+     - ``make check-chains``, ``make check-floorplan-faults`` (leaf_return), ``make shift-sim``, hand-off chain files
+   * - V3
+     - high
+     - Most of the top's hold cells do not sit on SI pins (front-end pins 2,702, AXI outputs, D pins, logic), so a
+       quarter of the total cannot be reached by the order alone.
+     - The targets are split: the top's cells on SI pins at most a quarter, its total at most half, the partition's
+       total at most a quarter. The front-end cells come from the flow's hold uncertainty and repair margin (25 ps
+       against sign-off's 8 ps), which the top now takes down to 15 ps.
+     - ``make hold-report`` in each run record
+   * - V4
+     - medium
+     - Scaling the macros' hold checks by the early delay factor makes them smaller (50 ps to 34 ps), which is
+       optimistic, and the first trial timed only func at SS.
+     - Each check is scaled in its pessimistic direction at every corner, the hold check by an early cell_check factor
+       above 1 (50 to 81.5 ps). FF hold is timed in every mode at both levels with the new derates.
+     - sign-off of both levels (hold at FF in every mode), ``make flat-timing``
+   * - V5
+     - medium
+     - The partition registers' flat spread was 49.1 ps against their 50 ps share in release 1.0, and any rebuild of
+       the partition tree (spare cells, new stitching) can cross it and fail the release.
+     - The share and the top's 40 ps window are release bars. The partition's tree ends with a second leaf balance on
+       the legal placement, which carries what a clock gate or an RVT buffer cannot take to the cells below it.
+     - ``make flat-timing``
+
 The misses of top route 4 that were faults of the implementation, not of the design (six pins over the slew limit
 on two long nets, and the top registers' 41.7 ps from the partitions' mean at FF in flat timing), were repaired in
 the ECO stage of top route 5. The sign-off pending list holds only the surviving mutants.

@@ -353,8 +353,8 @@ Chains      Through                      Flip-flops  Lockup latch (DLLx1)       
 Chain definitions
 ^^^^^^^^^^^^^^^^^
 
-The hand-off writes ``dbc_part.chains`` and ``dbc_top.chains`` with flow/chain_defs.py. The script reads the scan
-stage's chain file and traces each chain through the hand-off netlist, from every scan input pin back through
+The hand-off writes ``dbc_part.chains`` and ``dbc_top.chains`` with flow/chain_defs.py. The script reads the stitch
+stage's chain file, which holds the chains as they stand after the clock tree, and traces each chain through the hand-off netlist, from every scan input pin back through
 buffers and inverters to the cell before it. It stops with an error if a flop stands in the netlist's chain and not in
 the file or the reverse, if a lockup cell is not a DLL latch, if an excluded register stands in a chain, if a scan
 output does not come from its ``test_mode`` gate, or if a length or a phase differs. The top's file lists the
@@ -416,15 +416,26 @@ handoff.list          One line per file above: SHA-256, size in bytes, path rela
                       view. It is written only when every file is present and not empty.
 ===================== ===================================================================================================
 
-Timing through the register files in every view rests on their single typical Liberty view, derated by 10% in
-sign-off, so it is an estimate at every corner.
+Timing through the register files in every view rests on their single typical Liberty view, carried to each
+corner by the kit's own corner ratios (specification, Memories), so it is an estimate at every corner.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for a later fix in the metal layers alone, named ``spare_NN_ROLE`` with the
+group's tie net ``spare_NN_low``. Each group holds a scan flip-flop (SDFHx1), an AO22, an AOI21, an OAI21, four NAND2,
+four NOR2, a buffer, four inverters and the TIELO that ties every one of their inputs low, the flip-flop's clock
+included. Their outputs are open. The kit has no MUX2, so a multiplexer is the AO22 with an inverter on its select.
+The partition holds 36 groups on a 6 x 6 grid over its core, and the top 25 groups in one row along the middle of
+the spine, about 1% of each level's cell area. The cells are fixed, the gates and ties are dont_touch, and the
+spare flip-flops stand in no chain. The specification gives the placement rule and the masters (Floorplan, Spare
+cells). A metal-only change connects spares by rerouting their nets, and is checked by sign-off's frozen check
+against the released database.
 
 Open at hand-off
 ----------------
 
 - The register files' timing and power are estimates, and their layout is not in the GDS.
-- The SI pin after each clock generator register carries about 250 ps of hold buffers, because those registers are
-  clocked about 250 ps ahead of the rest by design. A lockup latch after each would be the structural fix.
 - The top's Liberty views leave out the AXI4-Lite and scan arcs.
 - The IDCODE carries a manufacturer field of zero (0x1DBC_0001). It is a constant of the TAP's RTL, left for
   integration to set.

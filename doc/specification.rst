@@ -198,8 +198,37 @@ violation log  fakeregfile_64x64         1      64 entries of 64 bits, written b
 ============== ========================= ====== =====================================================================
 
 The kit's simulation models of these macros have the wrong ports, so we use our own behavioural models, which have
-the LEF's pins. A read and a write of one address in the same cycle return the old word. The Liberty of both macros is
-a single typical view, so sign-off derates the macros by 10%, and every timing figure on a macro path is an estimate.
+the LEF's pins. A read and a write of one address in the same cycle return the old word.
+
+The Liberty of both macros is a single typical view, with a read delay of 218 ps and setup and hold checks of 50 ps
+on every input. We carry it to the slow and fast corners by the kit's own cells, and every timing figure on a macro
+path is still an estimate. The ratios come from the kit's SS, TT and FF Liberty of DFFHQNx1, SDFHx1, BUFx2 and BUFx4,
+each in LVT, RVT and SLVT. They are read at the slews (9 to 227 ps) and loads (5 to 500 fF) that the macros' own
+tables span. Each axis is read at both ends of that range and at every kit point inside it (slews 10 to 160 ps, loads
+from 5.76 fF up to the end of each kit table, which is 46 fF for the flip-flops and 92 and 184 fF for the buffers).
+The tables are bilinear between their points, so the extremes over the range lie on these points.
+
+============ ==================== ====== ======= ===============================================================
+Factor       Kit ratio            OCV    In SDC  Worst point
+============ ==================== ====== ======= ===============================================================
+late delay   SS/TT 1.596 at most  1.05   1.68    BUFx2 RVT, rising, slew 9 ps, load 92 fF
+early delay  FF/TT 0.673 at least 0.95   0.63    BUFx2 RVT, rising, slew 227 ps, load 92 fF
+setup check  SS/TT 1.509          1.05   1.59    DFFHQNx1 RVT, rising D, D slew 227 ps, clock slew 9 ps
+hold check   SS/TT 1.550          1.05   1.63    DFFHQNx1 LVT, falling D, D slew 227 ps, clock slew 227 ps
+============ ==================== ====== ======= ===============================================================
+
+- Delays are compared point by point on the flip-flops' clock-to-output arcs and the buffers' arcs, both edges.
+  Across these cells SS/TT runs from 1.22 to 1.60 and FF/TT from 0.67 to 0.84.
+- The flip-flops' setup and hold tables change sign across their points, so each check is compared by its largest
+  requirement over the points at each corner.
+- Both checks are made larger at every corner. Setup takes the late cell_check factor. OpenSTA scales a hold check by
+  the early cell_check factor, so that factor is set above 1, and the macros' 50 ps hold check becomes 81.5 ps.
+- One SDC serves every corner, so each factor also applies at the corner that it was not taken from, where it is
+  pessimistic. The hold factor, for one, comes from SS and is also applied at FF, where the kit's flip-flops need
+  0.66 to 0.91 times their TT hold.
+- The delay factors stay outside the 10% that sign-off asks of an instance with only a typical view.
+- flow/macro_derates.py writes constraints/macro_derates.sdc from the kit, and its ``--check`` option fails when the
+  committed file differs from what the kit gives.
 
 Test architecture
 -----------------
@@ -207,22 +236,36 @@ Test architecture
 - Full scan with clock gating. Clock gates are instances of dbc_clock_gate, an ICG cell whose SE pin is driven by
   scan_en.
 - 36 chains: four per partition and four in the top, each from its own scan_in to its own scan_out. Chains are
-  ordered by placement. Within each level every chain is within 5% of that level's longest, and none holds more
-  than 2,500 flip-flops, which is the tester's vector memory.
-- A lockup latch stands at every clock-domain crossing of a chain and at the end of every partition chain before
-  scan_out.
-- The TAP and its data registers (62 flip-flops) are left out of scan, because they control the test. No other
-  register is left out.
+  ordered by placement within clock-leaf groups. Within each level every chain is within 5% of that level's longest,
+  and none holds more than 2,500 flip-flops, which is the tester's vector memory.
+- A lockup latch stands at every clock-domain crossing of a chain, at the end of every partition chain before
+  scan_out, and behind the top's two clock generator registers.
+- The TAP and its data registers (62 flip-flops) are left out of scan, because they control the test. The spare
+  flip-flops (see Spare cells) are left out too. No other register is left out.
 - The scan stage stitches the chains after global placement, in the order of a path through the placed flip-flops
   of each chain's region. Each partition chain holds 2,162 or 2,163 flip-flops and ends on a lockup latch (DLLx1),
-  and the top's chains hold 1,465 or 1,466, with one lockup latch where chain 32 passes from the axi_clk registers
-  to the clk registers. ASAP7's scan flip-flop has only an inverted output, so a chain with an odd number of
-  flip-flops returns its data complemented.
-- The scan stage keeps its chains as ``scan_chains.json`` and a DEF SCANCHAINS section beside each level's
-  database. The chain definitions of the hand-off (order, length, lockup positions, inversion) are
-  ``dbc_part.chains`` and ``dbc_top.chains``, written by flow/chain_defs.py, which traces each chain of the scan
-  stage through the hand-off netlist and stops on any difference. The format is given in *Integration of
-  Hazel-DBC*, section Scan chains.
+  and the top's chains hold 1,465 or 1,466. ASAP7's scan flip-flop has only an inverted output, so a chain with an
+  odd number of flip-flops returns its data complemented.
+- The clock tree then puts neighbours on different leaves, and hold repair filled each crossing between leaves with
+  delay cells: release 1.0 carried 4,849 of the partition's 5,771 hold cells on scan inputs alone. The stitch stage
+  therefore takes the chains apart on the database with the tree, after the last move of a leaf and before hold
+  repair, and stitches them again with the same lengths and scan ports. The flip-flops of one leaf net stand together,
+  so a chain crosses to another leaf only at the end of a leaf's run. The leaves of each chain are ordered so that
+  each crossing needs little hold delay at FF: what the capturing leaf's late clock gains on the launching leaf's
+  early clock below the point where their paths part, with the length of the hop as a lesser cost. The chains'
+  regions are cut from a path through the leaves' centres, so each chain still covers one compact region.
+- The top's clock generators (u_clock_reset/axi_div_q_reg and axi_out_q_reg) are clocked about 250 ps ahead of
+  the other registers from a branch of their own. They end the top chain that holds them, latest first, behind a
+  lockup latch clocked from that branch, which holds their launch until the branch's clock falls. The latch is
+  held with the generators in the ECO's leaf balance and exempt with them from the register skew rule.
+- The scan stage keeps its chains as ``scan_chains_place.json`` beside each level's database, and the stitch stage
+  keeps the final chains as ``scan_chains.json`` and a DEF SCANCHAINS section, which are also read back into the
+  database. Every later reader takes the stitch stage's files: the chain definitions of the hand-off (order, length,
+  lockup positions, inversion), ``dbc_part.chains`` and ``dbc_top.chains``, written by flow/chain_defs.py, which
+  traces each chain through the hand-off netlist and stops on any difference; the shift simulation; and the chain
+  check on the final databases, which also holds each chain to its clock leaves. The floorplan check judges the
+  scan stage's order on the placed databases. The format is given in *Integration of Hazel-DBC*, section Scan
+  chains.
 - Scan outputs are gated by test_mode, so they are constant in func and mbist.
 - MBIST is started through the TAP. The sequencer runs March C- on all 24 macros at 1.0 GHz, broadcasting commands to
   the collars. Each collar compares in its partition, so only commands go out and sticky fail bits come back. The
@@ -296,6 +339,65 @@ die_area_um2              13,029.6                       148,024.6
 - The top's die follows from the partition outline by the rule above (4 w + 54 um wide, half as tall, snapped to row
   pairs), with the east margin at 24 um and the west at 12 um, so the width is 4 w + 66 um. The top's own logic
   (4,313 um2 with taps) does not set the outline. The macros counted for the top are the eight partitions.
+
+Spare cells
+^^^^^^^^^^^
+
+Both levels carry groups of spare cells, so that a later logic fix can be made in the metal layers alone. The spares
+stage (flow/spares.py) places them on the legalized placement, before the clock tree, and fixes them there. Every
+spare cell is named ``spare_NN_ROLE`` (``spare_07_nand2``, ``spare_07_flop``) and each group's tie net
+``spare_NN_low``, so the spare cells and their area are counted by the prefix ``spare_``.
+
+Each group holds the same 18 cells. Each function takes the master that the level already uses most, among those
+that the layout stages allow, so the spares bring no new cell type into a level.
+
+=============== ===== ======================= =======================
+Function        Count dbc_part                dbc_top
+=============== ===== ======================= =======================
+scan flip-flop  1     SDFHx1_ASAP7_75t_L      SDFHx1_ASAP7_75t_L
+AO22            1     AO22x1_ASAP7_75t_R      AO22x1_ASAP7_75t_R
+AOI21           1     AOI21x1_ASAP7_75t_R     AOI21x1_ASAP7_75t_R
+OAI21           1     OAI21x1_ASAP7_75t_R     OAI21x1_ASAP7_75t_R
+NAND2           4     NAND2x1_ASAP7_75t_R     NAND2x1_ASAP7_75t_R
+NOR2            4     NOR2x1_ASAP7_75t_R      NOR2x1_ASAP7_75t_R
+buffer          1     BUFx2_ASAP7_75t_L       BUFx2_ASAP7_75t_R
+inverter        4     INVx1_ASAP7_75t_R       INVx1_ASAP7_75t_R
+tie low         1     TIELOx1_ASAP7_75t_L     TIELOx1_ASAP7_75t_L
+=============== ===== ======================= =======================
+
+- The kit has no MUX2 cell. A multiplexer is made from the group's AO22 and one of its inverters on the select.
+- Every input of the group is tied low by the group's own TIELO, the flip-flop's D, SI, SE and CLK included. The
+  outputs are left open.
+- The gates and the tie are dont_touch, so repair neither resizes nor buffers them. The flip-flop is not, because the
+  clock tree builder stops on a dont_touch register (ODB-0370). Its clock is tied, so no tree reaches it.
+- The spare flip-flops are left out of the scan chains, and the chain lengths above do not count them.
+
+The number of groups is 1% of the level's cell area (taps, fill and macros aside) over the area of one group,
+rounded up. The groups stand on a regular grid whose cells are close to square. In the partition the grid covers
+the core. In the top it covers the spine between the two rows of partitions, where the top's own rows are, so there
+it is a single row along the middle of the spine.
+
+- The cells of a group go on the free sites nearest its grid point, the largest first. A site is free where no
+  placed cell, macro, partition, halo or blockage stands, and each cell takes the orientation of its row, so its
+  supply pins lie on the rails.
+- Every cell must stand within a third of the smaller grid pitch of its point, measured to the cell's centre. A
+  group that does not fit stops the stage with an error.
+- A grid point that falls on a macro moves off the macro's nearest free side by that distance.
+- The cells are FIXED, so the legalization of later stages places other cells around them.
+
+========= ====== ======= ================ ===== ========== ========== ======
+Level     Groups Grid    Pitch (um)       Cells Area (um2) Cell area  Share
+========= ====== ======= ================ ===== ========== ========== ======
+dbc_part  36     6 x 6   19.73 x 18.00    648   61.9       6,039 um2  1.03%
+dbc_top   25     25 x 1  21.71 x 46.44    450   43.0       4,231 um2  1.02%
+========= ====== ======= ================ ===== ========== ========== ======
+
+The figures come from the placements of release 1.0, and the cell area is that of the placed cells without the
+spares. The cells lay on average 1.1 um (partition) and 0.7 um (top) from their grid point, and at most 3.6 um.
+
+The spares need no entry in either sign-off configuration. Their inputs are driven by tie cells, their open outputs
+are on no net, and a flip-flop whose clock pin is held constant is not an unclocked register. The spare flip-flop has
+no partner in the synthesized netlist, but it reaches no compared output or register.
 
 Power grid
 ^^^^^^^^^^
@@ -374,6 +476,14 @@ need under one stage is made up by a slower threshold voltage on one cell. The s
 already placed, and the rounds stop when nothing is added. On partition route 5 this brought the register skew from
 64.2 to 38.2 ps.
 
+Legalization after the balance moves its stages and the cells around them, and the arrivals move with them. The
+earliest leaves also sit below clock gates, which a stage cannot slow, and in release 1.0 the part of their need that
+was under a whole stage went nowhere, so the leaves' means stopped at 249.0 to 279.7 ps. The partition's tree therefore
+ends with a second balance to the same target on the legal placement. In it the cells are visited from the root down,
+and what a clock gate or a buffer already at RVT cannot take is carried to the cells below it. A cell whose leaves
+are all past the target by 8 ps or more is made one threshold voltage faster. On the first 1.1 partition the means
+came to 264.1 to 284.9 ps (*Partition, second rebuild by clock leaf*).
+
 In the top, every group of sinks gets a delay chain in front of its tap, and the same leaf balance then runs over
 the top's leaves with the partitions' clk pins and the two clock generators held. The target is the partitions' pin
 arrival plus their registers' mean behind the pin, as the partition's views give it, so the top's registers land on
@@ -391,9 +501,12 @@ of each other at SS (218.3 to 223.9 ps).
 The same stage then balances the top's own leaves on the routed parasitics. Leaf cells over registers ahead of the
 partitions' mean are made slower by threshold voltage, as long as the registers below keep 30 ps of setup slack.
 Registers more than 20 ps after the mean whose leaf driver stands over 60 um away get a chain of BUFx4 SLVT stages of
-their own, from the lowest tree cell above them that is early enough, placed beside them. Counter registers spread
-far from their clock gates along the spine, and on top route 5 this step moved four of them that had stood up to
-55 ps late with a clock slew of 117 ps. The top's registers then lie within 28.6 ps of the partitions' mean at SS.
+their own, from the lowest tree cell above them that is early enough, placed beside them. In release 1.0 the counter
+registers spread far from their clock gates along the spine, and on top route 5 this step moved four of them that
+had stood up to 55 ps late with a clock slew of 117 ps. Since release 1.1 the top's placement stage draws each
+counter's gate, registers and the cells that feed their data pins alone to within 5 um of the mean place that global
+placement gave them, before legalization, so the tree reaches them from the gate's own leaf. A move of a leaf here
+would leave the chains' leaf order stale, which the chain check on the final databases would show.
 
 Budgets
 -------
@@ -436,6 +549,28 @@ AXI output enable, slew and late-leaf repair in the ECO stage*.
   from it are estimates.
 - The top's own logic draws less than half of its plan. On top route 3 its clock tree took 4.7 mW of the 11.4 mW.
 - On the die of 543.89 x 272.16 um the whole design is 2.4 W/mm2, and each of the 33 VDD bumps feeds about 4,500 um2.
+
+Hold repair
+^^^^^^^^^^^
+
+Sign-off asks 8 ps of hold uncertainty. The flow repairs above it, because hold moves between the stage that repairs
+and the routed database that sign-off reads. How far above is set by what the later stages can still mend.
+
+========= =============================== =========================== ======================================
+Level     Flow constraints                Repair after the tree       Repair at global route
+========= =============================== =========================== ======================================
+partition 8 ps                            10 ps above (15 in 1.0)     10 ps above, and delay cells on what
+                                                                      repair leaves, to 15 ps (25 ps from
+                                                                      input ports)
+top       10 ps (15 in 1.0)               5 ps above (10 in 1.0)      5 ps above (10 in 1.0)
+========= =============================== =========================== ======================================
+
+- The ECO stage of each level repairs every cell input still under 5 ps above the constraints on the routed
+  parasitics, and the top's ECO balances the trunk again, which mends the partitions' front-end pins.
+- The partition keeps more, because flat timing reads hold inside a block a few ps worse than the block alone.
+- At the top the 25 ps of release 1.0 put hold cells on 2,702 front-end pins of the partitions and on 40% of the
+  scan connections within one clock leaf. At the partition the 15 ps after the tree put cells on 68 scan connections
+  within a leaf, all of which had 14 ps or more.
 
 Port budgets
 ^^^^^^^^^^^^

@@ -18,12 +18,17 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $build/${d
 # The view's clock tree paths understate where the registers are clocked: at SS its midpoint was 151 ps, while flat
 # timing of the routed top put the partition's registers 150 to 235 ps behind its clk pin (top route 2). The top's
 # trunk is balanced to the mean of the registers' own arrivals, measured here on the same parasitics.
+# The spare flip-flops' clock pins are tied low and have no arrival.
 set arrivals {}
 foreach pin [all_registers -clock_pins] {
-  set arrival [get_property $pin arrival_max_rise]
-  if {[string is double -strict $arrival]} {
-    lappend arrivals $arrival
+  if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+    continue
   }
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    error "[get_full_name $pin] has no clock arrival ($arrival)"
+  }
+  lappend arrivals $arrival
 }
 if {![llength $arrivals]} {
   error "no register clock arrivals found in $design"

@@ -90,6 +90,24 @@ proc leaf_need {inst target} {
   return $need
 }
 
+# How far every leaf below a tree cell is past the target, in ps, the mirror of leaf_need.
+proc leaf_excess {inst target} {
+  set excess 1e9
+  if {[dict exists $::mean_of $inst]} {
+    set excess [expr {max(0.0, [dict get $::mean_of $inst] - $target)}]
+  }
+  if {[dict exists $::fixed_of $inst]} {
+    set excess 0.0
+  }
+  if {[dict exists $::children_of $inst]} {
+    foreach child [dict get $::children_of $inst] {
+      set excess [expr {min($excess, [leaf_excess $child $target])}]
+    }
+  }
+  dict set ::excesses $inst $excess
+  return $excess
+}
+
 # A chain of delay stages from the driving net, placed at x y; returns the chain's output net.
 proc delay_chain {net count x y} {
   set first "clkbalance_buf_[expr {$::balance_buffers + 1}]"
@@ -109,7 +127,9 @@ proc delay_chain {net count x y} {
 }
 
 # The target is the latest leaf's mean arrival when none is given. Rounds are counted with the final measurement.
-proc balance_leaves {rounds target fixed_sinks} {
+# With faster set, the highest tree cell whose leaves are all past the target by the swap threshold or more is also
+# made one threshold voltage faster, a step a round.
+proc balance_leaves {rounds target fixed_sinks {faster 0}} {
   set ::fixed_sinks $fixed_sinks
   set ::chains {}
   set balance_step 26.0
@@ -145,7 +165,24 @@ proc balance_leaves {rounds target fixed_sinks} {
     set inserted 0
     set swapped 0
     set ::chains {}
-    dict for {inst need} $::needs {
+    # With faster set, the cells are visited from the root down, and what a cell cannot take (a clock gate, or a
+    # buffer already at RVT) is carried down to the cells below it.
+    set order [dict keys $::needs]
+    if {$faster} {
+      set order {}
+      set pending [dict get $::children_of root]
+      while {[llength $pending]} {
+        set inst [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend order $inst
+        if {[dict exists $::children_of $inst]} {
+          lappend pending {*}[dict get $::children_of $inst]
+        }
+      }
+    }
+    set carried [dict create root 0.0]
+    foreach inst $order {
+      set need [dict get $::needs $inst]
       if {$inst eq "root"} {
         continue
       }
@@ -153,18 +190,24 @@ proc balance_leaves {rounds target fixed_sinks} {
       if {$need > 1000.0} {
         continue
       }
-      set delay [expr {$need - [dict get $::needs [dict get $::parent_of $inst]]}]
+      set parent [dict get $::parent_of $inst]
+      set delay [expr {$need - [dict get $::needs $parent] + ([dict exists $carried $parent] ? [dict get $carried $parent] : 0.0)}]
       set count [expr {max(0, int(($delay + $stage_overshoot) / $balance_step))}]
 
       # What is under a stage is made up by the cell's own threshold voltage, one step slower a round. A step adds 3 to
       # 10 ps, so a cell is swapped only for 8 ps or more.
-      if {$delay - $count * $balance_step >= $swap_threshold} {
+      set left [expr {$delay - $count * $balance_step}]
+      if {$left >= $swap_threshold} {
         set master [[$inst getMaster] getName]
         set slower [string map {_SL _L _L _R} $master]
         if {[regexp {^BUF} $master] && $slower ne $master && ![string match *_R $master] && ![$inst isDoNotTouch]} {
           $inst swapMaster [[ord::get_db] findMaster $slower]
           incr swapped
+          set left 0.0
         }
+      }
+      if {$faster && $left > 0.0} {
+        dict set carried $inst $left
       }
       if {!$count} {
         continue
@@ -175,6 +218,28 @@ proc balance_leaves {rounds target fixed_sinks} {
       $input disconnect
       $input connect $net
       incr inserted $count
+    }
+
+    set sped 0
+    if {$faster} {
+      set ::excesses [dict create root 0.0]
+      foreach inst [dict get $::children_of root] {
+        leaf_excess $inst $target
+      }
+      dict for {inst excess} $::excesses {
+        if {$inst eq "root" || $excess > 1000.0} {
+          continue
+        }
+        set master [[$inst getMaster] getName]
+        set quicker [[ord::get_db] findMaster [string map {_R _L _L _SL} $master]]
+        if {$excess - [dict get $::excesses [dict get $::parent_of $inst]] < $swap_threshold
+            || ![regexp {^(BUF|ICG)} $master] || [string match *_SL $master] || $quicker eq "NULL"
+            || [$inst isDoNotTouch]} {
+          continue
+        }
+        $inst swapMaster $quicker
+        incr sped
+      }
     }
 
     # Sinks that share a net with tree cells take their own chain from that net when they need more than the cells.
@@ -196,6 +261,7 @@ proc balance_leaves {rounds target fixed_sinks} {
       }
       incr inserted $count
     }
-    puts "clock balance round $round: $inserted buffers, $swapped cells one threshold voltage slower"
+    puts "clock balance round $round: $inserted buffers, $swapped cells one threshold voltage slower, $sped faster"
   }
+  return $target
 }

@@ -42,13 +42,30 @@ proc check_constraints {} {
     error "check_setup: [llength $unconstrained] unconstrained endpoints, first: [lrange $unconstrained 0 4]"
   }
 
+  # The spare flip-flops have their clock pin tied low, so they are the only registers allowed without a clock.
   utl::redirectStringBegin
   check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks
   set output [utl::redirectStringEnd]
   puts -nonewline $output
-  set findings [regexp -all -inline -line {^Warning: There (is|are) .*$} $output]
+  set findings {}
+  set finding ""
+  set listed [dict create]
+  foreach line [split $output "\n"] {
+    if {[regexp {^Warning: There (is|are) } $line]} {
+      set finding $line
+      lappend findings $finding
+    } elseif {$finding ne "" && [regexp {^  (\S+)$} $line -> name]} {
+      if {[string match "*unclocked*" $finding] && [string match spare_*/CLK $name]} {
+        continue
+      }
+      dict lappend listed $finding $name
+    }
+  }
+  set findings [lmap line $findings {
+    expr {[string match "*unclocked*" $line] && ![dict exists $listed $line] ? [continue] : $line}
+  }]
   if {[llength $findings]} {
-    error "check_setup: [join [lmap {line verb} $findings {set line}] {; }]"
+    error "check_setup: [join $findings {; }]"
   }
 }
 

@@ -1,7 +1,7 @@
 source flow/corners.tcl
 source flow/checks.tcl
 set build $::env(LEVEL_DIR)
-read_db $build/place.odb
+read_db $build/spares.odb
 read_constraints $::env(SDC)
 
 source $platform/setRC.tcl
@@ -131,24 +131,20 @@ repair_clock_nets
 # nearly all of it between clock gate groups whose gates hang one buffer level apart (group means 227 to 274 ps, each
 # group within 7 ps of its mean). Every leaf is brought to the latest leaf's mean arrival.
 source flow/balance.tcl
-balance_leaves 5 "" {}
+set target [balance_leaves 5 "" {}]
+detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
+
+# Legalization moves the new stages and the cells around them, and the arrivals move too: on the first rebuild of
+# release 1.1 the leaves' means spread 249.0 to 279.7 ps in the last round and 250.5 to 284.0 ps once legal. A second
+# balance to the same target on the legal placement takes up what the first could not reach, and also speeds up
+# the leaves that legalization left late.
+balance_leaves 3 $target {} 1
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
 
-# SETUP AND HOLD REPAIR
-# The register files need about 50 ps of hold at their inputs, so the delay cells are allowed here.
-unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-estimate_parasitics -placement
-repair_design
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 10 -skip_last_gasp
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30
-detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
-check_placement -verbose
-
 global_connect
 check_stage cells
-write_db $build/cts.odb
+write_db $build/tree.odb

@@ -128,7 +128,16 @@ if {[llength $partition_pins]} {
   source flow/balance.tcl
   set divider_pin [clock_register axi_clk]
   set forward_pin [clock_register axi_clk_out]
-  set ::fixed_sinks [lmap pin [concat $partition_pins [list $divider_pin $forward_pin]] {
+  # The lockup latch at the end of the generators' chain hangs on their branch and is held with them.
+  set branch_pins {}
+  foreach pin [list $divider_pin $forward_pin] {
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      if {[get_property $load is_register_clock]} {
+        lappend branch_pins $load
+      }
+    }
+  }
+  set ::fixed_sinks [lmap pin [concat $partition_pins $branch_pins] {
     string map {\\ {}} [get_full_name $pin]
   }]
   proc registers_below {inst} {

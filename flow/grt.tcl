@@ -29,7 +29,7 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -skip_last_gasp
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30
 
 # HOLD ENDPOINTS LEFT BY REPAIR
 # Hold repair leaves a few endpoints in every round (RSZ-0064): on partition route 2, scan_in[1] to

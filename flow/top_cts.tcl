@@ -2,7 +2,7 @@ source flow/corners.tcl
 source flow/checks.tcl
 source flow/top_clock.tcl
 set build $::env(LEVEL_DIR)
-read_db $build/place.odb
+read_db $build/spares.odb
 read_constraints $::env(SDC)
 
 source $platform/setRC.tcl
@@ -243,9 +243,10 @@ set trunk_nets [list [[[$block findBTerm clk] getNet] getName]]
 foreach cell [get_cells {clk_trunk_* clk_divider_*}] {
   lappend trunk_nets [db_net_name [get_pins -of_objects $cell -filter "direction == output"]]
 }
+# The spare flip-flops' clock pins are tied low and take no tree.
 set tree_nets {}
 foreach pin [all_registers -clock_pins] {
-  if {![is_block $pin]} {
+  if {![is_block $pin] && [sta::pin_sim_logic_value $pin] ni {0 1}} {
     lappend tree_nets [db_net_name $pin]
   }
 }
@@ -394,28 +395,8 @@ set held_cells [get_cells {clk_trunk_* clk_divider_* clk_tap_* clk_delay* clkbal
 set_dont_touch $held_cells
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $held_cells -filter "direction == output"]]
 
-# PORT BUDGETS
-# The constraints are read again now that the tree exists, so that the port delays count from the registers' mean
-# clock arrival.
+# The clocks behind the test clock mux exist once the tree is built, and the stage is checked with them.
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
-
-# TIMING REPAIR
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 10 -skip_last_gasp
-# The divider and axi_clk_out registers are clocked about 250 ps ahead of the rest and stand in a top chain, so the
-# scan input after each needs about that much delay, on top of some 5,800 endpoints a few ps under the margin. With
-# the default cap of 20% of the instances repair stopped at 6,664 buffers with -177 ps left there (RSZ-0060).
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
-
-# LEGALIZATION
-puts "[move_onto_rows] cells moved onto the rows"
-detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
-optimize_mirroring
-check_placement -verbose
-
-unset_dont_touch $held_cells
-global_connect
-set_dont_touch $held_cells
 check_stage cells
-write_db $build/cts.odb
+write_db $build/tree.odb

@@ -22,6 +22,78 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# COUNTERS
+# Global placement spreads each counter's registers along the spine between its partition's event pins and the read
+# port: on top route 5 they stood up to 140 um from their clock gate, and the tree and the ECO needed leaf twins and
+# late leaves to reach them. Each counter's gate, its registers and the cells that feed their data pins alone are
+# drawn in towards the mean place that global placement gave them, until none is more than counter_reach from it.
+# Legalization then spreads them out again.
+set counter_reach 5.0
+set members_of [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_sc_counters\\?/g_counter\\?\[([0-9]+)\\?\]\.(count_q_reg|u_count_gate\\?/)} [$inst getName] -> index]} {
+    dict lappend members_of $index $inst
+  }
+}
+if {[dict size $members_of] != 32} {
+  error "expected 32 counters, found [dict size $members_of]"
+}
+proc is_member {inst members} {
+  expr {[lsearch -exact $members $inst] >= 0}
+}
+set units [$block getDbUnitsPerMicron]
+set moved 0
+dict for {index members} $members_of {
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set added {}
+    foreach inst $members {
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {![$term isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        set source [$net getFirstOutput]
+        if {$source eq "NULL"} {
+          continue
+        }
+        set cell [$source getInst]
+        if {[[$cell getMaster] isSequential] || [[$cell getMaster] isBlock] || [is_member $cell $members]
+            || [is_member $cell $added]} {
+          continue
+        }
+        set own 1
+        foreach output [$cell getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            foreach load [[$output getNet] getITerms] {
+              if {[$load isInputSignal] && ![is_member [$load getInst] $members]} {
+                set own 0
+              }
+            }
+          }
+        }
+        if {$own} {
+          lappend added $cell
+        }
+      }
+    }
+    lappend members {*}$added
+  }
+  set xs [lmap inst $members {lindex [$inst getLocation] 0}]
+  set ys [lmap inst $members {lindex [$inst getLocation] 1}]
+  set mean_x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+  set mean_y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+  set reach [expr {$counter_reach * $units}]
+  foreach inst $members x $xs y $ys {
+    set distance [expr {hypot($x - $mean_x, $y - $mean_y)}]
+    if {$distance > $reach} {
+      set share [expr {$reach / $distance}]
+      $inst setLocation [expr {round($mean_x + ($x - $mean_x) * $share)}] [expr {round($mean_y + ($y - $mean_y) * $share)}]
+      incr moved
+    }
+  }
+}
+puts "counters: $moved cells drawn in to within $counter_reach um of their counter's mean place"
+
 # TIE CELLS
 repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L

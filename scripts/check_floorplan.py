@@ -35,6 +35,9 @@ THROUGH_KEYS = ("chain", "scan_in", "scan_out", "length", "through")
 TOP_WEST = re.compile(r"^(s_axi_.*|tck|tms|tdi|tdo|trst_n|scan_.*|test_mode|rst_n|axi_clk_out)$")
 FRONT_END = re.compile(r"^fe([0-7])_")
 LATCH = re.compile(r"^DHL|^DLL")
+SPARE = "spare_"               # spare cells, outside the chains
+# The clock generator registers end a top chain behind a latch on their own branch.
+GENERATORS = {"u_clock_reset/axi_div_q_reg", "u_clock_reset/axi_out_q_reg"}
 LOW_LATCH = "DLL"              # open while its clock is low
 
 
@@ -552,7 +555,8 @@ def trace_chains(block, part_lengths):
 
 def check_chains(results, level, geometry, demand, part_lengths=None):
     block = geometry.block
-    registers = [inst for inst in block.getInsts() if not inst.getMaster().isBlock() and is_register(inst.getMaster())]
+    registers = [inst for inst in block.getInsts() if not inst.getMaster().isBlock() and is_register(inst.getMaster())
+                 and not plain(inst.getName()).startswith(SPARE)]
     scan = [inst for inst in registers if is_scan_flop(inst.getMaster())]
     plain_registers = [inst.getName() for inst in registers if not is_scan_flop(inst.getMaster())]
     if level == "dbc_top":
@@ -782,6 +786,10 @@ def check_chain_file(results, level, geometry, traced, path, partition=None):
             elif not change and (in_netlist or position in listed_after):
                 extra.append(f"chain {index} at flop {position}")
         ends = {len(order)} if LEVELS[level]["end_lockup"] else set()
+        generator_end = any(lockup["after"] == len(order) and lockup.get("reason") == "clock generator"
+                            for lockup in chain["lockups"])
+        if generator_end and order and plain(order[-1].getName()) in GENERATORS and netlist["latches"][-1]:
+            ends.add(len(order))
         extra += [f"chain {index} after {after}" for after in sorted(listed_after - set(range(1, len(order))) - ends)]
     results.report(level, "lockups at crossings", not missing and not extra,
                    f"{changes} clock-domain changes, {len(missing)} without a lockup in the netlist and the file, "
@@ -823,8 +831,39 @@ def check_chain_file(results, level, geometry, traced, path, partition=None):
     return own
 
 
+# LEAF ORDER
+def check_leaf_order(results, level, traced, definitions):
+    """Each chain's flops on one clock leaf net stand together: a chain leaves a leaf only once. A synchronizer's
+    second stage follows its first on whatever leaf it is."""
+    synchronizers = set(definitions.get("synchronizers") or [])
+    runs = 0
+    leaves = 0
+    returns = []
+    for index, chain in sorted(traced.items()):
+        if chain["through"]:
+            continue
+        seen = set()
+        current = None
+        for position, inst in enumerate(chain["order"]):
+            net = inst.findITerm("CLK").getNet()
+            leaf = net.getName() if net is not None else None
+            if position and plain(chain["order"][position - 1].getName()) in synchronizers:
+                continue
+            if leaf == current:
+                continue
+            runs += 1
+            if leaf in seen:
+                returns.append(f"chain {index} at flop {position} back on {leaf}")
+            seen.add(leaf)
+            current = leaf
+        leaves += len(seen)
+    results.report(level, "leaf order", runs > 0 and not returns,
+                   f"{runs} runs on {leaves} leaf nets, {len(returns)} returns to a leaf already left (target 0)"
+                   + (f" ({listed(returns, 2)})" if returns else ""))
+
+
 # LEVELS
-def check_level(results, path, expected, demand_chains, partition=None):
+def check_level(results, path, expected, options, partition=None):
     block = load(path)
     name = block.getName() if block else None
     results.report(expected, "database", name == expected,
@@ -832,36 +871,43 @@ def check_level(results, path, expected, demand_chains, partition=None):
     if name != expected:
         return None
     geometry = Geometry(block)
-    check_outline(results, expected, geometry)
-    if expected == "dbc_part":
-        check_utilization(results, expected, geometry)
-        check_part_macros(results, expected, geometry)
-        parts = {}
-    else:
-        parts = check_top_partitions(results, expected, geometry)
-    check_pins(results, expected, geometry, parts)
-    check_routing(results, expected, geometry)
+    if not options.chains_only:
+        check_outline(results, expected, geometry)
+        if expected == "dbc_part":
+            check_utilization(results, expected, geometry)
+            check_part_macros(results, expected, geometry)
+            parts = {}
+        else:
+            parts = check_top_partitions(results, expected, geometry)
+        check_pins(results, expected, geometry, parts)
+        check_routing(results, expected, geometry)
 
-    traced = check_chains(results, expected, geometry, demand_chains, partition and partition["lengths"])
+    traced = check_chains(results, expected, geometry, options.chains or options.chains_only,
+                          partition and partition["lengths"])
     if traced is None:
         return None
-    chain_file = os.path.join(os.path.dirname(os.path.abspath(path)), "scan_chains.json")
+    chain_file = os.path.join(os.path.dirname(os.path.abspath(path)), options.chain_file)
     definitions = check_chain_file(results, expected, geometry, traced, chain_file,
                                    partition and partition["definitions"])
+    if options.leaf_order and definitions is not None:
+        check_leaf_order(results, expected, traced, definitions)
     return {"lengths": {index: chain["flops"] for index, chain in traced.items()}, "definitions": definitions}
 
 
 def main():
     parser = argparse.ArgumentParser(description="Floorplan and scan targets of the placed levels.")
-    parser.add_argument("part", help="placed partition database, with its scan_chains.json beside it")
-    parser.add_argument("--top", help="placed top database, with its scan_chains.json beside it")
+    parser.add_argument("part", help="placed partition database, with its chain file beside it")
+    parser.add_argument("--top", help="placed top database, with its chain file beside it")
     parser.add_argument("--chains", action="store_true", help="fail when the chains are not yet stitched")
+    parser.add_argument("--chain-file", default="scan_chains.json", help="chain file beside each database")
+    parser.add_argument("--chains-only", action="store_true", help="the chains alone, on a database with the tree")
+    parser.add_argument("--leaf-order", action="store_true", help="also hold each chain to its clock leaves")
     args = parser.parse_args()
 
     results = Results()
-    partition = check_level(results, args.part, "dbc_part", args.chains)
+    partition = check_level(results, args.part, "dbc_part", args)
     if args.top:
-        check_level(results, args.top, "dbc_top", args.chains, partition)
+        check_level(results, args.top, "dbc_top", args, partition)
 
     total = results.passed + results.failed
     print(f"floorplan check: {results.passed} of {total} passed, {results.failed} failed")

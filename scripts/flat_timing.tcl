@@ -223,13 +223,20 @@ if {$mode ne "func"} {
     }
     lappend dividers $found
   }
+  # The lockup latch that ends the dividers' scan chain is clocked from their branch, so that it holds their early
+  # launch (specification, Scan), and is exempt with them.
+  set branch_nets {}
+  foreach divider $dividers {
+    lappend branch_nets [get_full_name [get_nets -of_objects [get_pins $divider/CLK]]]
+  }
 
   # Arrivals are the late ones, derate included, of the rising clock edge at each register and macro clock pin,
   # counted from the edge at the clk port. axi_clk counts from there too, through the divider.
   set times [dict create partition {} top {} axi {}]
   foreach pin [all_registers -clock_pins -clock clk] {
     set name [get_full_name $pin]
-    if {[lsearch -exact $dividers [file dirname $name]] >= 0} {
+    if {[lsearch -exact $dividers [file dirname $name]] >= 0
+        || [lsearch -exact $branch_nets [get_full_name [get_nets -of_objects $pin]]] >= 0} {
       continue
     }
     set group [expr {[regexp {^u_part[0-7]/} $name] ? "partition" : "top"}]

@@ -139,6 +139,29 @@ def trace_pin_west(block):
     move_pin(block, "trace_valid[0]", "west")
 
 
+# LEAF ORDER FAULT
+def leaf_return(block):
+    """A flop in the middle of its leaf's run in chain 0 is moved onto the clock net of a leaf that the chain has
+    already left, as a leaf move after stitching would."""
+    with open(os.path.join(LEAF_FOLDER, "part", "scan_chains.json")) as file:
+        order = json.load(file)["chains"][0]["order"]
+    flops = {plain(inst.getName()): inst for inst in block.getInsts() if plain(inst.getName()) in set(order)}
+    leaves = [flops[name].findITerm("CLK").getNet() for name in order]
+    first_leaf = leaves[0]
+    for position in range(1, len(order) - 1):
+        if leaves[position] != first_leaf and leaves[position - 1] == leaves[position] == leaves[position + 1]:
+            term = flops[order[position]].findITerm("CLK")
+            term.disconnect()
+            term.connect(first_leaf)
+            return
+    raise RuntimeError("no flop of chain 0 stands inside a leaf's run")
+
+
+LEAF_FOLDER = None
+LEAF_CASES = {
+    "leaf_return": ("part", "database", leaf_return, "dbc_part", "leaf order"),
+}
+
 CASES = {
     "missing_chain": ("top", "file", missing_chain, "dbc_top", "chains in all"),
     "uneven_chains": ("part", "file", uneven_chains, "dbc_part", "chain balance"),
@@ -160,18 +183,21 @@ def link(source, target):
     os.symlink(os.path.abspath(source), target)
 
 
-def plant(name, part, top, folder):
+def plant(name, part, top, folder, cases, chain_file):
     """A copy of both levels in folder, links to the originals except for the one file that holds the fault."""
-    level, kind, change, _, _ = CASES[name]
+    global LEAF_FOLDER
+    level, kind, change, _, _ = cases[name]
     originals = {"part": part, "top": top}
     for each, database in originals.items():
         os.makedirs(f"{folder}/{each}", exist_ok=True)
-        link(database, f"{folder}/{each}/scan.odb")
-        link(os.path.join(os.path.dirname(database), "scan_chains.json"), f"{folder}/{each}/scan_chains.json")
+        link(database, f"{folder}/{each}/{os.path.basename(database)}")
+        link(os.path.join(os.path.dirname(database), chain_file), f"{folder}/{each}/{chain_file}")
+    LEAF_FOLDER = folder
 
+    target_db = f"{folder}/{level}/{os.path.basename(originals[level])}"
     if kind == "file":
-        target = f"{folder}/{level}/scan_chains.json"
-        with open(os.path.join(os.path.dirname(originals[level]), "scan_chains.json")) as file:
+        target = f"{folder}/{level}/{chain_file}"
+        with open(os.path.join(os.path.dirname(originals[level]), chain_file)) as file:
             definitions = json.load(file)
         change(definitions)
         os.remove(target)
@@ -181,13 +207,16 @@ def plant(name, part, top, folder):
         db = odb.dbDatabase.create()
         odb.read_db(db, originals[level])
         change(db.getChip().getBlock())
-        os.remove(f"{folder}/{level}/scan.odb")
-        odb.write_db(db, f"{folder}/{level}/scan.odb")
+        os.remove(target_db)
+        odb.write_db(db, target_db)
 
 
 # CHECKING
-def check(part, top, output):
-    command = ["openroad", "-python", "-no_splash", "-exit", "-threads", "1", CHECK, part, "--top", top, "--chains"]
+# Faults of placement and of the scan stage's chains are judged on the stitched levels; the leaf order on the final
+# levels with the chain files of the stitch stage.
+def check(part, top, output, leaf=False):
+    options = ["--chains-only", "--leaf-order"] if leaf else ["--chains", "--chain-file", "scan_chains_place.json"]
+    command = ["openroad", "-python", "-no_splash", "-exit", "-threads", "1", CHECK, part, "--top", top, *options]
     run = subprocess.run(command, capture_output=True, text=True)
     with open(output, "w") as file:
         file.write(run.stdout + run.stderr)
@@ -208,28 +237,35 @@ def verdicts(lines, design, rule):
 def main():
     parser = argparse.ArgumentParser(description="Plant one floorplan or chain fault at a time in copies of the "
                                                  "stitched levels and see the floorplan check fail on it.")
-    parser.add_argument("part", help="stitched partition database, with scan_chains.json beside it")
-    parser.add_argument("top", help="stitched top database, with scan_chains.json beside it")
+    parser.add_argument("part", help="stitched partition database, with its chain file beside it")
+    parser.add_argument("top", help="stitched top database, with its chain file beside it")
     parser.add_argument("--work", required=True, help="folder for the copies")
-    parser.add_argument("--case", choices=sorted(CASES), action="append", help="one case; default all")
+    parser.add_argument("--leaf", action="store_true", help="final levels and the leaf order")
+    parser.add_argument("--case", choices=sorted(CASES) + sorted(LEAF_CASES), action="append",
+                        help="one case; default all of the mode")
     args = parser.parse_args()
+    cases = LEAF_CASES if args.leaf else CASES
+    chain_file = "scan_chains.json" if args.leaf else "scan_chains_place.json"
 
     for database in (args.part, args.top):
-        if not os.path.isfile(database) or not os.path.isfile(os.path.join(os.path.dirname(database),
-                                                                            "scan_chains.json")):
-            print(f"FAIL  {database} or the scan_chains.json beside it is missing")
+        if not os.path.isfile(database) or not os.path.isfile(os.path.join(os.path.dirname(database), chain_file)):
+            print(f"FAIL  {database} or the {chain_file} beside it is missing")
             sys.exit(1)
 
     # The unchanged levels first, on which every rule that a case targets must pass.
     os.makedirs(args.work, exist_ok=True)
-    _, unchanged = check(args.part, args.top, os.path.join(args.work, "unchanged.txt"))
+    _, unchanged = check(args.part, args.top, os.path.join(args.work, "unchanged.txt"), args.leaf)
     missed = []
-    for name in args.case or sorted(CASES):
-        _, _, _, design, rule = CASES[name]
+    for name in args.case or sorted(cases):
+        if name not in cases:
+            print(f"FAIL  {name} is not a case of this mode")
+            sys.exit(1)
+        _, _, _, design, rule = cases[name]
         folder = os.path.join(args.work, name)
         shutil.rmtree(folder, ignore_errors=True)
-        plant(name, args.part, args.top, folder)
-        status, lines = check(f"{folder}/part/scan.odb", f"{folder}/top/scan.odb", f"{folder}/check.txt")
+        plant(name, args.part, args.top, folder, cases, chain_file)
+        status, lines = check(f"{folder}/part/{os.path.basename(args.part)}", f"{folder}/top/{os.path.basename(args.top)}",
+                              f"{folder}/check.txt", args.leaf)
         before = verdicts(unchanged, design, rule)
         after = verdicts(lines, design, rule)
         caught = status == 1 and "FAIL" in after and before and "FAIL" not in before
@@ -240,7 +276,7 @@ def main():
             figure = f"the rule does not pass on the unchanged levels: {before.get('FAIL', 'not reported')}"
         print(f"{'PASS' if caught else 'FAIL'}  {name:<22} {rule:<22} {figure}", flush=True)
 
-    total = len(args.case or CASES)
+    total = len(args.case or cases)
     print(f"floorplan faults: {total - len(missed)} of {total} caught")
     sys.exit(1 if missed else 0)
 

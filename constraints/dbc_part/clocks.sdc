@@ -9,6 +9,5 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The register files have a single typical view, so they carry twice the derate of the cells.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {fakeregfile_128x64/* fakeregfile_64x64/*}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {fakeregfile_128x64/* fakeregfile_64x64/*}]
+# The register files have a single typical view, so their delays and checks are scaled by the kit's own corner ratios.
+source constraints/macro_derates.sdc
