@@ -264,10 +264,19 @@ set hold_margin 5.0
 set setup_margin 20.0
 set delay_cell HB2xp67_ASAP7_75t_R
 set units [$block getDbUnitsPerMicron]
+# Paths from an input port count from the clock's arrival at a reference register, and with both corners loaded
+# that arrival at FF came out 10.7 ps later than sign-off's, which loads the fast corner alone (scan_in[1] to
+# u_part0, +5.1 ps here against -5.6 ps at sign-off, top of release 1.1). Those paths keep 15 ps more.
+set input_margin [expr {$hold_margin + 15.0}]
 set candidates {}
-foreach path [find_timing_paths -path_delay min -corner FF -slack_max $hold_margin -group_path_count 1000 \
-    -endpoint_path_count 1] {
-  lappend candidates [get_property $path endpoint] [get_property $path slack]
+foreach {from limit} [list [all_inputs] $input_margin "" $hold_margin] {
+  set options [expr {$from eq "" ? {} : [list -from $from]}]
+  foreach path [find_timing_paths -path_delay min -corner FF -slack_max $limit -group_path_count 1000 \
+      -endpoint_path_count 1 {*}$options] {
+    if {[lsearch -exact $candidates [get_property $path endpoint]] < 0} {
+      lappend candidates [get_property $path endpoint] [get_property $path slack]
+    }
+  }
 }
 
 # A later search frees the earlier search's paths, so the endpoints and slacks are taken out first.
@@ -278,9 +287,12 @@ foreach {pin slack} $candidates {
     puts [format "ECO hold: %s left alone (%.1f ps), not a cell input" $name $slack]
     continue
   }
-  # A partition pin has no row beside it at the die edge, so its hold is the trunk balance's to mend.
-  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-    puts [format "ECO hold: %s left alone (%.1f ps), a partition pin" $name $slack]
+  # A partition's front-end pins face the die edge, where no row stands, so their hold is the trunk balance's to mend.
+  # Its other pins face the spine, and a delay cell goes on the nearest spine row (the scan inputs of release 1.1
+  # came out of routing up to 5.6 ps under the margin).
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {[[[$db_pin getInst] getMaster] isBlock] && [string match fe_* [[$db_pin getMTerm] getName]]} {
+    puts [format "ECO hold: %s left alone (%.1f ps), a front-end pin of a partition" $name $slack]
     continue
   }
   set setup_paths [find_timing_paths -path_delay max -corner SS -to $pin]
@@ -505,6 +517,9 @@ if {[llength $endpoints] || [llength $long_pins] || [llength $weak_drivers] || [
     set db_pin [sta::sta_to_db_pin $pin]
     lappend touched [$db_pin getNet]
     lassign [[$db_pin getInst] getLocation] x y
+    if {[[[$db_pin getInst] getMaster] isBlock]} {
+      lassign [$db_pin getAvgXY] found x y
+    }
     incr index
     insert_buffer -buffer_cell $delay_cell -load_pins $pin -location [list [expr {double($x) / $units}] \
       [expr {double($y) / $units}]] -buffer_name eco_hold_$index -net_name eco_hold_net_$index

@@ -28,6 +28,8 @@ top route 4              routed, GDS   +26.1 / +26.1 ps     0            +7.6 ps
 top route 5              routed, GDS   +39.2 / +39.2 ps     0            +8.1 ps   0 grt     0     74.5%  5,204      ``top_route_5.rst``
 partition, release 1.0   routed, GDS   +4.3 / +4.3 ps       0            +3.7 ps   0 grt     0     60.9%  6,939      ``release_1_0.rst``
 top, release 1.0         routed, GDS   +37.6 / +37.6 ps     0            +12.1 ps  0 grt     0     74.5%  5,241      ``release_1_0.rst``
+partition leaf order 1   routed, flow  +2.6 ps (flow)       0            +10.0 ps  0 grt     none  57.5%  6,513      ``part_leaf_1.rst``
+partition leaf order 2   routed, GDS   +13.9 / +13.9 ps     0            +2.9 ps   0 grt     0     57.8%  6,544      ``part_leaf_2.rst``
 ======================== ============= ==================== ============ ========= ========= ===== ====== ========== ======================
 
 The partition budgets that the constraints use are derived in ``budgets.rst``.
