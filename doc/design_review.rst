@@ -6,7 +6,7 @@ limits, errors and mode changes; and the budgets. A second reading of the plan a
 S1 to S5. Every finding below was worked through with a concrete case, and the plan was changed.
 
 Later work found more faults in the architecture, the floorplan and the budgets. They are listed as L1 to L17, each
-with the run that showed it. L15 is still open.
+with the run that showed it. The revision after release 1.0 was reviewed as V1 to V5.
 
 The last column names the run or check that covers each finding. Bench runs are written as ``part:NAME`` and
 ``top:NAME`` (the benches' own test names), the project's own checks by their make target, and flow runs by their name
@@ -278,8 +278,10 @@ Later findings
      - The clock generator registers u_clock_reset/axi_div_q_reg and axi_out_q_reg are clocked about 250 ps ahead of
        the other registers by design, yet stand in a top scan chain. The SI pin after each of them needs about 250 ps
        of hold delay (252.7 ps at axi_hold_count_q_reg[3]/SI), which hold repair supplies as a long buffer chain.
-     - Open. A lockup latch after each of them would be the structural fix.
-     - top route 4 (hold repair)
+     - The generators end chain 32, the later one first, behind a lockup latch clocked from their branch, which
+       holds their launch until that clock falls. In shift at FF the three connections keep +184.8, +49.4 and
+       +17.7 ps with no hold cell (release 1.1, top leaf order 1).
+     - top route 4 (hold repair), top leaf order 1, ``make check-chains``
    * - L16
      - high
      - In the four-state power-up case on the final netlists the divider can be held high from the first clk edge,

@@ -13,6 +13,11 @@ PASS on the partition (29 checks) and on the top (31 checks). Flat timing of bot
 hold in every mode at SS and FF, and skew through the hierarchy (52.4 ps at SS, 49.5 ps at FF). Figures that rest on the register files' single typical model
 are marked as estimates.
 
+Release 1.1 changes the chains' order, adds spare cells and carries the register files to each corner by the kit's
+own ratios. The sections on these give the figures of its trial runs (``runs/part_leaf_2.rst``,
+``runs/top_leaf_1.rst``). Release 1.1 is not yet signed off: its top missed hold by 0.16 ps on three front-end pins
+in the trial run.
+
 Outline and placement
 ---------------------
 
@@ -336,8 +341,9 @@ Chains      Through                      Flip-flops  Lockup latch (DLLx1)       
 4p + 1      u_partp chain 1              2,163       after flop 2,163                  inverted
 4p + 2      u_partp chain 2              2,162       after flop 2,162                  in phase
 4p + 3      u_partp chain 3              2,163       after flop 2,163                  inverted
-32          top                          1,466       after flop 157, axi_clk to clk    in phase
-33          top                          1,465       none                              inverted
+32          top                          1,466       after flop 157, axi_clk to clk;   in phase
+                                                     after flop 1,466, before scan_out
+33          top                          1,466       none                              in phase
 34          top                          1,465       none                              inverted
 35          top                          1,466       none                              in phase
 =========== ============================ =========== ================================= ==============
@@ -348,7 +354,10 @@ Chains      Through                      Flip-flops  Lockup latch (DLLx1)       
   shifted in. The lockup latches do not invert.
 - Every scan output passes an AND gate with ``test_mode``, so it is low in func and mbist.
 - In chain 32 the first 157 flip-flops are the AXI slave's, on ``axi_clk``, which the test clock mux puts on ``clk``
-  in shift and capture.
+  in shift and capture. Its last two are the clock generators (u_clock_reset/axi_out_q_reg, then axi_div_q_reg),
+  clocked about 250 ps ahead of the rest, and its last latch is clocked from their branch.
+- The chains are ordered by clock leaf after the tree (specification, Test architecture). The lengths are those of
+  the 1.1 trial runs (``runs/part_leaf_2.rst``, ``runs/top_leaf_1.rst``).
 
 Chain definitions
 ^^^^^^^^^^^^^^^^^

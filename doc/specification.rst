@@ -388,12 +388,13 @@ it is a single row along the middle of the spine.
 ========= ====== ======= ================ ===== ========== ========== ======
 Level     Groups Grid    Pitch (um)       Cells Area (um2) Cell area  Share
 ========= ====== ======= ================ ===== ========== ========== ======
-dbc_part  36     6 x 6   19.73 x 18.00    648   61.9       6,039 um2  1.03%
+dbc_part  36     6 x 6   19.73 x 18.00    648   61.9       6,038 um2  1.03%
 dbc_top   25     25 x 1  21.71 x 46.44    450   43.0       4,231 um2  1.02%
 ========= ====== ======= ================ ===== ========== ========== ======
 
-The figures come from the placements of release 1.0, and the cell area is that of the placed cells without the
-spares. The cells lay on average 1.1 um (partition) and 0.7 um (top) from their grid point, and at most 3.6 um.
+The figures come from the placements of the 1.1 trial runs (*Partition, second rebuild by clock leaf* and *Top,
+first build by clock leaf*), and the cell area is that of the placed cells without the spares. The cells lay on
+average 1.1 um (partition) and 0.7 um (top) from their grid point, and at most 3.4 um.
 
 The spares need no entry in either sign-off configuration. Their inputs are driven by tie cells, their open outputs
 are on no net, and a flip-flop whose clock pin is held constant is not an unclocked register. The spare flip-flop has
@@ -566,7 +567,13 @@ top       10 ps (15 in 1.0)               5 ps above (10 in 1.0)      5 ps above
 ========= =============================== =========================== ======================================
 
 - The ECO stage of each level repairs every cell input still under 5 ps above the constraints on the routed
-  parasitics, and the top's ECO balances the trunk again, which mends the partitions' front-end pins.
+  parasitics, and the top's ECO balances the trunk again, which mends the partitions' front-end pins. Paths from
+  input ports keep 15 ps more there: with both corners loaded, the clock arrival at the reference register that an
+  input delay counts from came out 10.7 ps later at FF than with the fast corner alone, as sign-off times it. The
+  front-end pins face the die edge, where no row stands, and take no cell.
+- The margins are proven by sign-off of a routed top at FF in shift and capture. On the 1.1 trial top three front-end
+  pins of u_part2 missed hold there by 0.16 ps (*Top, first build by clock leaf*), so the front-end inputs still need
+  a margin of their own before routing.
 - The partition keeps more, because flat timing reads hold inside a block a few ps worse than the block alone.
 - At the top the 25 ps of release 1.0 put hold cells on 2,702 front-end pins of the partitions and on 40% of the
   scan connections within one clock leaf. At the partition the 15 ps after the tree put cells on 68 scan connections

@@ -268,8 +268,10 @@ set units [$block getDbUnitsPerMicron]
 # that arrival at FF came out 10.7 ps later than sign-off's, which loads the fast corner alone (scan_in[1] to
 # u_part0, +5.1 ps here against -5.6 ps at sign-off, top of release 1.1). Those paths keep 15 ps more.
 set input_margin [expr {$hold_margin + 15.0}]
+# The front-end inputs alone give over a thousand such paths, so the input search takes the other inputs.
 set candidates {}
-foreach {from limit} [list [all_inputs] $input_margin "" $hold_margin] {
+set inputs [lmap port [all_inputs] {expr {[string match fe* [get_full_name $port]] ? [continue] : $port}}]
+foreach {from limit} [list $inputs $input_margin "" $hold_margin] {
   set options [expr {$from eq "" ? {} : [list -from $from]}]
   foreach path [find_timing_paths -path_delay min -corner FF -slack_max $limit -group_path_count 1000 \
       -endpoint_path_count 1 {*}$options] {

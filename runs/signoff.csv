@@ -1,30 +1,30 @@
 name,figure,value
 dbc_part,bench_bursts_per_kcycle,500
-dbc_part,cell_area_um2,6915.44
+dbc_part,cell_area_um2,6543.5
 dbc_part,core_area_um2,12783.7
 dbc_part,die_area_um2,13029.4
 dbc_part,excepted_endpoints,0
 dbc_part,exceptions,9
-dbc_part,hold_slack_ns,0.00433
+dbc_part,hold_slack_ns,0.002875
 dbc_part,period_ns,1
-dbc_part,power_mw,42.3457
-dbc_part,setup_slack_ns,0.001622
+dbc_part,power_mw,42.2344
+dbc_part,setup_slack_ns,0.013896
 dbc_part,synth_cells,35423
 dbc_part,timed_endpoints,71663
-dbc_part,wire_length_um,238499
+dbc_part,wire_length_um,244019
 dbc_top,bench_record_latency_cycles,10
 dbc_top,bench_records_per_kcycle,4000
-dbc_top,cell_area_um2,5204.51
+dbc_top,cell_area_um2,4798.23
 dbc_top,core_area_um2,147144
 dbc_top,die_area_um2,148025
 dbc_top,excepted_endpoints,874
 dbc_top,exceptions,22
-dbc_top,hold_slack_ns,0.008149
+dbc_top,hold_slack_ns,-0.000156
 dbc_top,max_delays_ns,1
 dbc_top,multicycles,3
 dbc_top,period_ns,1
-dbc_top,power_mw,351.082
-dbc_top,setup_slack_ns,0.039183
+dbc_top,power_mw,349.442
+dbc_top,setup_slack_ns,0.026809
 dbc_top,synth_cells,19782
-dbc_top,timed_endpoints,64714
-dbc_top,wire_length_um,417769
+dbc_top,timed_endpoints,64718
+dbc_top,wire_length_um,415789

@@ -19,7 +19,7 @@ CHANNEL = 12.0
 CHAIN_SPREAD = 0.05
 CHAIN_FLOPS = 2500
 OWN_CHAINS = 4
-SOURCE_DEPTH = 8
+SOURCE_DEPTH = 32               # cells passed on one scan connection: hold repair put 12 on a top chain head
 CLOCK_DEPTH = 40               # buffers, inverters and gates between a clock root and a register
 
 LEVELS = {

@@ -9,50 +9,57 @@ holds three SRAM macros, 24 in all.
 
 ![Routed top](runs/dbc_top_final.png)
 
-The routed top of release 1.0 (`runs/release_1_0.rst`, `make picture-top`): eight partitions (dark blocks) in two
-rows facing the spine, the trace lanes (cyan) in the spine under the east half of their columns, the trace output
-stage at the east edge, and the counters (grey), AXI, TAP and reset logic in the west half of the spine.
+The routed top of release 1.1, top leaf order 1 (`runs/top_leaf_1.rst`, `make picture-top`): eight partitions (dark
+blocks) in two rows facing the spine, the trace lanes (cyan) in the spine under the east half of their columns, the
+trace output stage at the east edge, and the counters (grey), AXI, TAP and reset logic in the west half of the spine.
 
-**State.** This is release 1.0, tagged v1.0. Both levels are signed off. One `make signoff` from a clean checkout
-of commit d05beda (`runs/release_1_0.rst`) rebuilt both levels from synthesis to GDS in 4 hours and gave SIGNOFF PASS
-on the partition (29 checks) and on the top (31 checks), and every own check passed: floorplan and chains, SLVT
-share, the four-state reset simulation on the RTL and on the final netlists, shift simulation through all 36 chains,
-MBIST through the TAP, and flat timing in all four modes at SS and FF. The commits after d05beda change only
-documents and records. RTL freeze is declared at commit 0d8c167; one change after it gates the AXI control outputs
-by a register that the joint reset clears, for a failing power-up case of the reset simulation
-(`runs/top_route_5.rst`). `signoff/pending` lists the seven surviving mutants with their reasons, under a key of
-the project's own. The register files' timing and power rest on their single typical model and are estimates.
+**State.** Release 1.0 is signed off; release 1.1 is built and measured but not yet released.
+
+| Release | Commit | State | Figures |
+|---|---|---|---|
+| 1.0 | 2cd1b7c | both levels signed off: one `make signoff` from a clean checkout of d05beda gave SIGNOFF PASS on the partition (29 checks) and the top (31 checks), and every own check passed | `runs/release_1_0.rst` |
+| 1.1 | not yet named | chains stitched again by clock leaf after the tree, hold margins brought down to what the later stages can mend, a lockup latch behind the clock generators, counters drawn to their clock gates, register-file derates from the kit, spare cells at both levels | trial runs `runs/part_leaf_2.rst` and `runs/top_leaf_1.rst`, built with the flow of this commit except where their records say |
+
+Release 1.1 is named by the commit whose README says so, once one `make signoff` from a clean checkout of it gives
+SIGNOFF PASS at both levels and every own check passes. That run has not been made. The 1.1 figures below come from
+the trial runs, whose flow differs from the committed one where their records say. The partition passes sign-off and meets its hold-cell target. The top meets both hold-cell targets but misses sign-off hold by 0.16 ps on three front-end pins, and flat timing fails capture at FF there by 1.5 ps; its margin on the front-end inputs is the next work (`runs/top_leaf_1.rst`).
+`signoff/pending` lists the seven surviving mutants with their reasons, under a key of the project's own, and the top's hold miss and the flat capture miss of the 1.1 trial builds. The
+register files' timing and power rest on their single typical model and are estimates.
 
 ## Targets and measured results
 
-Every figure below comes from the release run (`runs/release_1_0.rst`), from the sign-off of each level in
-`build/signoff/dbc_part` and `build/signoff/dbc_top` and from the own checks that `make signoff` ran after them.
+The 1.0 figures come from the release run (`runs/release_1_0.rst`). The 1.1 figures come from the sign-off of the
+trial runs (`runs/part_leaf_2.rst`, `runs/top_leaf_1.rst`) and from the own checks run on them, which are named in
+those records.
 
-| Target (specification) | Limit | Measured | Check |
-|---|---|---|---|
-| Routed partition: every `signoff run` check | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff run signoff/dbc_part.toml` |
-| Partition setup and hold, every mode and corner | >= 0 | setup +4.3 ps (SS), hold +3.7 ps (FF) | partition sign-off |
-| Partition clock latency, register skew, port skew | 290 ps budget, 50 ps share | 239.5 ps, 41.4 ps, 18.3 ps | partition sign-off |
-| Routed top: every `signoff run` check | SIGNOFF PASS | SIGNOFF PASS, 31 checks | `signoff run signoff/dbc_top.toml` |
-| Top setup and hold, every mode and corner | >= 0 | setup +37.6 ps (SS), hold +12.1 ps (FF) | top sign-off |
-| Slew at every pin | <= 320 ps | both levels pass | sign-off of both levels |
-| Clock pin slew at TT | <= 60 ps | partition 30.7 ps, top 33.6 ps | sign-off of both levels |
-| DRC, router violations, LVS | 0, 0, clean | 0, 0, clean at both levels | sign-off of both levels |
-| Static IR drop at peak power | top 1.9%, partition 0.5% | partition 0.395%; top 1.687% with the eight partitions' power | sign-off of both levels |
-| Power (sign-off workload, TT) | 30 mW a partition planned | 42.3 mW a partition, 351.0 mW in all | sign-off of both levels |
-| clk insertion, top port to register, flat | <= 595 ps at SS | 474.2 ps at SS, 326.1 ps at FF | `make flat-timing` |
-| clk skew through the hierarchy, flat | <= 100 ps | 52.4 ps at SS, 49.5 ps at FF; partition registers 49.1 ps (SS) and 45.5 ps (FF) against their 50 ps share; top registers within 29.2 ps (SS) and 27.1 ps (FF) of the partitions' mean (window 40 ps) | `make flat-timing` |
-| Flat setup and hold, four modes, SS and FF | >= 0 | every mode passes at both corners: func and mbist setup +4.3 ps (SS), worst hold +9.9 ps (capture, FF) | `make flat-timing` |
-| Throughput, partition | >= 500 bursts per 1000 cycles | 500 | partition sign-off (`bench`) |
-| Throughput, trace port | >= 4000 records per 1000 cycles | 4000 | top sign-off (`bench`) |
-| Record latency, last beat to trace port | <= 12 cycles | 10 | top sign-off (`bench`) |
-| Benches, coverage and mutants | every run passes; 90% lines and branches; 85% and 70% mutants | partition: lines 97.8%, branches 95.6%, mutants 27 of 30, control 20 of 20; top: lines 97.8%, branches 94.3%, mutants 27 of 30, control 19 of 20 (survivors listed with reasons) | sign-off of both levels |
-| SLVT share | <= 25% of instances per level | partition 3.3% at global placement, top 9.4% of its synthesized cells | `make check-vt` |
-| Scan chains | 36 chains, each level within 5%, none over 2,500 | partition 2,162 to 2,163, top 1,465 to 1,466; shift simulation passes through all 36 chains on the final netlists (2,227 cycles), and the cut-chain probe fails chain 1 alone | `make shift-sim shift-sim-cut` |
-| MBIST through the TAP at 1.0 GHz on the final netlists | all 24 pass; a planted fault fails its bit alone | all 24 pass; a fault in u_part5.u_viol_log fails bit 17 alone, one in u_part2.u_record_fifo/u_rf_high fails bit 7 alone | `make mbist-sim` |
-| Four-state reset simulation | no control output unknown after reset | all six cases pass on the RTL and on the final netlists | `make reset-sim reset-sim-final` |
-| Partition outline (RTL freeze) | die_area_um2 <= 13,030 | 119.45 x 109.08 um, 13,029.4 um2, 60.9% utilization | partition sign-off |
-| Top outline (RTL freeze) | die_area_um2 <= 148,025 | 543.89 x 272.16 um, 148,024.6 um2, 74.5% utilization | top sign-off |
+| Target (specification) | Limit | Release 1.0 | 1.1 trial runs | Check |
+|---|---|---|---|---|
+| Routed partition: every `signoff run` check | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 28 checks (record recorded) | `signoff run signoff/dbc_part.toml` |
+| Partition setup and hold, every mode and corner | >= 0 | setup +4.3 ps (SS), hold +3.7 ps (FF) | setup +13.9 ps, hold +2.9 ps | partition sign-off |
+| Partition clock latency, register skew, port skew | 290 ps budget, 50 ps share | 239.5, 41.4, 18.3 ps | 237.3, 28.6, 19.2 ps | partition sign-off |
+| Partition hold cells (placed instances, cell area) | at most 1,440 | 5,771 (42,942, 6,939 um2) | 1,283 (39,114, 6,544 um2) | `make hold-report` |
+| Routed top: every `signoff run` check | SIGNOFF PASS | SIGNOFF PASS, 31 checks | **SIGNOFF FAIL**, 29 checks pass; slack fails hold in shift and capture at FF by 0.16 ps on three front-end pins of u_part2 | `signoff run signoff/dbc_top.toml` |
+| Top setup and hold, every mode and corner | >= 0 | setup +37.6 ps (SS), hold +12.1 ps (FF) | setup +26.8 ps (SS), hold **-0.16 ps** (FF, shift and capture) | top sign-off |
+| Top hold cells on SI pins, all top hold cells (placed instances, cell area) | at most 900, at most 3,900 | 3,605, 7,878 (35,660, 5,241 um2) | 48, 1,932 (30,171, 4,798 um2) | `make hold-report` |
+| Slew at every pin | <= 320 ps | both levels pass | both levels pass | sign-off of both levels |
+| Clock pin slew at TT | <= 60 ps | partition 30.7 ps, top 33.6 ps | partition 31.1 ps, top 15.3 ps | sign-off of both levels |
+| DRC, router violations, LVS | 0, 0, clean | 0, 0, clean at both levels | 0, 0, clean at both levels | sign-off of both levels |
+| Static IR drop at peak power | top 1.9%, partition 0.5% | partition 0.395%; top 1.687% | partition 0.397%; top 1.682% | sign-off of both levels |
+| Power (sign-off workload, TT) | 30 mW a partition planned | 42.3 mW a partition, 351.0 mW in all | 42.2 mW a partition, 349.4 mW in all | sign-off of both levels |
+| clk insertion, top port to register, flat | <= 595 ps at SS | 474.2 ps at SS, 326.1 ps at FF | 470.0 ps at SS, 319.5 ps at FF | `make flat-timing` |
+| clk skew through the hierarchy, flat | <= 100 ps; partition registers 50 ps; top registers within 40 ps | 52.4 ps at SS, 49.5 ps at FF; partition registers 49.1 and 45.5 ps; top registers within 29.2 and 27.1 ps | 46.7 ps at SS, 46.0 ps at FF; partition registers 34.0 and 34.5 ps; top registers within 24.5 and 28.3 ps | `make flat-timing` |
+| Flat setup and hold, four modes, SS and FF | >= 0 | every mode passes at both corners: func and mbist setup +4.3 ps (SS), worst hold +9.9 ps (capture, FF) | seven of eight sessions pass (func setup +13.9 ps at SS); capture at FF **fails**, hold -1.5 ps on u_part2's front-end inputs | `make flat-timing` |
+| Throughput, partition | >= 500 bursts per 1000 cycles | 500 | 500 | partition sign-off (`bench`) |
+| Throughput, trace port | >= 4000 records per 1000 cycles | 4000 | 4000 | top sign-off (`bench`) |
+| Record latency, last beat to trace port | <= 12 cycles | 10 | 10 | top sign-off (`bench`) |
+| Benches, coverage and mutants | every run passes; 90% lines and branches; 85% and 70% mutants | partition: lines 97.8%, branches 95.6%, mutants 27 of 30, control 20 of 20; top: lines 97.8%, branches 94.3%, mutants 27 of 30, control 19 of 20 | partition as in 1.0; top: lines 97.8%, branches 94.3%, mutants 27 of 30, control 19 of 20 | sign-off of both levels |
+| SLVT share | <= 25% of instances per level | partition 3.3%, top 9.4% of its synthesized cells | partition 3.3%, top 9.4% | `make check-vt` |
+| Scan chains | 36 chains, each level within 5%, none over 2,500 | partition 2,162 to 2,163, top 1,465 to 1,466; shift simulation passes all 36 chains (2,227 cycles) | same lengths, stitched by clock leaf; shift simulation passes all 36 chains (2,227 cycles) and the cut-chain probe fails chain 1 alone; leaf order holds at both levels | `make check-chains shift-sim shift-sim-cut` |
+| MBIST through the TAP at 1.0 GHz on the final netlists | all 24 pass; a planted fault fails its bit alone | all 24 pass; bits 17 and 7 alone fail on their planted faults | all 24 pass; bits 17 and 7 alone fail on their planted faults | `make mbist-sim` |
+| Four-state reset simulation | no control output unknown after reset | all six cases pass on the RTL and on the final netlists | RTL: all six pass; final netlists: five of six cases pass (part, power_up, joint, core, axi); the tap case had not ended when this was written | `make reset-sim reset-sim-final` |
+| Spare cells | about 1% of cell area, both levels | none | partition 36 groups, 648 cells, 61.9 um2 (1.03%); top 25 groups, 450 cells, 43.0 um2 (1.02%) | flow spares stage |
+| Partition outline (RTL freeze) | die_area_um2 <= 13,030 | 119.45 x 109.08 um, 60.9% utilization | same outline, 57.8% utilization | partition sign-off |
+| Top outline (RTL freeze) | die_area_um2 <= 148,025 | 543.89 x 272.16 um, 74.5% utilization | same outline, 74.2% utilization | top sign-off |
 
 ## Layout of the repository
 
