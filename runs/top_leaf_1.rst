@@ -155,4 +155,4 @@ figures of this run are recorded in ``runs/signoff.csv``, so the record check of
 Own checks on this build: the floorplan check (83 of 83), the planted faults (10 of 10, and the leaf-order fault), the
 chain check with the leaf order (27 of 27), SLVT share (3.3% and 9.4%), shift simulation (36 of 36 chains, 2,227
 cycles) and the cut-chain probe, and MBIST (all 24 pass; bits 17 and 7 alone fail on their faults) pass. Flat timing
-fails capture at FF as above. The four-state reset simulation on the final netlists passed five of its six cases (part, power_up, joint, core and axi); the tap case had not ended when this record was written, so it is not judged here.
+fails capture at FF as above. The four-state reset simulation on the final netlists passes all six cases, and its planted missing reset is caught.

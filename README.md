@@ -56,7 +56,7 @@ those records.
 | SLVT share | <= 25% of instances per level | partition 3.3%, top 9.4% of its synthesized cells | partition 3.3%, top 9.4% | `make check-vt` |
 | Scan chains | 36 chains, each level within 5%, none over 2,500 | partition 2,162 to 2,163, top 1,465 to 1,466; shift simulation passes all 36 chains (2,227 cycles) | same lengths, stitched by clock leaf; shift simulation passes all 36 chains (2,227 cycles) and the cut-chain probe fails chain 1 alone; leaf order holds at both levels | `make check-chains shift-sim shift-sim-cut` |
 | MBIST through the TAP at 1.0 GHz on the final netlists | all 24 pass; a planted fault fails its bit alone | all 24 pass; bits 17 and 7 alone fail on their planted faults | all 24 pass; bits 17 and 7 alone fail on their planted faults | `make mbist-sim` |
-| Four-state reset simulation | no control output unknown after reset | all six cases pass on the RTL and on the final netlists | RTL: all six pass; final netlists: five of six cases pass (part, power_up, joint, core, axi); the tap case had not ended when this was written | `make reset-sim reset-sim-final` |
+| Four-state reset simulation | no control output unknown after reset | all six cases pass on the RTL and on the final netlists | RTL: all six pass; final netlists: all six cases pass | `make reset-sim reset-sim-final` |
 | Spare cells | about 1% of cell area, both levels | none | partition 36 groups, 648 cells, 61.9 um2 (1.03%); top 25 groups, 450 cells, 43.0 um2 (1.02%) | flow spares stage |
 | Partition outline (RTL freeze) | die_area_um2 <= 13,030 | 119.45 x 109.08 um, 60.9% utilization | same outline, 57.8% utilization | partition sign-off |
 | Top outline (RTL freeze) | die_area_um2 <= 148,025 | 543.89 x 272.16 um, 74.5% utilization | same outline, 74.2% utilization | top sign-off |
