@@ -567,13 +567,15 @@ top       10 ps (15 in 1.0)               5 ps above (10 in 1.0)      5 ps above
 ========= =============================== =========================== ======================================
 
 - The ECO stage of each level repairs every cell input still under 5 ps above the constraints on the routed
-  parasitics, and the top's ECO balances the trunk again, which mends the partitions' front-end pins. Paths from
-  input ports keep 15 ps more there: with both corners loaded, the clock arrival at the reference register that an
-  input delay counts from came out 10.7 ps later at FF than with the fast corner alone, as sign-off times it. The
-  front-end pins face the die edge, where no row stands, and take no cell.
-- The margins are proven by sign-off of a routed top at FF in shift and capture. On the 1.1 trial top three front-end
-  pins of u_part2 missed hold there by 0.16 ps (*Top, first build by clock leaf*), so the front-end inputs still need
-  a margin of their own before routing.
+  parasitics, and the top's ECO balances the trunk again. The partitions' front-end pins take their cells on the
+  twelve rows between them and the die edge.
+- Each stage after the tree reads its constraints again once its wires have parasitics, because the register that
+  the port budgets count from is chosen as the constraints are read. Chosen on bare wires, it was up to 10 ps off
+  the mean at FF, and the flow's hold on input paths was that much better than sign-off's (fe2_dq[302] into u_part2
+  on the 1.1 trial top: -8.4 ps in the flow's terms against -2.2 ps at sign-off under the same uncertainty, and
+  -2.4 ps with the constraints read after the parasitics). The ECO's 15 ps of extra margin on input paths, which
+  stood for this, is gone.
+- The margins are proven by sign-off of a routed top at FF in shift and capture.
 - The partition keeps more, because flat timing reads hold inside a block a few ps worse than the block alone.
 - At the top the 25 ps of release 1.0 put hold cells on 2,702 front-end pins of the partitions and on 40% of the
   scan connections within one clock leaf. At the partition the 15 ps after the tree put cells on 68 scan connections

@@ -14,6 +14,20 @@ proc read_constraints {sdc} {
   }
 }
 
+# PORT BUDGETS ON PARASITICS
+# The port delays count from the register nearest the clock's mean arrival, which the constraints choose as they are
+# read. Read before the wires had parasitics, they chose one up to 10 ps off the mean at FF, and the flow's hold on
+# input paths differed from sign-off's, which reads its parasitics first, by as much (fe2_dq[302] into u_part2 on
+# the 1.1 trial top: -8.4 ps, against -2.4 ps with the constraints read on the routed parasitics and -2.2 ps at
+# sign-off under the same uncertainty). A stage after the tree therefore reads its constraints first with
+# ::clock_tree_built at 0, which puts the budgets at the clock edge, and reads them again here once its wires have
+# parasitics.
+proc read_port_budgets {sdc} {
+  set ::clock_tree_built 1
+  read_constraints $sdc
+  set_propagated_clock [all_clocks]
+}
+
 # An endpoint that only a set_max_delay bounds (a synchronizer behind an asynchronous input) and a port that carries
 # a forwarded clock are listed as unconstrained by check_setup. Both are left out here.
 proc check_constraints {} {

@@ -6,7 +6,7 @@ if {$top} {
   source flow/top_clock.tcl
 }
 read_db $build/stitch.odb
-set ::clock_tree_built 1
+set ::clock_tree_built 0
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 
@@ -23,6 +23,7 @@ if {$::env(HOLD_DELAY_CELLS)} {
   unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 }
 estimate_parasitics -placement
+read_port_budgets $::env(SDC)
 if {$::env(REPAIR_DESIGN)} {
   repair_design
   estimate_parasitics -placement

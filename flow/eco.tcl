@@ -4,7 +4,7 @@ source flow/extract.tcl
 set build $::env(LEVEL_DIR)
 read_db $build/route.odb
 file mkdir $build/reports
-set ::clock_tree_built 1
+set ::clock_tree_built 0
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
@@ -21,6 +21,7 @@ foreach net [$block getNets] {
   }
 }
 extract_routed $build/eco.spef {SS FF}
+read_port_budgets $::env(SDC)
 foreach net [$block getNets] {
   set kept [$net getGlobalWire]
   if {$kept ne "NULL"} {
@@ -264,37 +265,18 @@ set hold_margin 5.0
 set setup_margin 20.0
 set delay_cell HB2xp67_ASAP7_75t_R
 set units [$block getDbUnitsPerMicron]
-# Paths from an input port count from the clock's arrival at a reference register, and with both corners loaded
-# that arrival at FF came out 10.7 ps later than sign-off's, which loads the fast corner alone (scan_in[1] to
-# u_part0, +5.1 ps here against -5.6 ps at sign-off, top of release 1.1). Those paths keep 15 ps more.
-set input_margin [expr {$hold_margin + 15.0}]
-# The front-end inputs alone give over a thousand such paths, so the input search takes the other inputs.
 set candidates {}
-set inputs [lmap port [all_inputs] {expr {[string match fe* [get_full_name $port]] ? [continue] : $port}}]
-foreach {from limit} [list $inputs $input_margin "" $hold_margin] {
-  set options [expr {$from eq "" ? {} : [list -from $from]}]
-  foreach path [find_timing_paths -path_delay min -corner FF -slack_max $limit -group_path_count 1000 \
-      -endpoint_path_count 1 {*}$options] {
-    if {[lsearch -exact $candidates [get_property $path endpoint]] < 0} {
-      lappend candidates [get_property $path endpoint] [get_property $path slack]
-    }
-  }
+foreach path [find_timing_paths -path_delay min -corner FF -slack_max $hold_margin -group_path_count 2000 \
+    -endpoint_path_count 1] {
+  lappend candidates [get_property $path endpoint] [get_property $path slack]
 }
 
-# A later search frees the earlier search's paths, so the endpoints and slacks are taken out first.
+# A later search frees these paths, so the endpoints and slacks are taken out first.
 set endpoints {}
 foreach {pin slack} $candidates {
   set name [get_full_name $pin]
   if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} {
     puts [format "ECO hold: %s left alone (%.1f ps), not a cell input" $name $slack]
-    continue
-  }
-  # A partition's front-end pins face the die edge, where no row stands, so their hold is the trunk balance's to mend.
-  # Its other pins face the spine, and a delay cell goes on the nearest spine row (the scan inputs of release 1.1
-  # came out of routing up to 5.6 ps under the margin).
-  set db_pin [sta::sta_to_db_pin $pin]
-  if {[[[$db_pin getInst] getMaster] isBlock] && [string match fe_* [[$db_pin getMTerm] getName]]} {
-    puts [format "ECO hold: %s left alone (%.1f ps), a front-end pin of a partition" $name $slack]
     continue
   }
   set setup_paths [find_timing_paths -path_delay max -corner SS -to $pin]
@@ -519,6 +501,8 @@ if {[llength $endpoints] || [llength $long_pins] || [llength $weak_drivers] || [
     set db_pin [sta::sta_to_db_pin $pin]
     lappend touched [$db_pin getNet]
     lassign [[$db_pin getInst] getLocation] x y
+    # A partition's pin takes its cell on the rows beside it: twelve rows lie between the front-end pins and the die
+    # edge, and the spine faces the other pins.
     if {[[[$db_pin getInst] getMaster] isBlock]} {
       lassign [$db_pin getAvgXY] found x y
     }

@@ -3,7 +3,7 @@ source flow/checks.tcl
 set build $::env(LEVEL_DIR)
 read_db $build/cts.odb
 file mkdir $build/reports
-set ::clock_tree_built 1
+set ::clock_tree_built 0
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 
@@ -22,6 +22,7 @@ global_route -congestion_report_file $build/reports/congestion.rpt -allow_conges
 # grid, 24 scan-enable pins in the record FIFO reached 335 ps against 320 ps. Repair keeps a 10% margin. The top
 # keeps 20% (SLEW_MARGIN): its longer nets came out up to 8% over after detailed routing with 10% on top route 3.
 estimate_parasitics -global_routing
+read_port_budgets $::env(SDC)
 repair_design -slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 10}]
 global_route -start_incremental
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)

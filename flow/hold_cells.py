@@ -67,8 +67,6 @@ sdc = os.environ.get("SDC", f"constraints/{design}/flow.sdc")
 top_layer = os.environ.get("TOP_LAYER", LEVELS[design]["top_layer"])
 reports = f"{build}/reports"
 os.makedirs(reports, exist_ok=True)
-if stage in TREE_STAGES:
-    session.run("set ::clock_tree_built 1")
 session.run(f"read_constraints {sdc}")
 if stage in TREE_STAGES:
     session.run("set_propagated_clock [all_clocks]")
@@ -83,6 +81,8 @@ else:
         session.run("set_wire_rc -clock -layer M5")
     session.run("estimate_parasitics -placement")
     parasitics = "placement estimates"
+if stage in TREE_STAGES:
+    session.run(f"read_port_budgets {sdc}")
 clocks = "propagated clocks" if stage in TREE_STAGES else "ideal clocks"
 
 

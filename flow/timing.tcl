@@ -6,9 +6,6 @@ set stage $::env(STAGE)
 set mode $::env(MODE)
 read_db $build/$stage.odb
 set routed [expr {$stage in {cts grt final}}]
-if {$routed} {
-  set ::clock_tree_built 1
-}
 read_constraints $::env(SDC)
 if {$routed} {
   set_propagated_clock [all_clocks]
@@ -43,6 +40,9 @@ if {$stage eq "final"} {
     set_wire_rc -clock -layer M5
   }
   estimate_parasitics -placement
+}
+if {$routed} {
+  read_port_budgets $::env(SDC)
 }
 
 # SIZE

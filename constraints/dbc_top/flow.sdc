@@ -47,8 +47,8 @@ set_input_delay -clock axi_clk_out -min 60 $axi_inputs
 # HOLD MARGIN
 # Hold on the top's own paths lost up to 12 ps between global route and sign-off on the first routed top (a scan
 # input, u_trace_merge/g_lane[1].u_lane/g_stage[2].main_q_reg[102]/SI, at -1.8 ps in func at FF after repair to 10 ps).
-# The ECO has since repaired every cell input under its margin on routed parasitics, and the trunk balance there
-# mends the partitions' front-end pins, which no cell can reach. With 15 ps here and 10 ps of repair margin, release
+# The ECO has since repaired every cell input under its margin on routed parasitics, the partitions' front-end pins
+# among them, whose cells stand on the rows along the die edge. With 15 ps here and 10 ps of repair margin, release
 # 1.0 carried hold cells on 2,702 front-end pins and on 40% of the scan connections within one clock leaf, so the
 # flow now keeps 2 ps more hold uncertainty than sign-off's 8 ps and repairs to 5 ps above it.
 set_clock_uncertainty -hold 10 [all_clocks]
