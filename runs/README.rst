@@ -31,6 +31,7 @@ top, release 1.0         routed, GDS   +37.6 / +37.6 ps     0            +12.1 p
 partition leaf order 1   routed, flow  +2.6 ps (flow)       0            +10.0 ps  0 grt     none  57.5%  6,513      ``part_leaf_1.rst``
 partition leaf order 2   routed, GDS   +13.9 / +13.9 ps     0            +2.9 ps   0 grt     0     57.8%  6,544      ``part_leaf_2.rst``
 top leaf order 1         routed, GDS   +26.8 / +26.8 ps     0            -0.2 ps   0 grt     0     74.2%  4,798      ``top_leaf_1.rst``
+top leaf order 2 (ECO)   routed, ECO   +26.8 / +26.8 ps     0            +5.9 ps   0 grt     none  n/a    4,841      ``top_leaf_2.rst``
 ======================== ============= ==================== ============ ========= ========= ===== ====== ========== ======================
 
 The partition budgets that the constraints use are derived in ``budgets.rst``.

@@ -37,7 +37,8 @@ Runs that stopped
      both corners   250.81  250.81   clock network delay (propagated)      5.10   slack (MET)
      FF alone       240.1   240.1    clock network delay (propagated)     -5.6    slack (VIOLATED)
 
-  The ECO stage now keeps 15 ps more on paths from input ports and puts delay cells on the partition pins that face
+  A later look found the cause elsewhere: the reference register is chosen as the constraints are read, and the
+  flow read them before the wires had parasitics (``top_leaf_2.rst``). The ECO stage now keeps 15 ps more on paths from input ports and puts delay cells on the partition pins that face
   the spine. A second ECO run still left u_part4/scan_in[0] at -0.6 ps: the front-end inputs alone filled the
   search's thousand paths, so the input search now leaves them out (they face the die edge and take no cell). The
   third ECO run placed 85 delay cells, and the flow's own reports then read hold of +7.1 ps (func), +5.3 ps (shift)
