@@ -524,10 +524,12 @@ if {[llength $endpoints] || [llength $long_pins] || [llength $weak_drivers] || [
   global_route -end_incremental
 
   # DETAILED ROUTE
-  # On this routed block the router can stop with DRT-1231 on a pin of a net that the ECO never touched, and it can
-  # end with violations that its own iterations do not clear (18 shorts on two rerouted scan-enable nets of the
-  # partition in the first release run of 1.1). The wires of each net that the error or the violation report names
-  # are taken up and the route is run again, up to four times.
+  # On this routed block the router can stop with DRT-1231 on a pin of a net that the ECO never touched. The wires of
+  # each net it names are taken up and the route is run again, up to three times. It can also end with violations
+  # that its own iterations do not clear: 18 shorts on the two nets of a driver made stronger, in the first release
+  # run of 1.1, came back at the same places after the nets named in the report had lost their wires. The block is
+  # then routed again whole, global route first, as the route stage routed it clean.
+  set rerouted 0
   for {set attempt 1} {1} {incr attempt} {
     utl::redirectStringBegin
     set failed [catch {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1} message]
@@ -539,55 +541,33 @@ if {[llength $endpoints] || [llength $long_pins] || [llength $weak_drivers] || [
       if {![llength $pins] || $attempt == 4} {
         error "detailed_route: $message"
       }
-      set nets {}
       foreach {line pin} $pins {
         set split [string last / $pin]
         set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-        lappend nets [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+        set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+        puts "ECO route: DRT-1231 on [$net getName], its wires are taken up"
+        destroy_wire $net
       }
-      set cause "DRT-1231"
-    } else {
-      if {![llength $violations]} {
-        error "detailed_route printed no violation count"
-      }
-      if {[lindex $violations end] == 0} {
-        break
-      }
-      if {$attempt == 4} {
-        error "ECO route left [lindex $violations end] violations after $attempt attempts"
-      }
-      set file [open $build/reports/eco_drc.rpt]
-      set report [read $file]
-      close $file
-      set nets {}
-      set clock_nets {}
-      foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-          set net [$block findNet [string map {\\ {}} $name]]
-        }
-        if {$net eq "NULL"} {
-          error "the violation report names net $name, which the database does not have"
-        }
-        # A clock net keeps its wires where a data net beside it can move instead.
-        switch [$net getSigType] {
-          POWER - GROUND {}
-          CLOCK {lappend clock_nets $net}
-          default {lappend nets $net}
-        }
-      }
-      if {![llength $nets]} {
-        set nets $clock_nets
-      }
-      if {![llength $nets]} {
-        error "ECO route left [lindex $violations end] violations on no signal net"
-      }
-      set cause "[lindex $violations end] violations"
+      continue
     }
-    foreach net [lsort -unique $nets] {
-      puts "ECO route: $cause on [$net getName], its wires are taken up"
-      destroy_wire $net
+    if {![llength $violations]} {
+      error "detailed_route printed no violation count"
     }
+    if {[lindex $violations end] == 0} {
+      break
+    }
+    if {$rerouted || $attempt == 4} {
+      error "ECO route left [lindex $violations end] violations after $attempt attempts"
+    }
+    puts "ECO route: [lindex $violations end] violations after attempt $attempt, the block is routed again whole"
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} {
+        destroy_wire $net
+      }
+    }
+    set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
+    global_route -congestion_report_file $build/reports/congestion_eco.rpt -allow_congestion -verbose
+    set rerouted 1
   }
   puts "ECO route: [lindex $violations end] violations after attempt $attempt"
 }
