@@ -294,13 +294,60 @@ foreach {pin slack} $candidates {
 # input to a chain head 464 um away behind one repeater (695 ps), and a partition output 245 um from its load with
 # none (383 ps). Each cell input over the limit less ECO_SLEW_MARGIN percent at SS, on routed parasitics, gets
 # repeaters on the line from its driver, one every 150 um, and a net shorter than 60 um gets a stronger driver.
+# Drivers are first made faster by threshold voltage alone, and only the pins still over the limit go on.
 set slew_limit 320.0    ;# the constraints' max_transition
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
-set_max_transition [expr {$slew_limit * (1.0 - $slew_margin / 100.0)}] [current_design]
-utl::redirectStringBegin
-report_check_types -max_slew -violators
-set report [utl::redirectStringEnd]
-set_max_transition $slew_limit [current_design]
+proc slew_report {} {
+  set_max_transition [expr {$::slew_limit * (1.0 - $::slew_margin / 100.0)}] [current_design]
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators
+  set report [utl::redirectStringEnd]
+  set_max_transition $::slew_limit [current_design]
+  return $report
+}
+set report [slew_report]
+
+# The driver of a cell input over the limit first takes the SLVT cell of its own size, which keeps its footprint and
+# its wires. A larger cell in its place can leave the router stuck: BUFx8 for a BUFx6f scan-enable buffer in
+# u_read_delay left 18 shorts on its two nets in the first release run of 1.1, and neither the router's iterations
+# nor a whole new route of the partition cleared them.
+set faster_drivers 0
+foreach {line name limit slew} [regexp -all -inline -line {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $report] {
+  set split [string last / $name]
+  if {$split < 0} {
+    continue
+  }
+  set inst [$block findInst [string map {/ \\/ [ \\[ ] \\]} [string range $name 0 [expr {$split - 1}]]]]
+  if {$inst eq "NULL"} {
+    error "ECO slew: no instance for $name"
+  }
+  set term [$inst findITerm [string range $name [expr {$split + 1}] end]]
+  if {[$term isOutputSignal] || [$term getNet] eq "NULL"} {
+    continue
+  }
+  set driver [[$term getNet] getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+    continue
+  }
+  set master [[[$driver getInst] getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem flavour]} {
+    continue
+  }
+  set faster [[ord::get_db] findMaster ${stem}SL]
+  if {$faster eq "NULL"} {
+    continue
+  }
+  puts [format "ECO slew: %s at %.1f ps, driver %s from %s to %s" $name $slew [[$driver getInst] getName] $master \
+    [$faster getName]]
+  set held [[$driver getInst] isDoNotTouch]
+  [$driver getInst] setDoNotTouch 0
+  [$driver getInst] swapMaster $faster
+  [$driver getInst] setDoNotTouch $held
+  incr faster_drivers
+}
+if {$faster_drivers} {
+  set report [slew_report]
+}
 
 proc pin_point {term} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
