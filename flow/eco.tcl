@@ -293,8 +293,9 @@ foreach {pin slack} $candidates {
 # Repair at global route keeps a slew margin, yet detailed routing took two nets of top route 4 far past it: a scan
 # input to a chain head 464 um away behind one repeater (695 ps), and a partition output 245 um from its load with
 # none (383 ps). Each cell input over the limit less ECO_SLEW_MARGIN percent at SS, on routed parasitics, gets
-# repeaters on the line from its driver, one every 150 um, and a net shorter than 60 um gets a stronger driver.
-# Drivers are first made faster by threshold voltage alone, and only the pins still over the limit go on.
+# repeaters on the line from its driver, one every 150 um and at least one, and a driver's own output over the limit
+# gets a stronger cell. Drivers are first made faster by threshold voltage alone, and only the pins still over the
+# limit go on.
 set slew_limit 320.0    ;# the constraints' max_transition
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
 proc slew_report {} {
@@ -310,7 +311,8 @@ set report [slew_report]
 # The driver of a cell input over the limit first takes the SLVT cell of its own size, which keeps its footprint and
 # its wires. A larger cell in its place can leave the router stuck: BUFx8 for a BUFx6f scan-enable buffer in
 # u_read_delay left 18 shorts on its two nets in the first release run of 1.1, and neither the router's iterations
-# nor a whole new route of the partition cleared them.
+# nor a whole new route of the partition cleared them. Its SLVT twin took the pin from 359.6 to 339.8 ps, so a pin
+# still over the limit on a short net takes a repeater too.
 set faster_drivers 0
 foreach {line name limit slew} [regexp -all -inline -line {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $report] {
   set split [string last / $name]
@@ -425,7 +427,7 @@ foreach {line name limit slew} [regexp -all -inline -line {^(\S+)\s+([0-9.]+)\s+
   lassign [pin_point $driver] x0 y0
   lassign [pin_point $term] x1 y1
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  if {![$term isOutputSignal] && $length >= 60.0} {
+  if {![$term isOutputSignal]} {
     if {[lsearch -exact $long_pins $term] < 0} {
       puts [format "ECO slew: %s at %.1f ps, %.0f um from its driver" $name $slew $length]
       lappend long_pins $term
