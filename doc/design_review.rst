@@ -358,6 +358,24 @@ registers, register-file derates from the kit, spare cells) was read once agains
      - The share and the top's 40 ps window are release bars. The partition's tree ends with a second leaf balance on
        the legal placement, which carries what a clock gate or an RVT buffer cannot take to the cells below it.
      - ``make flat-timing``
+   * - V6
+     - high
+     - The port budgets count from the register nearest the clock's mean arrival, which the constraints choose as they
+       are read. Every stage after the tree read them before its wires had parasitics and chose a register up to
+       10 ps off the mean at FF, so the flow's hold on input paths read better than sign-off's. Three front-end
+       inputs of the first 1.1 trial top missed hold by 0.16 ps, and the ECO, which left front-end pins alone, could
+       not reach them.
+     - Each stage after the tree reads its constraints again once its wires have parasitics. The ECO puts delay cells
+       on the front-end pins too, on the twelve rows between them and the die edge.
+     - top sign-off (hold at FF in shift and capture, ``runs/top_leaf_2.rst``), ``make flat-timing`` (capture at FF)
+   * - V7
+     - high
+     - The partition's ECO stage of the first 1.1 release attempt ended with routing violations (18, then 67) that the
+       router's iterations, a rip-up of the named nets and a whole new route did not clear. The route stage before it
+       was clean. The cause is open.
+     - Open. Drivers now take a faster threshold voltage before a larger cell, and pins still over the slew limit take
+       repeaters, but the case was not cleared.
+     - ``runs/release_1_1_attempt_1.rst``
 
 The misses of top route 4 that were faults of the implementation, not of the design (six pins over the slew limit
 on two long nets, and the top registers' 41.7 ps from the partitions' mean at FF in flat timing), were repaired in

@@ -15,8 +15,9 @@ are marked as estimates.
 
 Release 1.1 changes the chains' order, adds spare cells and carries the register files to each corner by the kit's
 own ratios. The sections on these give the figures of its trial runs (``runs/part_leaf_2.rst``,
-``runs/top_leaf_1.rst``). Release 1.1 is not yet signed off: its top missed hold by 0.16 ps on three front-end pins
-in the trial run.
+``runs/top_leaf_1.rst``, ``runs/top_leaf_2.rst``). Release 1.1 is not yet signed off. Its top passes hold at FF in
+every mode once the port budgets are read on parasitics, but the first release attempt stopped at the partition's
+ECO stage on routing violations (``runs/release_1_1_attempt_1.rst``).
 
 Outline and placement
 ---------------------

@@ -509,6 +509,14 @@ counter's gate, registers and the cells that feed their data pins alone to withi
 placement gave them, before legalization, so the tree reaches them from the gate's own leaf. A move of a leaf here
 would leave the chains' leaf order stale, which the chain check on the final databases would show.
 
+Slew misses on the routed parasitics are mended in the same stage. The driver of a cell input over the limit first
+takes the SLVT cell of its own size, which keeps its footprint and wires. A pin still over the limit takes repeaters
+on the line from its driver, at least one and one every 150 um, and only a driver's own output pin takes a larger
+cell. A larger driver in place of a BUFx6f left 18 routing violations on the partition of the first 1.1 release
+attempt. If the router's iterations leave violations, the block is routed again whole, from a new global route.
+That did not clear the case of the first 1.1 release attempt either, and its cause is open
+(*Release run 1.1, first attempt*).
+
 Budgets
 -------
 

@@ -1,0 +1,73 @@
+Release run 1.1, first attempt: stopped at the partition's ECO
+==============================================================
+
+``make signoff`` ran on a fresh clone of commit 2d96ab7 with ``build/`` a link to an empty folder, at the default
+``THREADS=8``, from 10:53:12 UTC. It stopped at the partition's ECO stage at 11:44:06 and never reached the top.
+The same build was then taken on three times, each time on a later commit that changed ``flow/eco.tcl`` alone, so
+that make redid the ECO stage and kept every earlier stage by its content stamps. Each of those stopped in the same
+stage. No release figure comes from this run.
+
+============= =========== ================================================================= ===================
+Start (UTC)   Commit      What the ECO did                                                  End
+============= =========== ================================================================= ===================
+10:53:12      2d96ab7     one slew pin at 359.6 ps: its driver, BUFx6f, made a BUFx8         18 violations
+11:51:26      a22ea3c     as before, then the nets that the violation report names ripped   stopped by hand
+                          up and routed again
+12:20:19      ddfbeca     as before, then the whole block routed again, global route first   18 violations
+13:06:58      eb3f5af     the driver's SLVT twin first (339.8 ps), then BUFx8 as before      stopped by hand
+13:18:30      003603f     the SLVT twin, then a repeater on each of the 28 pins still over   67 violations
+                          the limit, then the whole block routed again
+============= =========== ================================================================= ===================
+
+Every attempt started its detailed route the same way. The first pass stopped on a pin of a net that the ECO had
+not touched::
+
+   [ERROR DRT-1231] Pin u_record_fifo\/g_prefetch\[0\].data_reg\[22\]/SE does not have access point
+   ECO route: DRT-1231 on net4615, its wires are taken up
+
+and the second pass ended with violations that none of the router's 64 iterations changed. With the BUFx8 they were
+14 shorts, 3 end-of-line and 1 spacing violation, all on the two nets of that driver (net4440 and net4432) against
+their neighbours::
+
+   srcs: net:_00319_ net:net4440
+   bbox = (27.8460, 40.6080) - (27.9420, 40.6320) on Layer M4
+
+Ripping up every net that the report names gave the same 18 at the same places. So did routing the whole partition
+again from a new global route, which takes 16 minutes and routed the same placement clean in the route stage
+before the ECO. The route stage itself had ended with no violation, and the partition's trial builds had routed
+their ECOs clean in the first pass (``part_leaf_2.rst``).
+
+Cause
+-----
+
+Not found. What the attempts show:
+
+- The violations survive a complete new route, so they do not come from the wires that the ECO keeps. They come
+  with the placement and cells as the ECO leaves them, or with the state of the ECO's session.
+- The ECO session differs from the route stage's: it extracts the routed wires, keeps each net's wires aside and
+  puts them back, and times both corners before it edits anything. The DRT-1231 on a net that nothing touched points
+  there rather than at the edit.
+- A plain session on the same routed partition, with the BUFx8 edit alone and no extraction, was started to tell the
+  two apart. Its result is in the run table once known, and is not part of this record.
+
+The ECO changes that these attempts made stand in the flow: drivers are first made faster by threshold voltage,
+which keeps footprint and wires, a cell input still over the limit takes a repeater, and a route left with
+violations is routed again whole. The last of these did not clear this case.
+
+Earlier stages of this build
+----------------------------
+
+The partition's stages up to the route were built once, at 10:53 to 11:30, with the port budgets read on parasitics
+(commit e7c5e14). Global route and the route were clean::
+
+   route of build/dbc_part      [INFO DRT-0199]   Number of violations = 0.
+
+Its ECO found no hold endpoint under the 5 ps margin, where the trial partition's had found some, and one slew
+violation at SS on the routed parasitics.
+
+Open
+----
+
+- The partition's ECO stage, and with it ``make signoff``, stops on this build. Release 1.1 has no release run.
+- The partition is not routed whole, so the top of release 1.1 has been built only on the trial partition
+  (``top_leaf_2.rst``).

@@ -18,18 +18,27 @@ trace output stage at the east edge, and the counters (grey), AXI, TAP and reset
 | Release | Commit | State | Figures |
 |---|---|---|---|
 | 1.0 | 2cd1b7c | both levels signed off: one `make signoff` from a clean checkout of d05beda gave SIGNOFF PASS on the partition (29 checks) and the top (31 checks), and every own check passed | `runs/release_1_0.rst` |
-| 1.1 | not yet named | chains stitched again by clock leaf after the tree, hold margins brought down to what the later stages can mend, a lockup latch behind the clock generators, counters drawn to their clock gates, register-file derates from the kit, spare cells at both levels | trial runs `runs/part_leaf_2.rst` and `runs/top_leaf_1.rst`, built with the flow of this commit except where their records say |
+| 1.1 | not yet named | chains stitched again by clock leaf after the tree, hold margins brought down to what the later stages can mend, port budgets chosen on parasitics as sign-off chooses them, a lockup latch behind the clock generators, counters drawn to their clock gates, register-file derates from the kit, spare cells at both levels | trial runs `runs/part_leaf_2.rst`, `runs/top_leaf_1.rst` and `runs/top_leaf_2.rst`, built with earlier flows as their records say; release attempt `runs/release_1_1_attempt_1.rst` |
 
 Release 1.1 is named by the commit whose README says so, once one `make signoff` from a clean checkout of it gives
-SIGNOFF PASS at both levels and every own check passes. That run has not been made. The 1.1 figures below come from
-the trial runs, whose flow differs from the committed one where their records say. The partition passes sign-off and meets its hold-cell target. The top meets both hold-cell targets but misses sign-off hold by 0.16 ps on three front-end pins, and flat timing fails capture at FF there by 1.5 ps; its margin on the front-end inputs is the next work (`runs/top_leaf_1.rst`).
-`signoff/pending` lists the seven surviving mutants with their reasons, under a key of the project's own, and the top's hold miss and the flat capture miss of the 1.1 trial builds. The
+SIGNOFF PASS at both levels and every own check passes. That run has not been made. Its first attempt stopped at the
+partition's ECO stage on 18 routing violations that a whole new route of the partition did not clear, and the cause
+is not found (`runs/release_1_1_attempt_1.rst`). `make signoff` of this commit therefore stops there too.
+
+The 1.1 figures below come from the trial runs. The partition passes sign-off and meets its hold-cell target. The top
+of the first trial missed sign-off hold by 0.16 ps on three front-end pins, because every stage after the tree chose
+the register that the port budgets count from before its wires had parasitics. With the budgets read again on the
+parasitics, the same routed top went through the ECO again, which put 650 delay cells on the front-end pins, and it
+then passed hold at FF in every mode (+5.9 ps) and flat capture timing at FF (+3.6 ps) (`runs/top_leaf_2.rst`). Only
+the slack, clocks and electrical groups and one flat session were run on that database.
+`signoff/pending` lists the seven surviving mutants with their reasons, under a key of the project's own. The
 register files' timing and power rest on their single typical model and are estimates.
 
 ## Targets and measured results
 
 The 1.0 figures come from the release run (`runs/release_1_0.rst`). The 1.1 figures come from the sign-off of the
-trial runs (`runs/part_leaf_2.rst`, `runs/top_leaf_1.rst`) and from the own checks run on them, which are named in
+trial runs (`runs/part_leaf_2.rst`, `runs/top_leaf_1.rst`, with the top's hold, hold cells and flat capture figures
+from `runs/top_leaf_2.rst` where marked) and from the own checks run on them, which are named in
 those records.
 
 | Target (specification) | Limit | Release 1.0 | 1.1 trial runs | Check |
@@ -38,9 +47,9 @@ those records.
 | Partition setup and hold, every mode and corner | >= 0 | setup +4.3 ps (SS), hold +3.7 ps (FF) | setup +13.9 ps, hold +2.9 ps | partition sign-off |
 | Partition clock latency, register skew, port skew | 290 ps budget, 50 ps share | 239.5, 41.4, 18.3 ps | 237.3, 28.6, 19.2 ps | partition sign-off |
 | Partition hold cells (placed instances, cell area) | at most 1,440 | 5,771 (42,942, 6,939 um2) | 1,283 (39,114, 6,544 um2) | `make hold-report` |
-| Routed top: every `signoff run` check | SIGNOFF PASS | SIGNOFF PASS, 31 checks | **SIGNOFF FAIL**, 29 checks pass; slack fails hold in shift and capture at FF by 0.16 ps on three front-end pins of u_part2 | `signoff run signoff/dbc_top.toml` |
-| Top setup and hold, every mode and corner | >= 0 | setup +37.6 ps (SS), hold +12.1 ps (FF) | setup +26.8 ps (SS), hold **-0.16 ps** (FF, shift and capture) | top sign-off |
-| Top hold cells on SI pins, all top hold cells (placed instances, cell area) | at most 900, at most 3,900 | 3,605, 7,878 (35,660, 5,241 um2) | 48, 1,932 (30,171, 4,798 um2) | `make hold-report` |
+| Routed top: every `signoff run` check | SIGNOFF PASS | SIGNOFF PASS, 31 checks | first trial **SIGNOFF FAIL**, 29 checks pass, slack failing hold in shift and capture at FF by 0.16 ps on three front-end pins of u_part2; after its ECO again, slack, clocks and electrical pass (`top_leaf_2`), the other groups not run | `signoff run signoff/dbc_top.toml` |
+| Top setup and hold, every mode and corner | >= 0 | setup +37.6 ps (SS), hold +12.1 ps (FF) | setup +26.8 ps (SS); hold -0.16 ps in the first trial, +5.9 ps (FF, shift and capture) after its ECO again (`top_leaf_2`) | top sign-off |
+| Top hold cells on SI pins, all top hold cells (placed instances, cell area) | at most 900, at most 3,900 | 3,605, 7,878 (35,660, 5,241 um2) | 48, 2,512 (30,751, 4,841 um2) after the ECO again (`top_leaf_2`); 48, 1,932 in the first trial | `make hold-report` |
 | Slew at every pin | <= 320 ps | both levels pass | both levels pass | sign-off of both levels |
 | Clock pin slew at TT | <= 60 ps | partition 30.7 ps, top 33.6 ps | partition 31.1 ps, top 15.3 ps | sign-off of both levels |
 | DRC, router violations, LVS | 0, 0, clean | 0, 0, clean at both levels | 0, 0, clean at both levels | sign-off of both levels |
@@ -48,7 +57,7 @@ those records.
 | Power (sign-off workload, TT) | 30 mW a partition planned | 42.3 mW a partition, 351.0 mW in all | 42.2 mW a partition, 349.4 mW in all | sign-off of both levels |
 | clk insertion, top port to register, flat | <= 595 ps at SS | 474.2 ps at SS, 326.1 ps at FF | 470.0 ps at SS, 319.5 ps at FF | `make flat-timing` |
 | clk skew through the hierarchy, flat | <= 100 ps; partition registers 50 ps; top registers within 40 ps | 52.4 ps at SS, 49.5 ps at FF; partition registers 49.1 and 45.5 ps; top registers within 29.2 and 27.1 ps | 46.7 ps at SS, 46.0 ps at FF; partition registers 34.0 and 34.5 ps; top registers within 24.5 and 28.3 ps | `make flat-timing` |
-| Flat setup and hold, four modes, SS and FF | >= 0 | every mode passes at both corners: func and mbist setup +4.3 ps (SS), worst hold +9.9 ps (capture, FF) | seven of eight sessions pass (func setup +13.9 ps at SS); capture at FF **fails**, hold -1.5 ps on u_part2's front-end inputs | `make flat-timing` |
+| Flat setup and hold, four modes, SS and FF | >= 0 | every mode passes at both corners: func and mbist setup +4.3 ps (SS), worst hold +9.9 ps (capture, FF) | first trial: seven of eight sessions pass (func setup +13.9 ps at SS), capture at FF fails at -1.5 ps on u_part2's front-end inputs; after the ECO again, capture at FF passes at +3.6 ps (`top_leaf_2`, the other sessions not run) | `make flat-timing` |
 | Throughput, partition | >= 500 bursts per 1000 cycles | 500 | 500 | partition sign-off (`bench`) |
 | Throughput, trace port | >= 4000 records per 1000 cycles | 4000 | 4000 | top sign-off (`bench`) |
 | Record latency, last beat to trace port | <= 12 cycles | 10 | 10 | top sign-off (`bench`) |
