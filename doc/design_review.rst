@@ -372,7 +372,8 @@ registers, register-file derates from the kit, spare cells) was read once agains
      - high
      - The partition's ECO stage of the first 1.1 release attempt ended with routing violations (18, then 67) that the
        router's iterations, a rip-up of the named nets and a whole new route did not clear. The route stage before it
-       was clean. The cause is open.
+       was clean, and routing two of its nets again with no edit fails the same way (DRT-1231 on a scan-enable pin,
+       then violations). The cause is open.
      - Open. Drivers now take a faster threshold voltage before a larger cell, and pins still over the slew limit take
        repeaters, but the case was not cleared.
      - ``runs/release_1_1_attempt_1.rst``

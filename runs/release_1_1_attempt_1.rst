@@ -40,15 +40,23 @@ their ECOs clean in the first pass (``part_leaf_2.rst``).
 Cause
 -----
 
-Not found. What the attempts show:
+Not found, but narrowed to the router. What the attempts show:
 
-- The violations survive a complete new route, so they do not come from the wires that the ECO keeps. They come
-  with the placement and cells as the ECO leaves them, or with the state of the ECO's session.
-- The ECO session differs from the route stage's: it extracts the routed wires, keeps each net's wires aside and
-  puts them back, and times both corners before it edits anything. The DRT-1231 on a net that nothing touched points
-  there rather than at the edit.
-- A plain session on the same routed partition, with the BUFx8 edit alone and no extraction, was started to tell the
-  two apart. Its result is in the run table once known, and is not part of this record.
+- The violations survive a complete new route in the ECO session, so they do not come from the wires that the ECO
+  keeps.
+- Two plain sessions on the routed partition of this build, with no extraction and nothing else loaded but both
+  corners' Liberty, took up the wires of net4440 and net4432 and routed them again incrementally. With the BUFx8
+  edit, the router stopped on the same DRT-1231 pin after reaching 18 violations. With no edit at all it stopped on
+  the same pin after reaching 27::
+
+     Completing 60% with 27 violations.
+     [ERROR DRT-1231] Pin u_record_fifo\/g_prefetch\[0\].data_reg\[22\]/SE does not have access point
+
+  So neither the edit nor the ECO session's state is the cause. Any detailed route on this routed partition after
+  its route stage, incremental or whole, fails in this way, although the route stage routed the same placement
+  clean. A third plain session that ran ``pin_access`` again before the route, with no edit, ended the same way
+  (27 violations, the same DRT-1231). How the router finds that pin's access in a session after the route stage is
+  the next thing to look at.
 
 The ECO changes that these attempts made stand in the flow: drivers are first made faster by threshold voltage,
 which keeps footprint and wires, a cell input still over the limit takes a repeater, and a route left with

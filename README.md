@@ -22,8 +22,9 @@ trace output stage at the east edge, and the counters (grey), AXI, TAP and reset
 
 Release 1.1 is named by the commit whose README says so, once one `make signoff` from a clean checkout of it gives
 SIGNOFF PASS at both levels and every own check passes. That run has not been made. Its first attempt stopped at the
-partition's ECO stage on 18 routing violations that a whole new route of the partition did not clear, and the cause
-is not found (`runs/release_1_1_attempt_1.rst`). `make signoff` of this commit therefore stops there too.
+partition's ECO stage on 18 routing violations that a whole new route of the partition did not clear. Routing two
+nets of that partition again with no edit at all fails the same way, so the router's pin access in a session after
+the route stage is suspected, and the cause is not yet found (`runs/release_1_1_attempt_1.rst`). `make signoff` of this commit therefore stops there too.
 
 The 1.1 figures below come from the trial runs. The partition passes sign-off and meets its hold-cell target. The top
 of the first trial missed sign-off hold by 0.16 ps on three front-end pins, because every stage after the tree chose
