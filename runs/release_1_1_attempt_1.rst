@@ -55,8 +55,11 @@ Not found, but narrowed to the router. What the attempts show:
   So neither the edit nor the ECO session's state is the cause. Any detailed route on this routed partition after
   its route stage, incremental or whole, fails in this way, although the route stage routed the same placement
   clean. A third plain session that ran ``pin_access`` again before the route, with no edit, ended the same way
-  (27 violations, the same DRT-1231). How the router finds that pin's access in a session after the route stage is
-  the next thing to look at.
+  (27 violations, the same DRT-1231).
+- The same no-edit reroute of the same two nets (place4432's input and output) on the trial partition of
+  ``part_leaf_2.rst`` met no DRT-1231 and converged to 0 violations (62, 16, 3, 0 in its last iterations). So the
+  fault belongs to this build's routed partition, where the pin u_record_fifo/g_prefetch[0].data_reg[22]/SE has no
+  access point in any session after the route stage. Why that pin lost its access is the next thing to look at.
 
 The ECO changes that these attempts made stand in the flow: drivers are first made faster by threshold voltage,
 which keeps footprint and wires, a cell input still over the limit takes a repeater, and a route left with
