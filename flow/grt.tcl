@@ -23,7 +23,8 @@ global_route -congestion_report_file $build/reports/congestion.rpt -allow_conges
 # keeps 20% (SLEW_MARGIN): its longer nets came out up to 8% over after detailed routing with 10% on top route 3.
 estimate_parasitics -global_routing
 read_port_budgets $::env(SDC)
-repair_design -slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 10}]
+set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 10}]
+repair_design -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
@@ -123,6 +124,14 @@ if {![info exists ::env(HOLD_DELAY_CELLS)] || $::env(HOLD_DELAY_CELLS)} {
   }
   puts "hold endpoints: [dict size $watched] under their margin, $hold_cells delay cells"
 }
+
+# SLEW AFTER TIMING REPAIR
+# Setup repair removes buffers with no slew check. In the first release run of 1.1 it merged a branch of the
+# scan-enable tree into place4432, which went from 51 to 83 loads and 339 ps on the global routes (359.6 ps routed,
+# against 320), and the partition ECO then had to rebuild the net. Slews are repaired once more, ahead of the last
+# legalization.
+estimate_parasitics -global_routing
+repair_design -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 global_route -end_incremental -congestion_report_file $build/reports/congestion_final.rpt
