@@ -65,6 +65,31 @@ The ECO changes that these attempts made stand in the flow: drivers are first ma
 which keeps footprint and wires, a cell input still over the limit takes a repeater, and a route left with
 violations is routed again whole. The last of these did not clear this case.
 
+Why the ECO had a net to rebuild
+--------------------------------
+
+The one slew pin came from global route, not from detailed routing. Sessions on this build's databases
+(``flow/corners.tcl``, the partition's flow constraints, both corners loaded) read place4432's net:
+
+============================================== ======= ================
+Database and parasitics                         Loads   Worst SE slew
+============================================== ======= ================
+tree stage (``cts.odb``)                        51      not timed
+global route stage (``grt.odb``), global routes 83      338.8 ps
+route stage (``route.odb``), extracted          83      359.6 ps
+============================================== ======= ================
+
+``repair_design`` at global route reported two slew violations and mended them; the setup repair after it then
+removed seven buffers::
+
+   [INFO RSZ-0034] Found 2 slew violations.
+   [INFO RSZ-0059] Removed 7 buffers.
+
+One of them was place4428, a BUFx3 in the scan-enable tree that place4432 drove (read in both databases: the only
+load of the net that is gone, and 33 new loads in its place). place4432 took those 33 loads and crossed the 320 ps
+limit on the global routes already. Nothing after it repaired slews, so the net left global route over
+the limit. Commit 7b44685 repairs slews once more at the end of global route, after the setup and hold repair.
+
 Earlier stages of this build
 ----------------------------
 
