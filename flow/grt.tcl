@@ -33,6 +33,13 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30
 
+# SLEW AFTER TIMING REPAIR
+# Setup repair removes buffers with no slew check. In the first release run of 1.1 it merged a branch of the
+# scan-enable tree into place4432, which went from 51 to 83 loads and 339 ps on the global routes (359.6 ps routed,
+# against 320), and the partition ECO then had to rebuild the net. Slews are repaired once more here, on the
+# parasitics that timing repair left: a new estimate after the delay cells below stops with EST-0104.
+repair_design -slew_margin $slew_margin
+
 # HOLD ENDPOINTS LEFT BY REPAIR
 # Hold repair leaves a few endpoints in every round (RSZ-0064): on partition route 2, scan_in[1] to
 # u_read_delay/g_slot[41].payload_reg[18]/SI stayed at -9.5 ps here and missed by 11.7 ps at sign-off. Each cell
@@ -125,13 +132,6 @@ if {![info exists ::env(HOLD_DELAY_CELLS)] || $::env(HOLD_DELAY_CELLS)} {
   puts "hold endpoints: [dict size $watched] under their margin, $hold_cells delay cells"
 }
 
-# SLEW AFTER TIMING REPAIR
-# Setup repair removes buffers with no slew check. In the first release run of 1.1 it merged a branch of the
-# scan-enable tree into place4432, which went from 51 to 83 loads and 339 ps on the global routes (359.6 ps routed,
-# against 320), and the partition ECO then had to rebuild the net. Slews are repaired once more, ahead of the last
-# legalization.
-estimate_parasitics -global_routing
-repair_design -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 global_route -end_incremental -congestion_report_file $build/reports/congestion_final.rpt
