@@ -116,7 +116,7 @@ $(eval $(call stage_rule,$(PART),stitch,$(PART)/tree.odb,flow/scan_stitch.py,$(P
 $(eval $(call stage_rule,$(PART),cts,$(PART)/stitch.odb,flow/cts_repair.tcl,$(PART_RUN) REPAIR_DESIGN=1 HOLD_DELAY_CELLS=1 HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=30,$(OPENROAD),flow/corners.tcl $(PART_SDC)))
 $(eval $(call stage_rule,$(PART),grt,$(PART)/cts.odb,flow/grt.tcl,$(PART_RUN) HOLD_MARGIN=10,$(OPENROAD),flow/corners.tcl $(PART_SDC)))
 $(eval $(call stage_rule,$(PART),route,$(PART)/grt.odb,flow/route.tcl,$(PART_RUN),$(OPENROAD),flow/corners.tcl))
-$(eval $(call stage_rule,$(PART),eco,$(PART)/route.odb,flow/eco.tcl,$(PART_RUN),$(OPENROAD),flow/corners.tcl flow/extract.tcl $(PART_SDC)))
+$(eval $(call stage_rule,$(PART),eco,$(PART)/route.odb,flow/eco.tcl,$(PART_RUN) THREADS=$(THREADS),$(OPENROAD),flow/eco_route.tcl flow/corners.tcl flow/extract.tcl $(PART_SDC)))
 $(eval $(call stage_rule,$(PART),final,$(PART)/eco.odb,flow/fill.tcl,$(PART_RUN),$(OPENROAD),flow/corners.tcl))
 $(eval $(call timing_rule,$(PART),$(PART_RUN),$(PART_SDC)))
 
@@ -184,7 +184,7 @@ $(eval $(call stage_rule,$(TOP),cts,$(TOP)/stitch.odb,flow/cts_repair.tcl,$(TOP_
 $(eval $(call stage_rule,$(TOP),grt,$(TOP)/cts.odb,flow/grt.tcl,$(TOP_RUN) HOLD_DELAY_CELLS=0 SLEW_MARGIN=20 HOLD_MARGIN=5,$(OPENROAD),flow/corners.tcl $(TOP_FLOW_SDC) $(TOP_REPAIR_VIEWS)))
 $(eval $(call stage_rule,$(TOP),route,$(TOP)/grt.odb,flow/route.tcl,$(TOP_RUN),$(OPENROAD),flow/corners.tcl $(TOP_REPAIR_VIEWS)))
 # The top's ECO also repairs, on routed parasitics, every slew over 90% of the limit (ECO_SLEW_MARGIN).
-$(eval $(call stage_rule,$(TOP),eco,$(TOP)/route.odb,flow/eco.tcl,$(TOP_RUN) ECO_SLEW_MARGIN=10,$(OPENROAD),flow/corners.tcl flow/extract.tcl flow/top_clock.tcl flow/balance.tcl $(TOP_FLOW_SDC) $(TOP_REPAIR_VIEWS)))
+$(eval $(call stage_rule,$(TOP),eco,$(TOP)/route.odb,flow/eco.tcl,$(TOP_RUN) ECO_SLEW_MARGIN=10 THREADS=$(THREADS),$(OPENROAD),flow/eco_route.tcl flow/corners.tcl flow/extract.tcl flow/top_clock.tcl flow/balance.tcl $(TOP_FLOW_SDC) $(TOP_REPAIR_VIEWS)))
 $(eval $(call stage_rule,$(TOP),final,$(TOP)/eco.odb,flow/fill.tcl,$(TOP_RUN),$(OPENROAD),flow/corners.tcl $(TOP_REPAIR_VIEWS)))
 $(eval $(call timing_rule,$(TOP),$(TOP_RUN),$(TOP_SDC) $(TOP_VIEWS)))
 

@@ -573,66 +573,39 @@ if {[llength $endpoints] || [llength $long_pins] || [llength $weak_drivers] || [
   global_route -end_incremental
 
   # DETAILED ROUTE
-  # On this routed block the router can stop with DRT-1231 on a pin of a net that the ECO never touched. The wires of
-  # each net it names are taken up and the route is run again, up to three times. It can also end with violations
-  # that its own iterations do not clear: 18 shorts on the two nets of a driver made stronger, in the first release
-  # run of 1.1, came back at the same places after the nets named in the report had lost their wires. The block is
-  # then routed again whole, global route first, as the route stage routed it clean.
-  set rerouted 0
+  # A detailed_route that stops on DRT-1231 leaves the router's state in the session half-built: in the first release
+  # run of 1.1 the next route in the same session began with the stopped pass's 18 violations and kept them through
+  # 64 iterations, and so did a whole new route. Each attempt therefore runs in a session of its own on the edited
+  # database (flow/eco_route.tcl), after taking up the wires of every net that the attempts before it named: the
+  # nets of pins left without an access point, and those of any violation left. Routed so, in a fresh session with
+  # the stopped pin's net taken up, that partition converged to no violation.
+  write_db $build/eco_edit.odb
+  set file [open $build/eco_endpoints.txt w]
+  puts $file [join [lmap pin $endpoints {get_full_name $pin}] \n]
+  close $file
+  close [open $build/eco_ripup.txt w]
   for {set attempt 1} {1} {incr attempt} {
-    utl::redirectStringBegin
-    set failed [catch {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1} message]
-    set output [utl::redirectStringEnd]
+    set log $build/eco_route_$attempt.log
+    set ::env(ECO_ATTEMPT) $attempt
+    set failed [catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) -log $log flow/eco_route.tcl \
+      > $build/eco_route_$attempt.out 2>@1} message]
+    set file [open $log]
+    set output [read $file]
+    close $file
     puts -nonewline $output
-    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $output]
-    set violations [regexp -all -inline -line {DRT-0199\]   Number of violations = (\d+)} $output]
-    if {$failed} {
-      if {![llength $pins] || $attempt == 4} {
-        error "detailed_route: $message"
-      }
-      foreach {line pin} $pins {
-        set split [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-        set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-        puts "ECO route: DRT-1231 on [$net getName], its wires are taken up"
-        destroy_wire $net
-      }
-      continue
-    }
-    if {![llength $violations]} {
-      error "detailed_route printed no violation count"
-    }
-    if {[lindex $violations end] == 0} {
+    if {!$failed} {
       break
     }
-    if {$rerouted || $attempt == 4} {
-      error "ECO route left [lindex $violations end] violations after $attempt attempts"
+    if {![regexp -line {^ECO route: attempt \d+ leaves \d+ nets} $output] || $attempt == 4} {
+      error "ECO route: attempt $attempt failed ($message), see $log"
     }
-    puts "ECO route: [lindex $violations end] violations after attempt $attempt, the block is routed again whole"
-    foreach net [$block getNets] {
-      if {![$net isSpecial]} {
-        destroy_wire $net
-      }
-    }
-    set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
-    global_route -congestion_report_file $build/reports/congestion_eco.rpt -allow_congestion -verbose
-    set rerouted 1
   }
-  puts "ECO route: [lindex $violations end] violations after attempt $attempt"
+  puts "ECO route: routed in attempt $attempt"
+  puts "ECO hold: [llength $endpoints] delay cells"
+} else {
+  puts "ECO hold: 0 delay cells"
+  check_stage cells
+  write_db $build/eco.odb
+  report_worst_slack -min
+  report_worst_slack -max
 }
-puts "ECO hold: [llength $endpoints] delay cells"
-check_stage cells
-write_db $build/eco.odb
-
-# ECO TIMING
-# The database is written first because extraction rewrites the wires.
-if {[llength $endpoints] || [llength $long_pins] || [llength $weak_drivers] || [llength $late_groups]} {
-  extract_routed $build/eco.spef {SS FF}
-  report_check_types -max_slew -violators
-  foreach pin $endpoints {
-    set path [lindex [find_timing_paths -path_delay min -corner FF -to $pin] 0]
-    puts [format "ECO hold: %s now %.1f ps at FF" [get_full_name $pin] [get_property $path slack]]
-  }
-}
-report_worst_slack -min
-report_worst_slack -max
