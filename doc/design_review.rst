@@ -370,13 +370,15 @@ registers, register-file derates from the kit, spare cells) was read once agains
      - top sign-off (hold at FF in shift and capture, ``runs/top_leaf_2.rst``), ``make flat-timing`` (capture at FF)
    * - V7
      - high
-     - The partition's ECO stage of the first 1.1 release attempt ended with routing violations (18, then 67) that the
-       router's iterations, a rip-up of the named nets and a whole new route did not clear. The route stage before it
-       was clean, and routing two of its nets again with no edit fails the same way (DRT-1231 on a scan-enable pin,
-       then violations). The cause is open.
-     - Open. Drivers now take a faster threshold voltage before a larger cell, and pins still over the slew limit take
-       repeaters, but the case was not cleared.
-     - ``runs/release_1_1_attempt_1.rst``
+     - The partition's ECO stage of the first 1.1 release attempts ended with routing violations (18, then 67, then 7)
+       that the router's iterations, a rip-up of the named nets and a whole new route did not clear. Each route had
+       first stopped on DRT-1231 at u_record_fifo/g_prefetch[0].data_reg[22]/SE, on a net that the ECO did not touch,
+       and had gone on in the same session, which kept the stopped pass's violations to the end. The ECO had a net to
+       rebuild at all because setup repair at global route removed a scan-enable buffer and left its driver at 339 ps.
+     - Global route repairs slews again after its timing repair. The ECO routes each attempt in a session of its own,
+       after taking up the wires of every net that the attempts before it named; on the first attempt's partition the
+       second attempt routed clean. Why the pin has no access point after the route stage is not known.
+     - ``runs/release_1_1_attempt_1.rst``; the release run of 1.1
 
 The misses of top route 4 that were faults of the implementation, not of the design (six pins over the slew limit
 on two long nets, and the top registers' 41.7 ps from the partitions' mean at FF in flat timing), were repaired in

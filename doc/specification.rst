@@ -512,10 +512,15 @@ would leave the chains' leaf order stale, which the chain check on the final dat
 Slew misses on the routed parasitics are mended in the same stage. The driver of a cell input over the limit first
 takes the SLVT cell of its own size, which keeps its footprint and wires. A pin still over the limit takes repeaters
 on the line from its driver, at least one and one every 150 um, and only a driver's own output pin takes a larger
-cell. A larger driver in place of a BUFx6f left 18 routing violations on the partition of the first 1.1 release
-attempt. If the router's iterations leave violations, the block is routed again whole, from a new global route.
-That did not clear the case of the first 1.1 release attempt either, and its cause is open
-(*Release run 1.1, first attempt*).
+cell. Global route repairs slews a second time after its timing repair, since setup repair removes buffers without
+a slew check: on the first 1.1 release attempt it hung 33 scan-enable loads on one BUFx6f.
+
+The ECO's detailed route runs in sessions of its own (flow/eco_route.tcl), each on the edited database, up to four
+attempts. On both partition builds of the 1.1 release attempts, the router stopped in every session after the route
+stage with DRT-1231 on u_record_fifo/g_prefetch[0].data_reg[22]/SE, a pin of a net that the ECO does not touch, and a
+second route in the same session keeps the stopped pass's violations to the end. Each attempt therefore starts fresh
+and first takes up the wires of every net that the attempts before it named: the nets of pins without an access point
+and the signal nets of any violation left (*Release run 1.1, first attempt*).
 
 Budgets
 -------

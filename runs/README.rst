@@ -33,6 +33,8 @@ partition leaf order 2   routed, GDS   +13.9 / +13.9 ps     0            +2.9 ps
 top leaf order 1         routed, GDS   +26.8 / +26.8 ps     0            -0.2 ps   0 grt     0     74.2%  4,798      ``top_leaf_1.rst``
 top leaf order 2 (ECO)   routed, ECO   +26.8 / +26.8 ps     0            +5.9 ps   0 grt     none  n/a    4,841      ``top_leaf_2.rst``
 release 1.1, attempt 1   partition ECO not reached          none         none      0 grt     none  n/a    n/a        ``release_1_1_attempt_1.rst``
+release 1.1, attempt 2   partition grt not reached          none         none      none      none  n/a    n/a        ``release_1_1_attempt_1.rst``
+release 1.1, attempt 3   partition ECO not reached          none         none      0 grt     none  n/a    n/a        ``release_1_1_attempt_1.rst``
 ======================== ============= ==================== ============ ========= ========= ===== ====== ========== ======================
 
 The partition budgets that the constraints use are derived in ``budgets.rst``.

@@ -40,7 +40,7 @@ their ECOs clean in the first pass (``part_leaf_2.rst``).
 Cause
 -----
 
-Not found, but narrowed to the router. What the attempts show:
+First narrowed to the router, then found (*Why the router kept its violations*, below). What the attempts show:
 
 - The violations survive a complete new route in the ECO session, so they do not come from the wires that the ECO
   keeps.
@@ -58,12 +58,14 @@ Not found, but narrowed to the router. What the attempts show:
   (27 violations, the same DRT-1231).
 - The same no-edit reroute of the same two nets (place4432's input and output) on the trial partition of
   ``part_leaf_2.rst`` met no DRT-1231 and converged to 0 violations (62, 16, 3, 0 in its last iterations). So the
-  fault belongs to this build's routed partition, where the pin u_record_fifo/g_prefetch[0].data_reg[22]/SE has no
-  access point in any session after the route stage. Why that pin lost its access is the next thing to look at.
+  fault seemed to belong to this build's routed partition, where the pin u_record_fifo/g_prefetch[0].data_reg[22]/SE
+  has no access point in any session after the route stage. The third start below met the same pin on a new build,
+  so it is the flow's partition, not one build. Why the pin has no access point after the route stage is not known;
+  what made it fatal is.
 
-The ECO changes that these attempts made stand in the flow: drivers are first made faster by threshold voltage,
-which keeps footprint and wires, a cell input still over the limit takes a repeater, and a route left with
-violations is routed again whole. The last of these did not clear this case.
+The ECO changes that these attempts made stand in the flow, except the whole new route: drivers are first made
+faster by threshold voltage, which keeps footprint and wires, and a cell input still over the limit takes a
+repeater.
 
 Why the ECO had a net to rebuild
 --------------------------------
@@ -90,6 +92,72 @@ load of the net that is gone, and 33 new loads in its place). place4432 took tho
 limit on the global routes already. Nothing after it repaired slews, so the net left global route over
 the limit. Commit 7b44685 repairs slews once more at the end of global route, after the setup and hold repair.
 
+Second and third starts
+-----------------------
+
+Two more clean clones were started with ``make signoff`` at ``THREADS=8`` once global route repaired slews again:
+
+============= =========== =================================================================== ===================
+Start (UTC)   Commit      What happened                                                        End
+============= =========== =================================================================== ===================
+15:30         7b44685     global route's second slew repair, placed after the delay cells,     stopped in grt
+                          stopped on ``[ERROR EST-0104] inconsistent parasitics state``
+16:01:19      a3f5411     the repair moved to just after timing repair: 3 nets, 6 buffers.      stopped by hand at
+                          One pin came out of the route at 322.5 ps; the ECO took its           16:53
+                          driver's SLVT twin (320.4 ps) and 2 repeaters, then stopped on the
+                          same DRT-1231 pin, and
+                          the same session's next route kept 7 violations from iteration 2 on
+============= =========== =================================================================== ===================
+
+Before the third start, the grt stage of the second start's clone was run again with the moved repair, and passed.
+The third start was a new clone of a3f5411. Its logs show the stale violations of the same session once more::
+
+   [ERROR DRT-1231] Pin u_record_fifo\/g_prefetch\[0\].data_reg\[22\]/SE does not have access point
+   ECO route: DRT-1231 on net4615, its wires are taken up
+   [INFO DRT-0199]   Number of violations = 57.
+   [INFO DRT-0199]   Number of violations = 8.
+   [INFO DRT-0199]   Number of violations = 7.
+
+Why the router kept its violations
+----------------------------------
+
+A stopped ``detailed_route`` leaves the router's state in the session half-built. Every attempt above went on in
+the session where DRT-1231 had stopped the first pass, and the next pass began with violations already counted::
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 18 violations.
+
+This was the whole new route: every signal wire had been taken up and track assignment had laid them all again, so
+those 18 could only be what the stopped pass had left in the router. Its 64 iterations then took no time on them
+(``elapsed time = 00:00:00`` from the 58th on), and the same 18 were reported at the end.
+
+A plain session in place of the ECO's continuation settles it. On this build's routed partition, with the wires of
+place4432's two nets taken up and those of net4615 too (the net of the pin that DRT-1231 named), one
+``detailed_route`` in a fresh session met no DRT-1231 and converged::
+
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The ECO stage now runs each route attempt in a session of its own (``flow/eco_route.tcl``) on the edited database,
+after taking up the wires of every net that the attempts before it named: the nets of pins without an access point,
+and the signal nets of any violation left. Run on this build's routed partition with the ECO's edits of commit
+003603f (the SLVT twin for place4432, then 28 repeaters), attempt 1 stopped on the same pin and attempt 2 routed
+clean in 7 minutes::
+
+   ECO route: DRT-1231 on net4615
+   ECO route: attempt 1 leaves 1 nets to route again
+   ECO route: attempt 2 takes up the wires of 1 nets
+   [INFO DRT-0199]   Number of violations = 233.
+   [INFO DRT-0199]   Number of violations = 34.
+   [INFO DRT-0199]   Number of violations = 31.
+   [INFO DRT-0199]   Number of violations = 0.
+   ECO route: 0 violations after attempt 2
+
+No slew was left over the limit on the routed parasitics. The flow's own reports read hold +8.4 ps at FF and
+setup -0.9 ps at SS, the latter from the scan_en port through a new repeater to
+u_read_delay/g_slot[51].payload_reg[7]/SE: the flow's constraints leave scan_en free and time it at 1 GHz, and
+sign-off's modes hold it constant in func and shift it at 100 MHz. That database was not signed off.
+
 Earlier stages of this build
 ----------------------------
 
@@ -104,6 +172,5 @@ violation at SS on the routed parasitics.
 Open
 ----
 
-- The partition's ECO stage, and with it ``make signoff``, stops on this build. Release 1.1 has no release run.
-- The partition is not routed whole, so the top of release 1.1 has been built only on the trial partition
-  (``top_leaf_2.rst``).
+- Why u_record_fifo/g_prefetch[0].data_reg[22]/SE has no access point in a session after the route stage. The ECO
+  now routes past it in a fresh session, at the cost of one stopped attempt (about 5 minutes on the partition).

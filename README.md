@@ -21,10 +21,12 @@ trace output stage at the east edge, and the counters (grey), AXI, TAP and reset
 | 1.1 | not yet named | chains stitched again by clock leaf after the tree, hold margins brought down to what the later stages can mend, port budgets chosen on parasitics as sign-off chooses them, a lockup latch behind the clock generators, counters drawn to their clock gates, register-file derates from the kit, spare cells at both levels | trial runs `runs/part_leaf_2.rst`, `runs/top_leaf_1.rst` and `runs/top_leaf_2.rst`, built with earlier flows as their records say; release attempt `runs/release_1_1_attempt_1.rst` |
 
 Release 1.1 is named by the commit whose README says so, once one `make signoff` from a clean checkout of it gives
-SIGNOFF PASS at both levels and every own check passes. That run has not been made. Its first attempt stopped at the
-partition's ECO stage on 18 routing violations that a whole new route of the partition did not clear. Routing two
-nets of that partition again with no edit at all fails the same way, so the router's pin access in a session after
-the route stage is suspected, and the cause is not yet found (`runs/release_1_1_attempt_1.rst`). `make signoff` of this commit therefore stops there too.
+SIGNOFF PASS at both levels and every own check passes. That run has not been made yet. The first starts stopped at
+the partition's ECO stage: the router stopped on DRT-1231 at a scan-enable pin of a net that the ECO never touched,
+and the ECO's next route in the same session kept the stopped pass's violations to the end. The ECO now routes each
+attempt in a session of its own, and on the first start's partition its second attempt routed clean. Global route
+also repairs slews again after its timing repair, since setup repair there had hung 33 scan-enable loads on one
+buffer (`runs/release_1_1_attempt_1.rst`).
 
 The 1.1 figures below come from the trial runs. The partition passes sign-off and meets its hold-cell target. The top
 of the first trial missed sign-off hold by 0.16 ps on three front-end pins, because every stage after the tree chose
