@@ -73,13 +73,13 @@ Why the ECO had a net to rebuild
 The one slew pin came from global route, not from detailed routing. Sessions on this build's databases
 (``flow/corners.tcl``, the partition's flow constraints, both corners loaded) read place4432's net:
 
-============================================== ======= ================
-Database and parasitics                         Loads   Worst SE slew
-============================================== ======= ================
-tree stage (``cts.odb``)                        51      not timed
-global route stage (``grt.odb``), global routes 83      338.8 ps
-route stage (``route.odb``), extracted          83      359.6 ps
-============================================== ======= ================
+================================================ ======= ================
+Database and parasitics                          Loads   Worst SE slew
+================================================ ======= ================
+tree stage (``cts.odb``)                         51      not timed
+global route stage (``grt.odb``), global routes  83      338.8 ps
+route stage (``route.odb``), extracted           83      359.6 ps
+================================================ ======= ================
 
 ``repair_design`` at global route reported two slew violations and mended them; the setup repair after it then
 removed seven buffers::
