@@ -11,24 +11,6 @@ if {$routed} {
   set_propagated_clock [all_clocks]
 }
 
-# OpenSTA passes no clock edge through an ICG whose test enable is held at 1, so in shift it would leave every
-# register behind a clock gate untimed. The flow sets the gates' own SE pins to 0 in that case and times those
-# registers through their functional enable. Sign-off times them without this.
-set held_open {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set pin [get_pins -quiet [$inst getName]/SE]
-    if {[llength $pin] && [sta::pin_sim_logic_value $pin] eq "1"} {
-      lappend held_open $pin
-    }
-  }
-}
-if {[llength $held_open]} {
-  set_case_analysis 0 $held_open
-  puts "[llength $held_open] clock gates held open by scan_en are timed through their enable"
-}
-check_constraints
-
 # PARASITICS
 # Extracted on the routed database, estimated from placement before it.
 source $platform/setRC.tcl
@@ -44,6 +26,26 @@ if {$stage eq "final"} {
 if {$routed} {
   read_port_budgets $::env(SDC)
 }
+
+# OpenSTA passes no clock edge through an ICG whose test enable is held at 1, so in shift it would leave every
+# register behind a clock gate untimed. The flow sets the gates' own SE pins to 0 in that case and times those
+# registers through their functional enable. Sign-off times them without this. The case is set once the constraints
+# are read for the last time: read again over it, shift.sdc's scan_en of 1 met the gates' 0 and every SE pin warned
+# (STA-1521), which stopped the partition's shift report in the third release start of 1.1.
+set held_open {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set pin [get_pins -quiet [$inst getName]/SE]
+    if {[llength $pin] && [sta::pin_sim_logic_value $pin] eq "1"} {
+      lappend held_open $pin
+    }
+  }
+}
+if {[llength $held_open]} {
+  set_case_analysis 0 $held_open
+  puts "[llength $held_open] clock gates held open by scan_en are timed through their enable"
+}
+check_constraints
 
 # SIZE
 set block [ord::get_db_block]

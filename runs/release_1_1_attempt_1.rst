@@ -158,6 +158,11 @@ setup -0.9 ps at SS, the latter from the scan_en port through a new repeater to
 u_read_delay/g_slot[51].payload_reg[7]/SE: the flow's constraints leave scan_en free and time it at 1 GHz, and
 sign-off's modes hold it constant in func and shift it at 100 MHz. That database was not signed off.
 
+The top takes the same path. The new stage on the routed top of ``top_leaf_1.rst`` (the database that
+``top_leaf_2.rst`` took through the ECO again) placed the same 665 delay cells, routed clean in attempt 1 (126, 4, 2
+and 0 violations) and read hold +4.4 ps and setup +26.8 ps in the flow's terms. That database was not signed off
+either.
+
 Earlier stages of this build
 ----------------------------
 
