@@ -11,10 +11,10 @@ stage. No release figure comes from this run.
 Start (UTC)   Commit      What the ECO did                                                  End
 ============= =========== ================================================================= ===================
 10:53:12      2d96ab7     one slew pin at 359.6 ps: its driver, BUFx6f, made a BUFx8         18 violations
-11:51:26      a22ea3c     as before, then the nets that the violation report names ripped   stopped by hand
+11:51:26      a22ea3c     as before, then the nets that the violation report names ripped   stopped
                           up and routed again
 12:20:19      ddfbeca     as before, then the whole block routed again, global route first   18 violations
-13:06:58      eb3f5af     the driver's SLVT twin first (339.8 ps), then BUFx8 as before      stopped by hand
+13:06:58      eb3f5af     the driver's SLVT twin first (339.8 ps), then BUFx8 as before      stopped
 13:18:30      003603f     the SLVT twin, then a repeater on each of the 28 pins still over   67 violations
                           the limit, then the whole block routed again
 ============= =========== ================================================================= ===================
@@ -102,7 +102,7 @@ Start (UTC)   Commit      What happened                                         
 ============= =========== =================================================================== ===================
 15:30         7b44685     global route's second slew repair, placed after the delay cells,     stopped in grt
                           stopped on ``[ERROR EST-0104] inconsistent parasitics state``
-16:01:19      a3f5411     the repair moved to just after timing repair: 3 nets, 6 buffers.      stopped by hand at
+16:01:19      a3f5411     the repair moved to just after timing repair: 3 nets, 6 buffers.      stopped at
                           One pin came out of the route at 322.5 ps; the ECO took its           16:53
                           driver's SLVT twin (320.4 ps) and 2 repeaters, then stopped on the
                           same DRT-1231 pin, and
