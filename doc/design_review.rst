@@ -378,8 +378,8 @@ registers, register-file derates from the kit, spare cells) was read once agains
      - Global route repairs slews again after its timing repair. The ECO routes each attempt in a session of its own,
        after taking up the wires of every net that the attempts before it named; on the first attempt's partition the
        second attempt routed clean. Why the pin has no access point after the route stage is not known.
-     - ``runs/release_1_1_attempt_1.rst``, ``runs/release_1_1_candidate.rst`` (partition ECO clean in attempt 2,
-       top ECO in attempt 1)
+     - ``runs/release_1_1_attempt_1.rst``, ``runs/release_1_1_candidate.rst`` and ``runs/release_1_1.rst``
+       (partition ECO clean in attempt 2, top ECO in attempt 1)
 
 The misses of top route 4 that were faults of the implementation, not of the design (six pins over the slew limit
 on two long nets, and the top registers' 41.7 ps from the partitions' mean at FF in flat timing), were repaired in

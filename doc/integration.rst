@@ -7,17 +7,15 @@ it. The chip sees it through its pins on the four die edges, its bumps, one core
 forwarded clock, a TAP and 36 scan chains. Ports and registers are specified in *Interface of Hazel-DBC*, and the
 budgets are derived in the specification.
 
-The figures below are those of the release 1.0 run, one ``make signoff`` from a clean checkout, whose final
-databases the hand-off reads, unless another run is named. Both levels are signed off: ``signoff run`` gives SIGNOFF
-PASS on the partition (29 checks) and on the top (31 checks). Flat timing of both final netlists passes setup and
-hold in every mode at SS and FF, and skew through the hierarchy (52.4 ps at SS, 49.5 ps at FF). Figures that rest on the register files' single typical model
-are marked as estimates.
+The figures below are those of the release 1.1 run, one ``make signoff`` from a clean checkout of commit 5f27da6,
+whose final databases the hand-off reads, unless another run is named (``runs/release_1_1.rst``). Both levels are
+signed off: ``signoff run`` gives SIGNOFF PASS on the partition (29 checks) and on the top (31 checks). Flat timing of
+both final netlists passes setup and hold in every mode at SS and FF, and skew through the hierarchy (44.8 ps at SS,
+46.8 ps at FF). Figures that rest on the register files' single typical model are marked as estimates.
 
-Release 1.1 changes the chains' order, adds spare cells and carries the register files to each corner by the kit's
-own ratios. The sections on these give the figures of its trial runs (``runs/part_leaf_2.rst``,
-``runs/top_leaf_1.rst``, ``runs/top_leaf_2.rst``). Release 1.1 is not yet signed off. Its top passes hold at FF in
-every mode once the port budgets are read on parasitics, but the first release attempt stopped at the partition's
-ECO stage on routing violations (``runs/release_1_1_attempt_1.rst``).
+Against release 1.0, release 1.1 orders the chains by clock leaf after the tree, places a lockup latch behind the
+clock generators, adds spare cells, carries the register files to each corner by the kit's own ratios and needs far
+fewer hold cells. The pins, outline, bump map and port budgets are unchanged.
 
 Outline and placement
 ---------------------
@@ -85,10 +83,10 @@ The chip's bump plan must keep this map: a bump of the wrong net lands on no str
 the map off the built grid and writes sign-off's feed points, 12 a bump along its three M9 straps (396 a net), into
 signoff/dbc_top_power.toml.
 
-Power and static drop are given in the specification (Power grid, Budgets). In short, the whole block draws 351.0 mW
-on the workload at TT, with 42.3 mW in each partition (an estimate, because 24.5 mW of the partition's power is in the
-register files, a figure of partition route 4). The top's sign-off drop is 1.687%, read with the partitions' current
-(350 mW in the analysis) against the top's share of 1.9%. The partition drops 0.395% against its 0.5%.
+Power and static drop are given in the specification (Power grid, Budgets). In short, the whole block draws 349.5 mW
+on the workload at TT, with 42.2 mW in each partition (an estimate, because 24.5 mW of the partition's power is in the
+register files, a figure of partition route 4). The top's sign-off drop is 1.681%, read with the partitions' current
+(350 mW in the analysis) against the top's share of 1.9%. The partition drops 0.399% against its 0.5%.
 
 Clock
 -----
@@ -98,19 +96,19 @@ scripted trunk along the spine taps each partition's clk pin and the top's own s
 and ``axi_clk_out`` hangs on a branch of its own off the trunk root.
 
 The partition's tree is balanced by delay at every leaf net. Behind its clk pin the registers are clocked at a mean
-of 220.7 ps at SS and 143.1 ps at FF, as the partition's views give them from the read-back SPEF. The top's
+of 219.9 ps at SS and 141.6 ps at FF, as the partition's views give them from the read-back SPEF. The top's
 leaves were balanced to the partitions' pins plus 1.05 times that mean at SS. After routing, the ECO stage balances
-the trunk again by threshold voltage, so the eight clk pins stand within 5.1 ps of each other at SS (213.8 to
-218.9 ps). It then moves the top's early leaves later by threshold voltage, and gives registers that stand far behind
+the trunk again by threshold voltage, so the eight clk pins stand within 2.3 ps of each other at SS (214.9 to
+217.2 ps). It then moves the top's early leaves later by threshold voltage, and gives registers that stand far behind
 a long leaf a short chain of delay stages of their own.
 
 =================================== =============== =============== =============== ==============================
 Figure                              dbc_part        dbc_top         Limit           Run
 =================================== =============== =============== =============== ==============================
-clock latency                       239.5 ps                        290 ps          partition sign-off
-clock skew                          41.4 ps                         50 ps           partition sign-off
-clock latency, skew                                 414.0, 272.7 ps                 top sign-off, dividers included
-clock pin slew                      30.7 ps         33.6 ps (TT)    60 ps           sign-off of both levels
+clock latency                       237.6 ps                        290 ps          partition sign-off
+clock skew                          27.4 ps                         50 ps           partition sign-off
+clock latency, skew                                 409.9, 273.9 ps                 top sign-off, dividers included
+clock pin slew                      29.0 ps         15.8 ps (TT)    60 ps           sign-off of both levels
 =================================== =============== =============== =============== ==============================
 
 Flat timing over both final netlists, functional mode (``make flat-timing``):
@@ -118,15 +116,15 @@ Flat timing over both final netlists, functional mode (``make flat-timing``):
 ================================================= ============= ============= ===============
 Figure                                            SS            FF            Limit
 ================================================= ============= ============= ===============
-latest register (insertion)                       474.2 ps      326.1 ps      595 ps
-partition registers                               425.0 to      280.6 to
-                                                  474.2 ps      326.1 ps
-mean of the partition registers                   451.0 ps      303.7 ps
-top registers on clk                              421.8 to      276.6 to
-                                                  472.1 ps      321.2 ps
-axi_clk registers from the partitions' mean       19.6 ps       20.5 ps       40 ps
-top registers from the partitions' mean, worst    29.2 ps       27.1 ps       40 ps
-skew through the hierarchy                        52.4 ps       49.5 ps       100 ps
+latest register (insertion)                       470.6 ps      320.7 ps      595 ps
+partition registers                               438.1 to      285.5 to
+                                                  470.6 ps      320.7 ps
+mean of the partition registers                   449.2 ps      302.9 ps
+top registers on clk                              425.8 to      273.9 to
+                                                  462.2 ps      306.4 ps
+axi_clk registers from the partitions' mean       14.1 ps       16.7 ps       40 ps
+top registers from the partitions' mean, worst    23.4 ps       29.0 ps       40 ps
+skew through the hierarchy                        44.8 ps       46.8 ps       100 ps
 ================================================= ============= ============= ===============
 
 On top route 3 the trunk had been balanced to a partition register mean of 169.4 ps at SS. That figure came from
@@ -135,9 +133,9 @@ short of the partition's registers with parasitics. Top route 4 balanced to the 
 to the partitions' mean, but on placement estimates, so its earliest registers reached 41.7 ps before that mean at
 FF. Since top route 5 the ECO stage balances them again on the routed parasitics.
 
-The partition registers spread 49.1 ps flat at SS, within 0.9 ps of the partition's 50 ps share, against 41.4 ps
-inside one partition in its own sign-off. The eight clk pins arrive up to 5.1 ps apart, which explains part of the
-difference; the rest was not analysed.
+The partition registers spread 32.5 ps flat at SS and 35.2 ps at FF, against their 50 ps share and against 27.4 ps
+inside one partition in its own sign-off. The eight clk pins arrive up to 2.3 ps apart at SS, which explains part of
+the difference; the rest was not analysed. In release 1.0 the spread was 49.1 ps at SS.
 
 Port budgets
 ------------
@@ -148,7 +146,7 @@ register of trace lane 0). Every output carries a 5 fF load, every input other t
 BUFx2_ASAP7_75t_R, and ``clk`` and ``tck`` by BUFx4_ASAP7_75t_R. Uncertainty is 30 ps for setup and 8 ps for hold.
 Figures are max and min in ps.
 
-Sign-off of the top meets setup with at least 37.6 ps and hold at FF with at least 12.1 ps in every mode and
+Sign-off of the top meets setup with at least 24.7 ps and hold at FF with at least 7.1 ps in every mode and
 corner.
 
 Front end
@@ -358,7 +356,7 @@ Chains      Through                      Flip-flops  Lockup latch (DLLx1)       
   in shift and capture. Its last two are the clock generators (u_clock_reset/axi_out_q_reg, then axi_div_q_reg),
   clocked about 250 ps ahead of the rest, and its last latch is clocked from their branch.
 - The chains are ordered by clock leaf after the tree (specification, Test architecture). The lengths are those of
-  the 1.1 trial runs (``runs/part_leaf_2.rst``, ``runs/top_leaf_1.rst``).
+  the release 1.1 run's chain files.
 
 Chain definitions
 ^^^^^^^^^^^^^^^^^

@@ -37,6 +37,8 @@ release 1.1, attempt 2   partition grt not reached          none         none   
 release 1.1, attempt 3   partition ECO not reached          none         none      0 grt     none  n/a    n/a        ``release_1_1_attempt_1.rst``
 partition, 1.1 candidate routed, GDS   +11.7 / +11.7 ps     0            +4.4 ps   0 grt     0     57.8%  6,545      ``release_1_1_candidate.rst``
 top, 1.1 candidate       routed, GDS   +24.7 / +24.7 ps     0            +7.1 ps   0 grt     0     74.3%  4,867      ``release_1_1_candidate.rst``
+partition, release 1.1   routed, GDS   +11.7 / +11.7 ps     0            +4.4 ps   0 grt     0     57.8%  6,545      ``release_1_1.rst``
+top, release 1.1         routed, GDS   +24.7 / +24.7 ps     0            +7.1 ps   0 grt     0     74.3%  4,867      ``release_1_1.rst``
 ======================== ============= ==================== ============ ========= ========= ===== ====== ========== ======================
 
 The partition budgets that the constraints use are derived in ``budgets.rst``.

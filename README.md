@@ -9,39 +9,35 @@ holds three SRAM macros, 24 in all.
 
 ![Routed top](runs/dbc_top_final.png)
 
-The routed top of the release 1.1 candidate (`runs/release_1_1_candidate.rst`, `make picture-top`): eight partitions (dark
-blocks) in two rows facing the spine, the trace lanes (cyan) in the spine under the east half of their columns, the
-trace output stage at the east edge, and the counters (grey), AXI, TAP and reset logic in the west half of the spine.
+The routed top of release 1.1 (`runs/release_1_1.rst`, `make picture-top`): eight partitions (dark blocks) in two
+rows facing the spine, the trace lanes (cyan) in the spine under the east half of their columns, the trace output
+stage at the east edge, and the counters (grey), AXI, TAP and reset logic in the west half of the spine.
 
-**State.** Release 1.0 is signed off. The release 1.1 candidate, commit ce4fb86, signs off at both levels and passes every own check, but its run was finished outside one `make signoff`, so 1.1 is not yet named.
+**State.** This is release 1.1. Both levels are signed off. One `make signoff` from a clean checkout of commit 5f27da6
+(`runs/release_1_1.rst`) rebuilt both levels from synthesis to GDS and gave SIGNOFF PASS on the partition (29 checks)
+and on the top (31 checks), and every own check passed: floorplan and chains with their leaf order, SLVT share, the
+four-state reset simulation on the RTL and on the final netlists, shift simulation through all 36 chains, MBIST
+through the TAP, and flat timing in all four modes at SS and FF. The hold-cell targets are met at both levels. The
+commits after 5f27da6 change only documents and records.
 
 | Release | Commit | State | Figures |
 |---|---|---|---|
 | 1.0 | 2cd1b7c | both levels signed off: one `make signoff` from a clean checkout of d05beda gave SIGNOFF PASS on the partition (29 checks) and the top (31 checks), and every own check passed | `runs/release_1_0.rst` |
-| 1.1 | not yet named; candidate ce4fb86 | chains stitched again by clock leaf after the tree, hold margins brought down to what the later stages can mend, port budgets chosen on parasitics as sign-off chooses them, a lockup latch behind the clock generators, counters drawn to their clock gates, register-file derates from the kit, spare cells at both levels, slews repaired again after timing repair, ECO routes in sessions of their own. SIGNOFF PASS on the partition (29 checks) and the top (31 checks), every own check passes | `runs/release_1_1_candidate.rst`; earlier starts `runs/release_1_1_attempt_1.rst`; trial runs `runs/part_leaf_2.rst`, `runs/top_leaf_1.rst`, `runs/top_leaf_2.rst` |
+| 1.1 | the commit whose README first reads "This is release 1.1" | both levels signed off: one `make signoff` from a clean checkout of 5f27da6 gave SIGNOFF PASS on the partition (29 checks) and the top (31 checks), and every own check passed. Chains stitched again by clock leaf after the tree, hold margins brought down to what the later stages can mend, port budgets chosen on parasitics as sign-off chooses them, a lockup latch behind the clock generators, counters drawn to their clock gates, register-file derates from the kit, spare cells at both levels, slews repaired again after timing repair, ECO routes in sessions of their own | `runs/release_1_1.rst`; the candidate run `runs/release_1_1_candidate.rst`, earlier starts `runs/release_1_1_attempt_1.rst`, trial runs `runs/part_leaf_2.rst`, `runs/top_leaf_1.rst`, `runs/top_leaf_2.rst` |
 
-Release 1.1 is named by the commit whose README says so, once one `make signoff` from a clean checkout of it gives
-SIGNOFF PASS at both levels and every own check passes. The candidate run came close: a clean clone of 27fb7a3 built
-the partition, stopped on a fault of the flow's own shift report (fixed in ce4fb86), and then went on from its
-content-stamped stages on ce4fb86. The top was built by `make signoff`; after its ECO the remaining reports, the two
-sign-off runs and the own checks were run separately, side by side, with the commands of `make signoff`, and all passed
-(`runs/release_1_1_candidate.rst`). One uninterrupted `make signoff` of the commit to be named is still to be run.
-
-The earlier starts stopped at the partition's ECO stage: the router stopped on DRT-1231 at a scan-enable pin of a
-net that the ECO never touched, and the next route in the same session kept the stopped pass's violations to the
-end. The ECO now routes each attempt in a session of its own; in the candidate run the partition's ECO routed clean
-in its second attempt and the top's in its first. Global route also repairs slews again after its timing repair,
-since setup repair there had hung 33 scan-enable loads on one buffer (`runs/release_1_1_attempt_1.rst`).
-`signoff/pending` lists the seven surviving mutants with their reasons, under a key of the project's own. The
-register files' timing and power rest on their single typical model and are estimates.
+The partition's ECO stage still stops once on DRT-1231 at a scan-enable pin of a net that the ECO never touches,
+and routes clean in its next attempt, which runs in a session of its own. The stop costs about 4 minutes, and its
+cause in the router is not known. `signoff/pending` lists the seven surviving mutants with their reasons, under a
+key of the project's own. The register files' timing and power rest on their single typical model and are estimates.
 
 ## Targets and measured results
 
-The 1.0 figures come from the release run (`runs/release_1_0.rst`). The 1.1 figures come from the candidate run of
-ce4fb86 (`runs/release_1_1_candidate.rst`): its two sign-off runs, `flow/hold_cells.py` on its final databases and
-its own checks.
+The 1.0 figures come from the release 1.0 run of d05beda (`runs/release_1_0.rst`). The 1.1 figures come from the
+release 1.1 run of 5f27da6 (`runs/release_1_1.rst`): the sign-off of each level in `build/signoff/dbc_part` and
+`build/signoff/dbc_top`, the own checks that `make signoff` ran after them, and `make hold-report` on its final
+databases.
 
-| Target (specification) | Limit | Release 1.0 | 1.1 candidate (ce4fb86) | Check |
+| Target (specification) | Limit | Release 1.0 | Release 1.1 | Check |
 |---|---|---|---|---|
 | Routed partition: every `signoff run` check | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | `signoff run signoff/dbc_part.toml` |
 | Partition setup and hold, every mode and corner | >= 0 | setup +4.3 ps (SS), hold +3.7 ps (FF) | setup +11.7 ps (SS), hold +4.4 ps (FF) | partition sign-off |
