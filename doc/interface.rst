@@ -6,6 +6,11 @@ burst with a CRC-32 and streams one 128-bit record per burst to a 512-bit trace 
 the ports and registers of the partition (``dbc_part``) and the top (``dbc_top``). It is written so that a testbench can
 be built from it alone. Every clock edge below is a rising edge of ``clk`` unless another clock is named.
 
+The page describes release 1.2, a metal revision of release 1.1. It adds the drop enable of the cross-triggers and
+new revision fields, TOP_ID 0xDBC0_0701 and IDCODE 0x2DBC_0001, which read so whatever the drop enable. In release 1.1
+XTRIG_STOP bit 16 reads zero and ignores writes, TOP_ID reads 0xDBC0_0700 and IDCODE 0x1DBC_0001. The partition is
+the same in both releases, its ID included.
+
 Conventions
 -----------
 
@@ -395,7 +400,8 @@ drives each partition's ``rst_n`` through one more register. The reset that acts
   ``cfg_ready``; AXI-domain registers keep their contents and are still served.
 - **AXI reset alone** (``s_axi_aresetn`` low). The AXI slave and the AXI-domain registers are reset. An acknowledge
   from the core that returns after the reset is dropped and never completes a later transfer. Partitions keep
-  running and the trace port keeps draining. ``axi_clk`` keeps running.
+  running and the trace port keeps draining. ``axi_clk`` keeps running. The drop enable (XTRIG_STOP bit 16) clears
+  with the other AXI-domain registers, so drops stop counting as partition errors.
 - **Both resets.** Once both synchronized resets have been asserted together for four cycles, the dividers are held,
   ``axi_clk`` high and ``axi_clk_out`` low. When either reset ends, the dividers restart, and the AXI domain stays in
   reset for at least four ``axi_clk`` edges after the restart. From two cycles after both synchronized resets are
@@ -428,13 +434,14 @@ AXI-domain registers (served on ``axi_clk``, kept through a core reset):
 ======== =============== ====== ======================================================================= ===========
 Address  Name            Access Fields                                                                  Reset
 ======== =============== ====== ======================================================================= ===========
-0x0000   TOP_ID          RO     0xDBC0_0700
+0x0000   TOP_ID          RO     0xDBC0_0701 (0xDBC0_0700 in release 1.1)
 0x0004   SCRATCH         RW     Free for software
 0x0008   CORE_STATUS     RO     [7:0] ``cfg_ready`` of partitions 7 to 0, [8] core reset active
 0x0010   XTRIG_OUT0      RW     [9:0] sources of ``trace_trig_out[0]``: bit p is partition p's error,
                                 bits 8 and 9 are ``trace_trig_in[0]`` and ``[1]``
 0x0014   XTRIG_OUT1      RW     Sources of ``trace_trig_out[1]``, as above
-0x0018   XTRIG_STOP      RW     Sources of the stop latch, as above
+0x0018   XTRIG_STOP      RW     [9:0] sources of the stop latch, as above; [16] drop enable
+                                (`Cross-triggers`_)
 0x001C   TS_CTRL         RW     [0] ``trace_ts_sync`` enable                                            0x1
 ======== =============== ====== ======================================================================= ===========
 
@@ -459,10 +466,35 @@ Every counter counts modulo 2^32. A read of a counter returns its value before t
 cycle, and those events are in the next read, so a read never loses an event. A CNT_CLEAR write zeroes every
 counter, and the events that land in the cycle in which it takes effect are not counted.
 
-Partition p's error is ``evt_err`` or a nonzero ``evt_viol`` of u_partp. Cross-trigger outputs are registered ORs of
-their enabled sources; the stop latch is set by any enabled source and drives every partition's ``trig_stop`` until
-cleared. A source that lands in the same cycle as an XTRIG_STATUS read is not in the value read and stays set for the
-next read, and one that lands in the same cycle as a clear of the stop latch keeps the latch set.
+Cross-triggers
+^^^^^^^^^^^^^^
+
+The cross-triggers have ten sources: partition p's error as source p and ``trace_trig_in[0]`` and ``[1]`` as sources
+8 and 9. Partition p's error is ``evt_err``, a nonzero ``evt_viol`` or, while the drop enable is set, a nonzero
+``evt_drop`` of u_partp. The drop enable serves the two trigger outputs, the stop latch and XTRIG_STATUS alike.
+A trace that has lost records can then stop capture from the first loss on. With the enable clear, the sources are
+those of release 1.1.
+
+A partition error or a ``trace_trig_in`` bit in cycle c at the pins is a source in cycle c+1. Each trigger output is
+the registered OR of its enabled sources, so it is high in cycle c+2. The stop latch is set by any enabled source
+from cycle c+2 on and drives every partition's ``trig_stop`` until cleared, and XTRIG_STATUS shows the source from
+cycle c+2 on. A source that lands in the same cycle as an XTRIG_STATUS read is not in the value read and stays set
+for the next read, and one that lands in the same cycle as a clear of the stop latch keeps the latch set. These rules
+hold for a drop as for any other source. Note that a drop lands one cycle after it is reported. A drop in the cycle
+of an XTRIG_STATUS read is therefore in the next read, and after a drop in the cycle of a clear the latch and
+``trig_stop`` are low for one cycle before they are set again.
+
+The drop enable is XTRIG_STOP bit 16. It resets to 0 with the AXI reset, keeps its value through a core reset, and a
+write changes it only when ``s_axi_wstrb[2]`` is set. It acts from the cycle after the write is accepted: when
+AWVALID, AWREADY, WVALID and WREADY are high at the rising edge of ``axi_clk_out`` that ends cycle a, a drop in cycle
+a+1 or later follows the new value and a drop in cycle a or earlier the old one.
+
+A core reset clears the sources, both outputs, the stop latch and the seen bits, as in release 1.1. When ``rst_n`` is
+first low at the pin in cycle r, the cross-trigger logic is in reset from cycle r+3. The partitions take the reset
+through one register more and hold their ``evt_*`` outputs low from cycle r+4, so a partition can still report a drop
+in the first cycle of the core reset. A drop in cycle r+2 or r+3 raises nothing. When ``rst_n`` is high again from
+cycle e, the cross-trigger logic leaves reset in cycle e+3 and the partitions in cycle e+4, so they report no drop in
+the first cycle after the core reset ends.
 
 A restart of time (a rising edge of ``trace_ts_sync`` while TS_CTRL enables it, or XTRIG_CTRL bit 1) reaches every
 partition's ``ts_sync`` in the same cycle. A rising edge of ``trace_ts_sync`` at the pin in cycle c (low in c-1, high in
@@ -486,7 +518,8 @@ The instruction register is four bits long and captures 0b0001.
 ============ ========= =============================================================================================
 Instruction  Code      Data register
 ============ ========= =============================================================================================
-IDCODE       0b0001    32 bits, 0x1DBC_0001 (version 1, part 0xDBC0, manufacturer field zero, set at integration)
+IDCODE       0b0001    32 bits, 0x2DBC_0001 (version 2, part 0xDBC0, manufacturer field zero, set at integration);
+                       0x1DBC_0001 (version 1) in release 1.1
 MBIST_CTRL   0b1000    1 bit, run. Update-DR loads it; Test-Logic-Reset clears it
 MBIST_STATUS 0b1001    26 bits, captured: [0] done, [1] busy, [25:2] fail bit of macro 3p+m at bit 2+3p+m, m as in
                        ``mbist_fail``
@@ -509,7 +542,8 @@ is still set when the core reset ends, starts nothing until it has been cleared 
 MBIST may run during traffic. The trace port then carries only the records that left the partitions before MBIST
 started, and the AXI slave serves every register, the VLOG windows reading zero. CNT_CMD, CNT_BURST and CNT_VIOL keep
 counting (CNT_BURST also counts the records that the partitions discard), CNT_DROP counts nothing, and partition
-errors still reach the cross-triggers.
+errors still reach the cross-triggers. A partition reports no drop from the third cycle in which its ``mbist_en`` is
+high, so from then on the drop enable adds no source.
 
 Requests that meet
 ------------------
@@ -546,6 +580,10 @@ Core acknowledge after an AXI reset                             dropped         
                                                                                                    the top
 Counter read or clear and events in one cycle                   read before the events, clear      Top address map
                                                                 drops them
-XTRIG_STATUS read or stop-latch clear and a source in one cycle the source wins                    Top address map
+XTRIG_STATUS read or stop-latch clear and a source in one cycle the source wins                    Cross-triggers
+Drop enable write accepted in the cycle of a drop               the drop follows the old value     Cross-triggers
+Drop and XTRIG_STATUS read in one cycle                         the drop is in the next read       Cross-triggers
+Drop and stop-latch clear in one cycle                          the latch is set again after one   Cross-triggers
+                                                                cycle low
 Both partitions of a lane with a record                         served alternately                 Trace port
 =============================================================== ================================== =====================
