@@ -186,6 +186,19 @@ def load(path):
         if chain["length"] != len(chain["order"]):
             raise ChainError(f"{path}: chain {chain['chain']} has length {chain['length']} and "
                              f"{len(chain['order'])} flops in its order")
+
+    # ECO registers
+    # A spare flop that a metal-only ECO connected stands in its chain right after the flop that the file names.
+    orders = {chain["chain"]: chain["order"] for chain in data["chains"]}
+    for entry in data.get("eco_registers", []):
+        for key in ("name", "register", "chain", "after"):
+            if key not in entry:
+                raise ChainError(f"{path}: an ECO register has no {key}")
+        order = orders.get(entry["chain"], [])
+        position = order.index(entry["name"]) if entry["name"] in order else None
+        if position is None or not position or order[position - 1] != entry["after"]:
+            raise ChainError(f"{path}: ECO register {entry['name']} does not stand in chain {entry['chain']} "
+                             f"after {entry['after']}")
     return data
 
 
@@ -210,7 +223,7 @@ def gated_output(netlist, index, port, last):
 
 # Each cell's scan input is traced back to the cell before it, so a flop that the netlist has in the chain and the
 # chain file lacks, or the reverse, stops the run. A cell's phase is that of the data it holds against scan_in.
-def trace(netlist, chain, excluded):
+def trace(netlist, chain, excluded, eco):
     index = chain["chain"]
     if chain["scan_in"] not in netlist.inputs:
         raise ChainError(f"chain {index}: no input port {chain['scan_in']}")
@@ -241,7 +254,7 @@ def trace(netlist, chain, excluded):
         name = chain["order"][position]
         if not netlist.cell(name).startswith("SDF"):
             raise ChainError(f"chain {index}: {name} is a {netlist.cells[name]}, not a scan flop")
-        if any(name.startswith(prefix) for prefix in excluded):
+        if any(name.startswith(prefix) for prefix in excluded) and name not in eco:
             raise ChainError(f"chain {index}: {name} is left out of scan but stands in the chain")
         held = reach(name, "SI")
         cells.append((position + 1, "flop", name, netlist.cells[name], domain, held))
@@ -287,14 +300,15 @@ def through_chain(netlist, through, partitions):
 # LEVEL
 def level_chains(data, netlist, partitions):
     excluded = {item["prefix"]: item["registers"] for item in data["excluded"]}
+    eco = {entry["name"] for entry in data.get("eco_registers", [])}
     flops = {name for name, cell in netlist.cells.items() if cell.startswith(REGISTERS)}
     for prefix, count in excluded.items():
-        found = {name for name in flops if name.startswith(prefix)}
+        found = {name for name in flops if name.startswith(prefix)} - eco
         if len(found) != count:
             raise ChainError(f"{len(found)} registers under {prefix} in the netlist, {count} in the chain file")
         flops -= found
 
-    chains = [trace(netlist, chain, excluded) for chain in data["chains"]]
+    chains = [trace(netlist, chain, excluded, eco) for chain in data["chains"]]
     stitched = [cell[2] for chain in chains for cell in chain["cells"] if cell[1] == "flop"]
     if len(stitched) != len(set(stitched)):
         raise ChainError("a flop stands in two chains")
@@ -339,6 +353,9 @@ def main():
              "# a chain line, then its cells in shift order from scan_in: index kind instance cell clock phase",
              "# index counts flops from scan_in, and a lockup latch takes the index of the flop before it",
              "# phase in_phase holds the bit applied at scan_in, inverted its complement"]
+    for entry in data.get("eco_registers", []):
+        lines.append(f"# ECO register: {entry['name']} holds {entry['register']}, in chain {entry['chain']} after "
+                     f"{entry['after']}")
     flops = 0
     for chain in chains:
         cells = chain["cells"]

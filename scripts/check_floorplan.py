@@ -35,7 +35,7 @@ THROUGH_KEYS = ("chain", "scan_in", "scan_out", "length", "through")
 TOP_WEST = re.compile(r"^(s_axi_.*|tck|tms|tdi|tdo|trst_n|scan_.*|test_mode|rst_n|axi_clk_out)$")
 FRONT_END = re.compile(r"^fe([0-7])_")
 LATCH = re.compile(r"^DHL|^DLL")
-SPARE = "spare_"               # spare cells, outside the chains
+SPARE = "spare_"               # spare cells, outside the chains unless an ECO made them scan registers
 # The clock generator registers end a top chain behind a latch on their own branch.
 GENERATORS = {"u_clock_reset/axi_div_q_reg", "u_clock_reset/axi_out_q_reg"}
 LOW_LATCH = "DLL"              # open while its clock is low
@@ -553,10 +553,10 @@ def trace_chains(block, part_lengths):
     return chains, visited
 
 
-def check_chains(results, level, geometry, demand, part_lengths=None):
+def check_chains(results, level, geometry, demand, part_lengths=None, eco=()):
     block = geometry.block
     registers = [inst for inst in block.getInsts() if not inst.getMaster().isBlock() and is_register(inst.getMaster())
-                 and not plain(inst.getName()).startswith(SPARE)]
+                 and (not plain(inst.getName()).startswith(SPARE) or plain(inst.getName()) in eco)]
     scan = [inst for inst in registers if is_scan_flop(inst.getMaster())]
     plain_registers = [inst.getName() for inst in registers if not is_scan_flop(inst.getMaster())]
     if level == "dbc_top":
@@ -583,9 +583,13 @@ def check_chains(results, level, geometry, demand, part_lengths=None):
     if broken:
         return None
 
-    outside = len(scan) - len(visited)
-    results.report(level, "scan flops in chains", outside == 0,
-                   f"{len(visited)} of {len(scan)} (target all)")
+    # A spare flop stands in a chain only as a register that an ECO connected and the chain file names.
+    stray = sorted(plain(name) for name in visited if plain(name).startswith(SPARE) and plain(name) not in eco)
+    stitched = len(visited) - len(stray)
+    results.report(level, "scan flops in chains", stitched == len(scan) and not stray,
+                   f"{stitched} of {len(scan)} (target all)"
+                   + (f", {len(eco)} of them ECO registers" if eco else "")
+                   + (f", spare flops in a chain and not ECO registers: {len(stray)} ({listed(stray)})" if stray else ""))
     return chains
 
 
@@ -831,6 +835,59 @@ def check_chain_file(results, level, geometry, traced, path, partition=None):
     return own
 
 
+# ECO REGISTERS
+def leaf_name(inst):
+    net = inst.findITerm("CLK").getNet()
+    return net.getName() if net is not None else None
+
+
+def eco_registers(path):
+    """Spare flops that a metal-only ECO made scan registers, by instance name, as the chain file lists them."""
+    try:
+        with open(path) as file:
+            entries = json.load(file).get("eco_registers") or []
+        return {entry["name"]: entry for entry in entries}
+    except (OSError, ValueError, KeyError, TypeError, AttributeError):
+        return {}
+
+
+def check_eco_registers(results, level, geometry, traced, path):
+    """Each ECO register is a spare scan flop that stands in the chain the file names, right after the named flop and
+    on its clock leaf, and the spare flops left out of scan are counted without it."""
+    definitions, _ = read_chain_file(path)
+    if not definitions or "eco_registers" not in definitions:
+        return
+    entries = definitions["eco_registers"]
+    wrong = []
+    for entry in entries:
+        name = entry.get("name", "")
+        chain = traced.get(entry.get("chain"))
+        order = [plain(inst.getName()) for inst in chain["order"]] if chain else []
+        position = order.index(name) if name in order else None
+        inst = geometry.block.findInst(name)
+        if not name.startswith(SPARE) or inst is None or not is_scan_flop(inst.getMaster()):
+            wrong.append(f"{name or 'no name'} is not a spare scan flop")
+        elif position is None:
+            wrong.append(f"{name} not in chain {entry.get('chain')}")
+        elif not position or order[position - 1] != entry.get("after"):
+            wrong.append(f"{name} after {order[position - 1] if position else 'scan_in'}, not {entry.get('after')}")
+        elif leaf_name(inst) != leaf_name(chain["order"][position - 1]):
+            wrong.append(f"{name} not on the clock leaf of {entry.get('after')}")
+        elif not entry.get("register"):
+            wrong.append(f"{name} names no register")
+    spares = sum(1 for inst in geometry.block.getInsts() if plain(inst.getName()).startswith(SPARE)
+                 and not inst.getMaster().isBlock() and is_register(inst.getMaster()))
+    excluded = next((item.get("registers") for item in definitions.get("excluded") or []
+                     if item.get("prefix") == SPARE), 0)
+    left = spares - len(entries)
+    if excluded != left:
+        wrong.append(f"{excluded} spare flops excluded in the file, {left} left out in the database")
+    held = ", ".join(f"{entry.get('register')} in {entry.get('name')}, chain {entry.get('chain')}" for entry in entries)
+    results.report(level, "ECO registers", bool(entries) and not wrong,
+                   f"{len(entries)} ({held or 'none'}), {left} spare flops left out of scan"
+                   + (f", {listed(wrong, 2)}" if wrong else ""))
+
+
 # LEAF ORDER
 def check_leaf_order(results, level, traced, definitions):
     """Each chain's flops on one clock leaf net stand together: a chain leaves a leaf only once. A synchronizer's
@@ -871,7 +928,7 @@ def check_level(results, path, expected, options, partition=None):
     if name != expected:
         return None
     geometry = Geometry(block)
-    if not options.chains_only:
+    if not options.chains_only and not (expected == "dbc_part" and options.partition_chains_only):
         check_outline(results, expected, geometry)
         if expected == "dbc_part":
             check_utilization(results, expected, geometry)
@@ -882,13 +939,16 @@ def check_level(results, path, expected, options, partition=None):
         check_pins(results, expected, geometry, parts)
         check_routing(results, expected, geometry)
 
+    chain_file = os.path.join(os.path.dirname(os.path.abspath(path)), options.chain_file)
+    eco = eco_registers(chain_file)
     traced = check_chains(results, expected, geometry, options.chains or options.chains_only,
-                          partition and partition["lengths"])
+                          partition and partition["lengths"], eco)
     if traced is None:
         return None
-    chain_file = os.path.join(os.path.dirname(os.path.abspath(path)), options.chain_file)
     definitions = check_chain_file(results, expected, geometry, traced, chain_file,
                                    partition and partition["definitions"])
+    if definitions is not None:
+        check_eco_registers(results, expected, geometry, traced, chain_file)
     if options.leaf_order and definitions is not None:
         check_leaf_order(results, expected, traced, definitions)
     return {"lengths": {index: chain["flops"] for index, chain in traced.items()}, "definitions": definitions}
@@ -902,6 +962,9 @@ def main():
     parser.add_argument("--chain-file", default="scan_chains.json", help="chain file beside each database")
     parser.add_argument("--chains-only", action="store_true", help="the chains alone, on a database with the tree")
     parser.add_argument("--leaf-order", action="store_true", help="also hold each chain to its clock leaves")
+    parser.add_argument("--partition-chains-only", action="store_true",
+                        help="the partition's chains alone, so that a top can be checked whole beside a partition "
+                             "that is already filled")
     args = parser.parse_args()
 
     results = Results()

@@ -8,7 +8,7 @@ OUT_DIR=${OUT_DIR:-build/checks/mbist}
 # One planted fault per macro type, each as instance path text and the index 3 p + m of its fail bit.
 FAULTS=${FAULTS:-"u_part5.u_viol_log:17 u_part2.u_record_fifo/u_rf_high:7"}
 KIT_MODELS=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
-HARNESS=tests/cases/mbist/mbist_tap_tb.sv
+HARNESS=${HARNESS:-tests/cases/mbist/mbist_tap_tb.sv}
 
 fail() {
   echo "MBIST SIM FAIL: $*"

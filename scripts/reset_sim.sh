@@ -8,8 +8,10 @@ THREADS=${THREADS:-3}
 RUN_LIMIT=${RUN_LIMIT:-900}    # seconds for one simulation
 KIT_MODELS=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
 TOP_CASES="power_up joint core axi tap"
-BROKEN_EDIT=tests/cases/reset/record_fifo_no_write_ptr_reset.sed
-BROKEN_NETLIST_EDIT=tests/cases/reset/write_ptr_open_d.sed
+CASE_DIR=${CASE_DIR:-tests/cases/reset}    # harnesses and the edits of the broken case
+TOP_DESIGN=${TOP_DESIGN:-designs/dbc_top.json}
+BROKEN_EDIT=$CASE_DIR/record_fifo_no_write_ptr_reset.sed
+BROKEN_NETLIST_EDIT=$CASE_DIR/write_ptr_open_d.sed
 PART_NETLIST=${PART_NETLIST:-}    # with TOP_NETLIST, run on these netlists instead of the RTL
 TOP_NETLIST=${TOP_NETLIST:-}
 
@@ -36,12 +38,12 @@ if [ -n "$PART_NETLIST$TOP_NETLIST" ]; then
     $KIT_MODELS/asap7sc7p5t_SEQ_RVT_TT_220101.v $KIT_MODELS/empty.v) || fail "kit models missing in $KIT_MODELS"
 else
   part_files=$(jq -r '.files[]' designs/dbc_part.json) || fail "cannot read designs/dbc_part.json"
-  top_files=$(jq -r '.files[]' designs/dbc_top.json) || fail "cannot read designs/dbc_top.json"
+  top_files=$(jq -r '.files[]' $TOP_DESIGN) || fail "cannot read $TOP_DESIGN"
   models=$(ls tb/models/*.v)
   kit_files=$(ls $KIT_MODELS/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v) \
     || fail "kit models missing in $KIT_MODELS"
 fi
-for file in $part_files $top_files $models tests/cases/reset/reset_part_tb.sv tests/cases/reset/reset_top_tb.sv \
+for file in $part_files $top_files $models $CASE_DIR/reset_part_tb.sv $CASE_DIR/reset_top_tb.sv \
   $BROKEN_EDIT $BROKEN_NETLIST_EDIT; do
   [ -s "$file" ] || fail "missing $file"
 done
@@ -72,7 +74,7 @@ fi
 compile() {
   local name=$1 harness=$2
   shift 2
-  iverilog -g2012 -o "$OUT_DIR/$name.vvp" -s ${harness%.sv} tests/cases/reset/$harness "$@" $models $library_args \
+  iverilog -g2012 -o "$OUT_DIR/$name.vvp" -s ${harness%.sv} $CASE_DIR/$harness "$@" $models $library_args \
     > "$OUT_DIR/$name.compile.log" 2>&1 \
     || { grep -v 'sorry: constant selects\|sorry: ifnone' "$OUT_DIR/$name.compile.log" | tail -20; fail "compilation of $name"; }
 }

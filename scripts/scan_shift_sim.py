@@ -43,7 +43,21 @@ def load_chains(source, path=None):
     if not os.path.isfile(path):
         fail(f"no chain definitions in {path}")
     with open(path) as file:
-        return json.load(file)
+        data = json.load(file)
+
+    # A flop under a prefix that the file leaves out of scan stands in a chain only as an ECO register, which a
+    # metal-only ECO made of a spare flop and listed with its chain.
+    eco = {entry.get("name"): entry.get("chain") for entry in data.get("eco_registers", [])}
+    prefixes = [item["prefix"] for item in data.get("excluded", [])]
+    for chain in data.get("chains", []):
+        for name in chain["order"]:
+            if any(name.startswith(prefix) for prefix in prefixes) and eco.get(name) != chain["chain"]:
+                fail(f"{path}: {name} stands in chain {chain['chain']} but is left out of scan and is not an ECO "
+                     f"register of that chain")
+    for name, index in eco.items():
+        if not any(chain["chain"] == index and name in chain["order"] for chain in data.get("chains", [])):
+            fail(f"{path}: ECO register {name} is not in chain {index}")
+    return data
 
 
 # NETLIST
@@ -321,6 +335,10 @@ def main():
             fail(f"missing {path}")
     level = load_chains(args.source, args.chains)
     chains = level["chains"] + level["partition_chains"]
+    for entry in level.get("eco_registers", []):
+        chain = next(chain for chain in level["chains"] if chain["chain"] == entry["chain"])
+        print(f"ECO register {entry['name']} ({entry.get('register')}) is flop {chain['order'].index(entry['name'])} "
+              f"of chain {entry['chain']}")
     if level["partition_chains"] and not args.partition:
         fail("the level holds partition chains, so the partition database or netlist is needed")
 
