@@ -6,7 +6,8 @@ limits, errors and mode changes; and the budgets. A second reading of the plan a
 S1 to S5. Every finding below was worked through with a concrete case, and the plan was changed.
 
 Later work found more faults in the architecture, the floorplan and the budgets. They are listed as L1 to L17, each
-with the run that showed it. The revision after release 1.0 was reviewed as V1 to V5.
+with the run that showed it. The revision after release 1.0 was reviewed as V1 to V5, and the metal-only ECO of
+release 1.2 as E1 to E5.
 
 The last column names the run or check that covers each finding. Bench runs are written as ``part:NAME`` and
 ``top:NAME`` (the benches' own test names), the project's own checks by their make target, and flow runs by their name
@@ -384,3 +385,61 @@ registers, register-file derates from the kit, spare cells) was read once agains
 The misses of top route 4 that were faults of the implementation, not of the design (six pins over the slew limit
 on two long nets, and the top registers' 41.7 ps from the partitions' mean at FF in flat timing), were repaired in
 the ECO stage of top route 5. The sign-off pending list holds only the surviving mutants.
+
+Review of the metal-only ECO plan
+---------------------------------
+
+The plan of release 1.2 (record drops as a cross-trigger source behind an enable, and new revision fields, made at
+the top on the spare cells of release 1.1) was read once against the released design and the sign-off command's
+rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 40 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - A frozen table that keeps only base_layers, ports, pins, pin_order and outline holds no check in which a spare
+       cell changes, so ``except = ["spare*"]`` matches nothing and the frozen check fails on it. The record check
+       finds no row for the new configuration, and a goal on the spare cells used names no figure of the run.
+     - The frozen table keeps placement and clock_tree as well, where ``spare*`` covers the spare flip-flop as the
+       clock tree's one new sink. Goals stand only on cells_added, cells_removed, cells_resized, cells_moved,
+       nets_rerouted and slack. The configuration is run whole once with ``--record`` before the release.
+     - sign-off of the ECO top (configuration dbc_top-eco1)
+   * - E2
+     - high
+     - The scan stitch, the chain definitions and the floorplan check leave every spare flip-flop out of scan and stop
+       when one stands in a chain. The ECO top would get no chain files, and the chain check would count one
+       flip-flop too many.
+     - The ECO writes its own chain data with the used flip-flop as a scan register, and the chain readers take that
+       data for the ECO top.
+     - chain check and shift simulation on the ECO netlist, hand-off chain files of the ECO top
+   * - E3
+     - medium
+     - The core reset clears part_error, but the partitions take it one cycle later (two registers after the
+       synchronizer against one), so ``evt_drop`` can be nonzero in its first cycle. A drop term ORed in after the
+       reset gating sets part_error during the reset, and equivalence with the patched RTL fails.
+     - The drop term enters before the reset gating, or is gated by the core reset itself (a NOR2 of the enable's QN
+       and the reset). The ECO takes the first: the second missed setup by 256 ps on the reset's long net in its
+       second trial (``runs/eco1_trials.rst``).
+     - equivalence of the ECO top (dbc_top-eco1), the ECO bench's core-reset run with the enable set and drops in
+       and just after the reset
+   * - E4
+     - medium
+     - The rebuilt 1.1 top database is where the frozen check starts, but no committed file held release 1.1's
+       checksums. A rebuild that moved one cell would pass every check while its metal no longer fits the 1.1 base
+       masks.
+     - eco/ holds the SHA-256 of release 1.1's final DEF, final netlist and GDS at both levels, and make stops on a
+       difference before the ECO reads the databases.
+     - the release run's checksum comparison before the ECO
+   * - E5
+     - low
+     - The plan said that with the enable clear every register behaves as in release 1.1, while TOP_ID and the IDCODE
+       change in any case.
+     - The interface states the revision fields as changed whatever the enable.
+     - the ECO bench's TOP_ID read through AXI4-Lite and IDCODE read through the TAP

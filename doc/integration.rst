@@ -17,6 +17,10 @@ Against release 1.0, release 1.1 orders the chains by clock leaf after the tree,
 clock generators, adds spare cells, carries the register files to each corner by the kit's own ratios and needs far
 fewer hold cells. The pins, outline, bump map and port budgets are unchanged.
 
+Release 1.2 is a metal revision of the top of release 1.1 (see Metal revision below). The partition and the base
+layers of the top are those of release 1.1, so the figures of this page hold for it unless the ECO's run record says
+otherwise.
+
 Outline and placement
 ---------------------
 
@@ -280,7 +284,7 @@ The TAP's instruction register is four bits long, shifted in least significant b
 ============ ======= ========== =======================================================================
 Instruction  IR      DR length  Data register
 ============ ======= ========== =======================================================================
-IDCODE       0b0001  32         0x1DBC_0001, selected after Test-Logic-Reset
+IDCODE       0b0001  32         0x2DBC_0001 (0x1DBC_0001 in release 1.1), selected after Test-Logic-Reset
 MBIST_CTRL   0b1000  1          run; loaded at Update-DR, cleared in Test-Logic-Reset
 MBIST_STATUS 0b1001  26         captured: [0] done, [1] busy, [25:2] fail bits
 BYPASS       0b1111  1          every other code too
@@ -357,6 +361,9 @@ Chains      Through                      Flip-flops  Lockup latch (DLLx1)       
   clocked about 250 ps ahead of the rest, and its last latch is clocked from their branch.
 - The chains are ordered by clock leaf after the tree (specification, Test architecture). The lengths are those of
   the release 1.1 run's chain files.
+- In release 1.2 chain 32 also holds the spare flip-flop that keeps the drop enable, beside the other XTRIG_STOP
+  registers. It then has 1,467 flip-flops and returns its data inverted, and the lockup latches after that flip-flop
+  stand one index later.
 
 Chain definitions
 ^^^^^^^^^^^^^^^^^
@@ -440,10 +447,32 @@ spare flip-flops stand in no chain. The specification gives the placement rule a
 cells). A metal-only change connects spares by rerouting their nets, and is checked by sign-off's frozen check
 against the released database.
 
+Metal revision
+--------------
+
+Release 1.2 is made on the spare cells of the release 1.1 top in the metal layers alone. Its base masks are those of
+release 1.1, and no cell is added, removed, moved or resized. It adds one function, record drops as a cross-trigger
+source behind an enable in XTRIG_STOP bit 16 (*Interface of Hazel-DBC*, section Cross-triggers), and changes the
+revision fields, whatever that enable:
+
+=============== =========================== ============== ==============
+Field           Read through                Release 1.1    Release 1.2
+=============== =========================== ============== ==============
+IDCODE          TAP, instruction 0b0001     0x1DBC_0001    0x2DBC_0001
+TOP_ID          AXI4-Lite, address 0x0000   0xDBC0_0700    0xDBC0_0701
+partition ID    AXI4-Lite, 0x8000+0x1000p   0xDBC0_0100    0xDBC0_0100
+=============== =========================== ============== ==============
+
+A tester tells the two releases apart by the version field of the IDCODE (bits 31:28), and software by TOP_ID.
+With the enable clear, which it is after the AXI reset, the block behaves as release 1.1 in every other respect. The
+pins, pin order, outline, bump map, port budgets and the partition's hand-off views are unchanged. The top's hand-off
+views of release 1.2 come from the ECO's final database, and its chain file holds the spare flip-flop that the ECO
+uses (see Scan chains).
+
 Open at hand-off
 ----------------
 
 - The register files' timing and power are estimates, and their layout is not in the GDS.
 - The top's Liberty views leave out the AXI4-Lite and scan arcs.
-- The IDCODE carries a manufacturer field of zero (0x1DBC_0001). It is a constant of the TAP's RTL, left for
+- The IDCODE carries a manufacturer field of zero (0x2DBC_0001). It is a constant of the TAP's RTL, left for
   integration to set.

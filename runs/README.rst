@@ -39,6 +39,10 @@ partition, 1.1 candidate routed, GDS   +11.7 / +11.7 ps     0            +4.4 ps
 top, 1.1 candidate       routed, GDS   +24.7 / +24.7 ps     0            +7.1 ps   0 grt     0     74.3%  4,867      ``release_1_1_candidate.rst``
 partition, release 1.1   routed, GDS   +11.7 / +11.7 ps     0            +4.4 ps   0 grt     0     57.8%  6,545      ``release_1_1.rst``
 top, release 1.1         routed, GDS   +24.7 / +24.7 ps     0            +7.1 ps   0 grt     0     74.3%  4,867      ``release_1_1.rst``
+top ECO trial 1          ECO, flow     -1,155.3 ps (flow)   not read     +4.0 ps   not read  none  n/a    4,867      ``eco1_trials.rst``
+top ECO trial 2          ECO, flow     -255.9 ps (flow)     not read     not read  not read  none  n/a    4,867      ``eco1_trials.rst``
+top ECO trial 3          ECO, GDS      +24.1 / +24.1 ps     0            +6.5 ps   not read  0     74.3%  4,867      ``eco1_trials.rst``
+top ECO trial 4          ECO, GDS      +23.7 / +23.7 ps     0            +5.4 ps   not read  0     74.3%  4,867      ``eco1_trials.rst``
 ======================== ============= ==================== ============ ========= ========= ===== ====== ========== ======================
 
 The partition budgets that the constraints use are derived in ``budgets.rst``.

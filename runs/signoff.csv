@@ -28,3 +28,19 @@ dbc_top,setup_slack_ns,0.026809
 dbc_top,synth_cells,19782
 dbc_top,timed_endpoints,64718
 dbc_top,wire_length_um,415789
+dbc_top-eco1,bench_record_latency_cycles,10
+dbc_top-eco1,bench_records_per_kcycle,4000
+dbc_top-eco1,cell_area_um2,4866.8
+dbc_top-eco1,core_area_um2,147144
+dbc_top-eco1,die_area_um2,148025
+dbc_top-eco1,excepted_endpoints,874
+dbc_top-eco1,exceptions,22
+dbc_top-eco1,hold_slack_ns,0.005376
+dbc_top-eco1,max_delays_ns,1
+dbc_top-eco1,multicycles,3
+dbc_top-eco1,period_ns,1
+dbc_top-eco1,power_mw,349.53
+dbc_top-eco1,setup_slack_ns,0.023669
+dbc_top-eco1,synth_cells,19786
+dbc_top-eco1,timed_endpoints,64726
+dbc_top-eco1,wire_length_um,417766

@@ -17,13 +17,20 @@ stage at the east edge, and the counters (grey), AXI, TAP and reset logic in the
 (`runs/release_1_1.rst`) rebuilt both levels from synthesis to GDS and gave SIGNOFF PASS on the partition (29 checks)
 and on the top (31 checks), and every own check passed: floorplan and chains with their leaf order, SLVT share, the
 four-state reset simulation on the RTL and on the final netlists, shift simulation through all 36 chains, MBIST
-through the TAP, and flat timing in all four modes at SS and FF. The hold-cell targets are met at both levels. The
-commits after 5f27da6 change only documents and records.
+through the TAP, and flat timing in all four modes at SS and FF. The hold-cell targets are met at both levels.
+
+Release 1.2 is in trial and not released. It makes record drops a cross-trigger source (XTRIG_STOP bit 16) and
+raises TOP_ID to 0xDBC0_0701 and the IDCODE to 0x2DBC_0001, by a metal-only ECO on the spare cells of the release
+1.1 top (`eco/`, configuration `signoff/dbc_top_eco1.toml`, name dbc_top-eco1). The partition is the release 1.1
+partition. The ECO's trial runs on the release 1.1 build are in `runs/eco1_trials.rst`. `make signoff` now rebuilds
+both 1.1 levels, checks them against release 1.1's checksums, makes the ECO and signs off the partition and the ECO
+top. That run from a clean checkout, which releases 1.2, has not been made.
 
 | Release | Commit | State | Figures |
 |---|---|---|---|
 | 1.0 | 2cd1b7c | both levels signed off: one `make signoff` from a clean checkout of d05beda gave SIGNOFF PASS on the partition (29 checks) and the top (31 checks), and every own check passed | `runs/release_1_0.rst` |
-| 1.1 | the commit whose README first reads "This is release 1.1" | both levels signed off: one `make signoff` from a clean checkout of 5f27da6 gave SIGNOFF PASS on the partition (29 checks) and the top (31 checks), and every own check passed. Chains stitched again by clock leaf after the tree, hold margins brought down to what the later stages can mend, port budgets chosen on parasitics as sign-off chooses them, a lockup latch behind the clock generators, counters drawn to their clock gates, register-file derates from the kit, spare cells at both levels, slews repaired again after timing repair, ECO routes in sessions of their own | `runs/release_1_1.rst`; the candidate run `runs/release_1_1_candidate.rst`, earlier starts `runs/release_1_1_attempt_1.rst`, trial runs `runs/part_leaf_2.rst`, `runs/top_leaf_1.rst`, `runs/top_leaf_2.rst` |
+| 1.1 | d52c3bd | both levels signed off: one `make signoff` from a clean checkout of 5f27da6 gave SIGNOFF PASS on the partition (29 checks) and the top (31 checks), and every own check passed. Chains stitched again by clock leaf after the tree, hold margins brought down to what the later stages can mend, port budgets chosen on parasitics as sign-off chooses them, a lockup latch behind the clock generators, counters drawn to their clock gates, register-file derates from the kit, spare cells at both levels, slews repaired again after timing repair, ECO routes in sessions of their own | `runs/release_1_1.rst`; the candidate run `runs/release_1_1_candidate.rst`, earlier starts `runs/release_1_1_attempt_1.rst`, trial runs `runs/part_leaf_2.rst`, `runs/top_leaf_1.rst`, `runs/top_leaf_2.rst` |
+| 1.2 | not released | in trial: the metal-only ECO of the 1.1 top signs off as dbc_top-eco1 (SIGNOFF PASS, 31 checks) and passes every own check on the release 1.1 build; the release run of `make signoff` from a clean checkout has not been made | `runs/eco1_trials.rst` |
 
 The partition's ECO stage still stops once on DRT-1231 at a scan-enable pin of a net that the ECO never touches,
 and routes clean in its next attempt, which runs in a session of its own. The stop costs about 4 minutes, and its
@@ -35,36 +42,43 @@ key of the project's own. The register files' timing and power rest on their sin
 The 1.0 figures come from the release 1.0 run of d05beda (`runs/release_1_0.rst`). The 1.1 figures come from the
 release 1.1 run of 5f27da6 (`runs/release_1_1.rst`): the sign-off of each level in `build/signoff/dbc_part` and
 `build/signoff/dbc_top`, the own checks that `make signoff` ran after them, and `make hold-report` on its final
-databases.
+databases. The 1.2 trial figures come from the fourth ECO trial (`runs/eco1_trials.rst`), made by `make eco-top` on
+the release 1.1 build with the flow of this commit: the sign-off of dbc_top-eco1 in `build/signoff/dbc_top-eco1` and
+`make own-checks-eco`. They are not a release run. The partition of 1.2 is the 1.1 partition, so its figures are
+those of the 1.1 column.
 
-| Target (specification) | Limit | Release 1.0 | Release 1.1 | Check |
-|---|---|---|---|---|
-| Routed partition: every `signoff run` check | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | `signoff run signoff/dbc_part.toml` |
-| Partition setup and hold, every mode and corner | >= 0 | setup +4.3 ps (SS), hold +3.7 ps (FF) | setup +11.7 ps (SS), hold +4.4 ps (FF) | partition sign-off |
-| Partition clock latency, register skew, port skew | 290 ps budget, 50 ps share | 239.5, 41.4, 18.3 ps | 237.6, 27.4, 18.3 ps | partition sign-off |
-| Partition hold cells (placed instances, cell area) | at most 1,440 | 5,771 (42,942, 6,939 um2) | 1,280 (39,111, 6,545 um2) | `make hold-report` |
-| Routed top: every `signoff run` check | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | `signoff run signoff/dbc_top.toml` |
-| Top setup and hold, every mode and corner | >= 0 | setup +37.6 ps (SS), hold +12.1 ps (FF) | setup +24.7 ps (SS), hold +7.1 ps (FF) | top sign-off |
-| Top hold cells on SI pins, all top hold cells (placed instances, cell area) | at most 900, at most 3,900 | 3,605, 7,878 (35,660, 5,241 um2) | 48, 2,904 (31,138, 4,867 um2) | `make hold-report` |
-| Slew at every pin | <= 320 ps | both levels pass | both levels pass | sign-off of both levels |
-| Clock pin slew at TT | <= 60 ps | partition 30.7 ps, top 33.6 ps | partition 29.0 ps, top 15.8 ps | sign-off of both levels |
-| DRC, router violations, LVS | 0, 0, clean | 0, 0, clean at both levels | 0, 0, clean at both levels | sign-off of both levels |
-| Static IR drop at peak power | top 1.9%, partition 0.5% | partition 0.395%; top 1.687% | partition 0.399%; top 1.681% | sign-off of both levels |
-| Power (sign-off workload, TT) | 30 mW a partition planned | 42.3 mW a partition, 351.0 mW in all | 42.2 mW a partition, 349.5 mW in all | sign-off of both levels |
-| clk insertion, top port to register, flat | <= 595 ps at SS | 474.2 ps at SS, 326.1 ps at FF | 470.6 ps at SS, 320.7 ps at FF | `make flat-timing` |
-| clk skew through the hierarchy, flat | <= 100 ps; partition registers 50 ps; top registers within 40 ps | 52.4 ps at SS, 49.5 ps at FF; partition registers 49.1 and 45.5 ps; top registers within 29.2 and 27.1 ps | 44.8 ps at SS, 46.8 ps at FF; partition registers 32.5 and 35.2 ps; top registers within 23.4 and 29.0 ps | `make flat-timing` |
-| Flat setup and hold, four modes, SS and FF | >= 0 | every mode passes at both corners: func and mbist setup +4.3 ps (SS), worst hold +9.9 ps (capture, FF) | every mode passes at both corners: func and mbist setup +11.7 ps (SS), worst hold +6.0 ps (capture, FF) | `make flat-timing` |
-| Throughput, partition | >= 500 bursts per 1000 cycles | 500 | 500 | partition sign-off (`bench`) |
-| Throughput, trace port | >= 4000 records per 1000 cycles | 4000 | 4000 | top sign-off (`bench`) |
-| Record latency, last beat to trace port | <= 12 cycles | 10 | 10 | top sign-off (`bench`) |
-| Benches, coverage and mutants | every run passes; 90% lines and branches; 85% and 70% mutants | partition: lines 97.8%, branches 95.6%, mutants 27 of 30, control 20 of 20; top: lines 97.8%, branches 94.3%, mutants 27 of 30, control 19 of 20 | partition: lines 97.8%, branches 95.6%, mutants 27 of 30, control 20 of 20; top: lines 97.8%, branches 94.3%, mutants 27 of 30, control 19 of 20 | sign-off of both levels |
-| SLVT share | <= 25% of instances per level | partition 3.3%, top 9.4% of its synthesized cells | partition 3.3%, top 9.4% | `make check-vt` |
-| Scan chains | 36 chains, each level within 5%, none over 2,500 | partition 2,162 to 2,163, top 1,465 to 1,466; shift simulation passes all 36 chains (2,227 cycles) | same lengths, stitched by clock leaf; shift simulation passes all 36 chains (2,227 cycles) and the cut-chain probe fails chain 1 alone; leaf order holds at both levels | `make check-chains shift-sim shift-sim-cut` |
-| MBIST through the TAP at 1.0 GHz on the final netlists | all 24 pass; a planted fault fails its bit alone | all 24 pass; bits 17 and 7 alone fail on their planted faults | all 24 pass; bits 17 and 7 alone fail on their planted faults | `make mbist-sim` |
-| Four-state reset simulation | no control output unknown after reset | all six cases pass on the RTL and on the final netlists | all six cases pass on the RTL and on the final netlists | `make reset-sim reset-sim-final` |
-| Spare cells | about 1% of cell area, both levels | none | partition 36 groups, 648 cells, 61.9 um2 (1.03%); top 25 groups, 450 cells, 43.0 um2 (1.02%) | flow spares stage |
-| Partition outline (RTL freeze) | die_area_um2 <= 13,030 | 119.45 x 109.08 um, 60.9% utilization | same outline, 57.8% utilization | partition sign-off |
-| Top outline (RTL freeze) | die_area_um2 <= 148,025 | 543.89 x 272.16 um, 74.5% utilization | same outline, 74.3% utilization | top sign-off |
+| Target (specification) | Limit | Release 1.0 | Release 1.1 | 1.2 trial (ECO trial 4) | Check |
+|---|---|---|---|---|---|
+| Routed partition: every `signoff run` check | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | the 1.1 partition, unchanged | `signoff run signoff/dbc_part.toml` |
+| Partition setup and hold, every mode and corner | >= 0 | setup +4.3 ps (SS), hold +3.7 ps (FF) | setup +11.7 ps (SS), hold +4.4 ps (FF) | as 1.1 | partition sign-off |
+| Partition clock latency, register skew, port skew | 290 ps budget, 50 ps share | 239.5, 41.4, 18.3 ps | 237.6, 27.4, 18.3 ps | as 1.1 | partition sign-off |
+| Partition hold cells (placed instances, cell area) | at most 1,440 | 5,771 (42,942, 6,939 um2) | 1,280 (39,111, 6,545 um2) | as 1.1 | `make hold-report` |
+| Routed top: every `signoff run` check | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | ECO top dbc_top-eco1: SIGNOFF PASS, 31 checks | `signoff run signoff/dbc_top.toml`; for 1.2 `signoff/dbc_top_eco1.toml` |
+| Top setup and hold, every mode and corner | >= 0 | setup +37.6 ps (SS), hold +12.1 ps (FF) | setup +24.7 ps (SS), hold +7.1 ps (FF) | setup +23.7 ps (SS), hold +5.4 ps (FF) | top sign-off |
+| Top hold cells on SI pins, all top hold cells (placed instances, cell area) | at most 900, at most 3,900 | 3,605, 7,878 (35,660, 5,241 um2) | 48, 2,904 (31,138, 4,867 um2) | as 1.1, the ECO adds no cell | `make hold-report` |
+| Slew at every pin | <= 320 ps | both levels pass | both levels pass | both levels pass | sign-off of both levels |
+| Clock pin slew at TT | <= 60 ps | partition 30.7 ps, top 33.6 ps | partition 29.0 ps, top 15.8 ps | top 17.1 ps | sign-off of both levels |
+| DRC, router violations, LVS | 0, 0, clean | 0, 0, clean at both levels | 0, 0, clean at both levels | 0, 0, clean | sign-off of both levels |
+| Static IR drop at peak power | top 1.9%, partition 0.5% | partition 0.395%; top 1.687% | partition 0.399%; top 1.681% | top 1.681% | sign-off of both levels |
+| Power (sign-off workload, TT) | 30 mW a partition planned | 42.3 mW a partition, 351.0 mW in all | 42.2 mW a partition, 349.5 mW in all | 349.5 mW in all | sign-off of both levels |
+| clk insertion, top port to register, flat | <= 595 ps at SS | 474.2 ps at SS, 326.1 ps at FF | 470.6 ps at SS, 320.7 ps at FF | 472.1 ps at SS, 322.0 ps at FF | `make flat-timing` |
+| clk skew through the hierarchy, flat | <= 100 ps; partition registers 50 ps; top registers within 40 ps | 52.4 ps at SS, 49.5 ps at FF; partition registers 49.1 and 45.5 ps; top registers within 29.2 and 27.1 ps | 44.8 ps at SS, 46.8 ps at FF; partition registers 32.5 and 35.2 ps; top registers within 23.4 and 29.0 ps | 45.2 ps at SS, 47.2 ps at FF; partition registers 32.9 and 35.6 ps; top registers within 23.5 and 29.1 ps | `make flat-timing` |
+| Flat setup and hold, four modes, SS and FF | >= 0 | every mode passes at both corners: func and mbist setup +4.3 ps (SS), worst hold +9.9 ps (capture, FF) | every mode passes at both corners: func and mbist setup +11.7 ps (SS), worst hold +6.0 ps (capture, FF) | every mode passes at both corners: func and mbist setup +11.7 ps (SS), worst hold +5.3 ps (capture, FF) | `make flat-timing` |
+| Throughput, partition | >= 500 bursts per 1000 cycles | 500 | 500 | 500 (1.1 partition) | partition sign-off (`bench`) |
+| Throughput, trace port | >= 4000 records per 1000 cycles | 4000 | 4000 | 4000 | top sign-off (`bench`) |
+| Record latency, last beat to trace port | <= 12 cycles | 10 | 10 | 10 | top sign-off (`bench`) |
+| Benches, coverage and mutants | every run passes; 90% lines and branches; 85% and 70% mutants | partition: lines 97.8%, branches 95.6%, mutants 27 of 30, control 20 of 20; top: lines 97.8%, branches 94.3%, mutants 27 of 30, control 19 of 20 | partition: lines 97.8%, branches 95.6%, mutants 27 of 30, control 20 of 20; top: lines 97.8%, branches 94.3%, mutants 27 of 30, control 19 of 20 | ECO top: lines 97.9%, branches 94.3%, mutants 27 of 30, control 19 of 20 | sign-off of both levels |
+| SLVT share | <= 25% of instances per level | partition 3.3%, top 9.4% of its synthesized cells | partition 3.3%, top 9.4% | partition 3.3%, top 9.2% of the patched synthesis, 7.3% of the ECO top's 31,130 placed cells | `make check-vt` |
+| Scan chains | 36 chains, each level within 5%, none over 2,500 | partition 2,162 to 2,163, top 1,465 to 1,466; shift simulation passes all 36 chains (2,227 cycles) | same lengths, stitched by clock leaf; shift simulation passes all 36 chains (2,227 cycles) and the cut-chain probe fails chain 1 alone; leaf order holds at both levels | partition as 1.1, top 1,465 to 1,467 (chain 32 holds the ECO register); shift simulation passes all 36 chains (2,227 cycles), the cut-chain probe fails chain 1 alone, the ECO register's cut fails chain 32 alone, leaf order holds, and each chain reader stops on an unlisted spare flip-flop | `make check-chains shift-sim shift-sim-cut` |
+| MBIST through the TAP at 1.0 GHz on the final netlists | all 24 pass; a planted fault fails its bit alone | all 24 pass; bits 17 and 7 alone fail on their planted faults | all 24 pass; bits 17 and 7 alone fail on their planted faults | all 24 pass with the IDCODE 0x2DBC_0001 read through the TAP; bits 17 and 7 alone fail on their planted faults | `make mbist-sim` |
+| Four-state reset simulation | no control output unknown after reset | all six cases pass on the RTL and on the final netlists | all six cases pass on the RTL and on the final netlists | all six cases pass on the patched RTL and on the final netlists | `make reset-sim reset-sim-final` |
+| Spare cells | about 1% of cell area, both levels | none | partition 36 groups, 648 cells, 61.9 um2 (1.03%); top 25 groups, 450 cells, 43.0 um2 (1.02%) | top: 62 of 450 cells used (32 NOR2, 18 inverters, 6 buffers, 4 NAND2, the AO22 and one scan flip-flop) | flow spares stage |
+| ECO: cells added, removed, resized, moved | 0 each (own goals) | none | none | 0, 0, 0, 0 | ECO top sign-off (`frozen`, `goals`) |
+| ECO: nets rerouted | at most 130 (own goal, from the trials) | none | none | 118 | ECO top sign-off (`frozen`, `goals`) |
+| ECO: base layers, placement, clock tree cells, pins, outline, M8 and M9 wires | as release 1.1 | none | none | as 1.1 but the spare cells (frozen 10 of 10) | ECO top sign-off (`frozen`) |
+| ECO: rebuilt 1.1 databases against release 1.1 | equal SHA-256 | none | none | final DEF, netlist and GDS of both levels equal | `make eco-release-1-1` |
+| Partition outline (RTL freeze) | die_area_um2 <= 13,030 | 119.45 x 109.08 um, 60.9% utilization | same outline, 57.8% utilization | same outline | partition sign-off |
+| Top outline (RTL freeze) | die_area_um2 <= 148,025 | 543.89 x 272.16 um, 74.5% utilization | same outline, 74.3% utilization | same outline and cells, 74.3% utilization | top sign-off |
 
 ## Layout of the repository
 
@@ -79,28 +93,37 @@ databases.
 | `scripts/` | own checks: floorplan, SLVT share, reset simulation, MBIST simulation, scan shift, flat timing |
 | `doc/` | specification, interface, integration notes, design review, model check |
 | `runs/` | run table and one record per run that decided something |
+| `eco/` | the release 1.2 ECO: patches on the RTL, model and benches, the spare-cell edit, its route stage and the release 1.1 checksums |
 | `tests/cases/` | inputs that the project writes for its tests |
 
 ## Tools
 
 The project needs the `signoff` command installed on the machine; it is the project's sign-off. The flow uses
 OpenROAD, Yosys (with `read_slang`), OpenSTA, Verilator, Icarus Verilog and KLayout, and reads the ASAP7 platform from
-`$FLOW_HOME/platforms/asap7` at run time. `make model` needs the Debian package `rumur`.
+`$FLOW_HOME/platforms/asap7` at run time. `make eco-sources` needs `patch`, and `make model` the Debian package
+`rumur`.
 
 ## Use
 
-    make test            # the test command: sign-off of RTL, benches and mutants at both levels
+    make test            # the test command: sign-off of RTL, benches and mutants at both levels, and of the
+                         # ECO top's patched RTL and bench
     make route-part      # partition: synthesis to GDS (hold ECO stage included), timing in every mode at SS and FF
     make abstract-part   # the partition's LEF and its Liberty at SS, TT and FF, each corner in a session of its own
     make route-top       # top: floorplan with eight partitions to GDS, on the partition's views, trunk and hold ECO
     make handoff         # GDS, LEF, Liberty, netlist, SPEF, mode SDC, pin order and chain files of both levels,
                          # listed with their SHA-256 in build/handoff/handoff.list
     make picture-top     # the placed and the routed top, drawn by unit
-    make signoff         # both levels from a clean checkout to GDS, sign-off of each, then the own checks
+    make eco-top         # release 1.2: the 1.1 levels checked against eco/release_1_1.sha256, the patched RTL
+                         # synthesized, and the metal-only ECO on the 1.1 top, routed, filled and streamed to GDS
+    make signoff         # both 1.1 levels from a clean checkout to GDS, the ECO, sign-off of the partition and of
+                         # the ECO top, then the own checks on the ECO top
+    make own-checks-eco  # floorplan and chains, SLVT share, reset, shift, MBIST and flat timing on the ECO top
+    make handoff-eco     # the ECO top's views beside the 1.1 partition's, in build/handoff_eco1
+    make signoff-1-1     # the release 1.1 sign-off of both levels and its own checks
     make own-checks      # floorplan, SLVT share, reset (RTL and final netlists), shift, MBIST and flat timing in
-                         # every mode at SS and FF
+                         # every mode at SS and FF, on the release 1.1 top
     make model           # Murphi model check of the tracker (outside CI)
 
 CI (`.ci/run`) runs `make test`, takes the partition through global placement, checks its floorplan, runs early
-sign-off on both levels and checks the SLVT share. The flow's repair stages read `constraints/*/flow.sdc`, the
+sign-off on both levels, runs the ECO configuration's lock, design and bench, and checks the SLVT share. The flow's repair stages read `constraints/*/flow.sdc`, the
 functional mode with scan_en left free; sign-off reads the four mode files.
