@@ -114,6 +114,10 @@ skew through the hierarchy                    44.8 / 46.8 ps        45.2 / 47.2 
 func setup (SS), worst hold                   +11.7, +6.0 (capture) +11.7, +5.3 (capture)
 ============================================= ===================== =====================
 
+`make handoff-eco` then wrote the ECO top's 13 views beside the 1.1 partition's 13 in ``build/handoff_eco1`` (4 min),
+listed with their SHA-256. The top's GDS there equals ``build/eco1/final.gds`` (30c9a4d7...), its netlist the
+sign-off's (67fbb00f...), and its chain file names spare_03_flop as the ECO register in chain 32.
+
 The whole clock tree reads about 1.3 ps later than in release 1.1 (mean clk register arrival 411.2 ps at SS against
 409.9 ps), although no clock cell changed; the cause was not traced. The worst hold, on ``fe6_dq[9]`` into u_part6 in
 the test modes at FF, is 1.7 ps smaller than release 1.1's worst.
