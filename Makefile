@@ -18,7 +18,7 @@ CORNERS := SS TT FF
 
 .PHONY: ir-top cts-top grt-top route-top hold-report derates all synth-part floorplan-part pdn-part gpl-part place-part cts-part grt-part route-part abstract-part size-part \
 	synth-top floorplan-top pdn-top gpl-top place-top picture-part picture-top model test test-part test-top signoff \
-	abstract-top handoff handoff-part handoff-top signoff-1-1 FORCE
+	abstract-top handoff handoff-1-1 handoff-part handoff-top signoff-1-1 FORCE
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 
@@ -305,7 +305,7 @@ $(HANDOFF)/handoff.list: $(handoff_dbc_part) $(handoff_dbc_top) flow/handoff_lis
 abstract-top: $(HANDOFF)/dbc_top/dbc_top.lef $(foreach corner,$(CORNERS),$(HANDOFF)/dbc_top/dbc_top_$(corner).lib)
 handoff-part: $(handoff_dbc_part)
 handoff-top: $(handoff_dbc_top)
-handoff: $(HANDOFF)/handoff.list
+handoff-1-1: $(HANDOFF)/handoff.list
 
 # PICTURES
 # A placed level drawn by unit, with klayout's Python module.

@@ -401,9 +401,10 @@ phase             ``in_phase`` if the cell holds the bit applied at ``scan_in``,
 Hand-off views
 --------------
 
-``make handoff`` builds every view of both levels from their final databases as they stand, so ``make route-part
-abstract-part route-top`` comes first, and it never rebuilds a database. The files land in ``build/handoff/dbc_part``
-and ``build/handoff/dbc_top`` (``HANDOFF=`` names another folder).
+``make handoff`` gives the views of release 1.2: the ECO top's beside the 1.1 partition's, from the final databases
+as they stand, in ``build/handoff_eco1/dbc_part`` and ``build/handoff_eco1/dbc_top``. ``make signoff`` (or ``make
+route-part abstract-part route-top eco-top``) comes first, and the hand-off never rebuilds a database. ``make
+handoff-1-1`` gives release 1.1's views of both levels in ``build/handoff`` (``HANDOFF=`` names another folder).
 
 ===================== ===================================================================================================
 File                  Content

@@ -20,7 +20,14 @@
  
    localparam int READY_HIGH   = 0;
    localparam int READY_LOW    = 1;
-@@ -446,6 +447,7 @@
+@@ -440,12 +441,14 @@
+   longint      cnt_viol    [SUBS];
+   longint      cnt_drop    [SUBS];
+   longint      skipped     [SUBS];   // dropped since reset
++  int          lost_pending [SUBS];  // replaced commands that no record has carried yet
+ 
+   // AXI-domain registers
+   logic [31:0] scratch     = '0;
    logic [9:0]  xtrig_out0  = '0;
    logic [9:0]  xtrig_out1  = '0;
    logic [9:0]  xtrig_stop  = '0;
@@ -28,7 +35,7 @@
    bit          ts_ctrl     = 1'b1;
  
    // cross-triggers
-@@ -453,6 +455,11 @@
+@@ -453,6 +456,11 @@
    bit          stop_latch  = 1'b0;
    pulse_t      pulse_expected [$];
    longint      pulse_seen  [2][$];
@@ -40,7 +47,15 @@
  
    // scoreboard
    expected_t   exp_q       [SUBS][$];
-@@ -507,6 +514,7 @@
+@@ -500,6 +508,7 @@
+     cnt_viol[p]    = 0;
+     cnt_drop[p]    = 0;
+     skipped[p]     = 0;
++    lost_pending[p] = 0;
+   endfunction
+ 
+   function automatic void model_reset_axi();
+@@ -507,6 +516,7 @@
      xtrig_out0 = '0;
      xtrig_out1 = '0;
      xtrig_stop = '0;
@@ -48,7 +63,39 @@
      ts_ctrl    = 1'b1;
    endfunction
  
-@@ -947,6 +955,14 @@
+@@ -618,6 +628,16 @@
+     end
+   endfunction
+ 
++  // A command replaced by a later one of its direction with the same E gives no record and counts as dropped. The
++  // next record to enter the FIFO carries it in its drops field.
++  function automatic void lose_command(input int p, input longint k);
++    if (discard[p] || !ctrl[p][0]) return;
++    skipped[p]++;
++    cnt_drop[p]++;
++    lost_pending[p]++;
++    if (drop_enable && drop_judged) xtrig_source(p, k / 4 + 2, k / 4 + 16);
++  endfunction
++
+   // COMMAND PLANNING
+   function automatic logic [1:0] cs_for(input int rank_select);
+     case (rank_select)
+@@ -658,6 +678,14 @@
+     command.col    = col;
+     command.viol   = turnaround(p, k, dir, rank, bg, command.e, gap);
+     if (command.viol != 0) log_violation(p, k, dir, rank, bg, ba, command.viol, gap);
++    /*verilator unroll_disable*/
++    for (int i = 0; i < pend[p].size(); i++) begin
++      if (pend[p][i].dir == dir && pend[p][i].e == command.e) begin
++        pend[p].delete(i);
++        lose_command(p, k);
++        break;
++      end
++    end
+     at = pend[p].size();
+     /*verilator unroll_disable*/
+     for (int i = 0; i < pend[p].size(); i++) begin
+@@ -947,6 +975,14 @@
      return count;
    endfunction
  
@@ -63,13 +110,26 @@
    function automatic void take_record(input int lane, input logic [127:0] got);
      int           p     = lane + (got[127] ? 4 : 0);
      int           drops = int'(got[103:96]);
-@@ -975,15 +991,13 @@
+@@ -954,6 +990,7 @@
+     expected_t    x;
+     logic [127:0] want;
+     longint       base;
++    int           losses;
+ 
+     transfers++;
+ 
+@@ -973,17 +1010,17 @@
+ 
+     if (drops != 0 && !allow_drops) fail($sformatf("u_part%0d record reports %0d drops", p, drops));
      if (allow_drops) begin
++      losses = (drops < lost_pending[p]) ? drops : lost_pending[p];
++      lost_pending[p] -= losses;
        /*verilator unroll_disable*/
-       for (int i = 0; i < drops && exp_q[p].size() > 0; i++) begin
+-      for (int i = 0; i < drops && exp_q[p].size() > 0; i++) begin
 -        void'(exp_q[p].pop_front());
 -        skipped[p]++;
 -        cnt_drop[p]++;
++      for (int i = 0; i < drops - losses && exp_q[p].size() > 0; i++) begin
 +        x = exp_q[p].pop_front();
 +        drop_record(p, x);
        end
@@ -83,7 +143,7 @@
        end
      end
  
-@@ -1033,9 +1047,12 @@
+@@ -1033,9 +1070,12 @@
      /*verilator unroll_disable*/
      for (int i = 0; i < 2; i++) begin
        if (trace_trig_out[i] === 1'b1 && trig_level[i]) fail($sformatf("trace_trig_out[%0d] high for more than one cycle", i));
@@ -98,7 +158,7 @@
          seen    = pulse_seen[i].pop_front();
          matched = 1'b0;
          /*verilator unroll_disable*/
-@@ -1051,7 +1068,7 @@
+@@ -1051,7 +1091,7 @@
      end
      /*verilator unroll_disable*/
      for (int j = pulse_expected.size() - 1; j >= 0; j--) begin
@@ -107,7 +167,7 @@
          fail($sformatf("no pulse on trace_trig_out[%0d] in cycles %0d to %0d", pulse_expected[j].out,
                         pulse_expected[j].low, pulse_expected[j].high));
          pulse_expected.delete(j);
-@@ -1217,7 +1234,7 @@
+@@ -1217,7 +1257,7 @@
        A_CORE_STATUS:  return 32'h0000_00FF;
        A_XTRIG_OUT0:   return {22'd0, xtrig_out0};
        A_XTRIG_OUT1:   return {22'd0, xtrig_out1};
@@ -116,7 +176,7 @@
        A_TS_CTRL:      return {31'd0, ts_ctrl};
        A_XTRIG_STATUS: return {15'd0, stop_latch, 6'd0, xtrig_seen};
        default:        return 32'd0;
-@@ -1234,6 +1251,7 @@
+@@ -1234,6 +1274,7 @@
    function automatic void model_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe);
      int          p      = int'(address[14:12]);
      logic [11:0] offset = address[11:0];
@@ -124,7 +184,7 @@
      if (address >= 16'h8000) begin
        case (offset)
          P_CTRL:     ctrl[p] = data[3:0];
-@@ -1255,7 +1273,11 @@
+@@ -1255,7 +1296,11 @@
        A_SCRATCH:    scratch    = merge_bytes(scratch, data, strobe);
        A_XTRIG_OUT0: xtrig_out0 = merge_bytes({22'd0, xtrig_out0}, data, strobe)[9:0];
        A_XTRIG_OUT1: xtrig_out1 = merge_bytes({22'd0, xtrig_out1}, data, strobe)[9:0];
@@ -137,7 +197,7 @@
        A_TS_CTRL:    if (strobe[0]) ts_ctrl = data[0];
        A_XTRIG_CTRL: if (data[0]) stop_latch = 1'b0;
        A_CNT_CLEAR: begin
-@@ -1663,6 +1685,7 @@
+@@ -1663,6 +1708,7 @@
    int     gen_rank   [SUBS];
    int     gen_left   [SUBS];
    int     gen_extra  [SUBS];   // chance in percent of a one-slot command in a free slot
@@ -145,7 +205,7 @@
  
    function automatic void gen_train(input int p);
      gen_dir[p]  = rand64()[0];
-@@ -1685,6 +1708,21 @@
+@@ -1685,6 +1731,21 @@
      for (int p = 0; p < SUBS; p++) if (p != skip) gen_begin(p, mode, start + p % 2);
    endfunction
  
@@ -167,7 +227,7 @@
    function automatic void gen_stop_all();
      /*verilator unroll_disable*/
      for (int p = 0; p < SUBS; p++) gen_mode[p] = GEN_OFF;
-@@ -1826,6 +1864,17 @@
+@@ -1826,6 +1887,17 @@
        if (gen_next_k[p] / 4 <= cyc + 3) mix_episode(p);
        return;
      end
@@ -185,7 +245,7 @@
      while (gen_mode[p] != GEN_OFF && gen_next_k[p] / 4 <= cyc + 3) begin
        k    = gen_next_k[p];
        bits = rand64();
-@@ -1900,6 +1949,47 @@
+@@ -1900,6 +1972,87 @@
      column(p, next_k(2), 1'b0, 1, 3'd5, 2'd3, 11'h123, NO_BURST);
    endfunction
  
@@ -230,10 +290,50 @@
 +    return count;
 +  endfunction
 +
++  function automatic longint first_pulse(input int out, input longint low, input longint high);
++    /*verilator unroll_disable*/
++    for (int i = 0; i < pulse_log[out].size(); i++) if (pulse_log[out][i] >= low && pulse_log[out][i] <= high) return pulse_log[out][i];
++    return -1;
++  endfunction
++
++  // PLACED DROPS
++  // A read on rank 0 whose burst ends in cycle last, at the present RL and offset.
++  function automatic void read_ending(input int p, input longint last, input logic [10:0] col);
++    longint k = (8 * last - 14 - longint'(trk_o[p])) / 2 - longint'(lat_rl[p]);
++    if ((2 * (k + longint'(lat_rl[p])) + longint'(trk_o[p]) + 15) / 8 != last)
++      fail($sformatf("bench cannot end a read of u_part%0d in cycle %0d", p, last));
++    column(p, k, 1'b0, 0, 3'(col), 2'(col), col, trk_o[p]);
++  endfunction
++
++  // A read in slot 0 of cycle n - 1, an MRW in slots 2 and 3 that lowers RL by 4 CK and a read in slot 0 of cycle n
++  // give both reads one expected start, so the second replaces the first. An MRW right behind the second restores RL.
++  // Returns the last cycle of the second read's burst.
++  function automatic longint replace_read(input int p, input longint n, input logic [10:0] col);
++    int     rl = lat_rl[p];
++    longint e  = 2 * (4 * n + longint'(rl) - 4);
++    column(p, 4 * n - 4, 1'b0, 0, 3'd1, 2'd0, col, NO_BURST);
++    request(REQ_MRW, p, 4 * n - 2, 14'd0, 14'((rl - 26) * 2));
++    column(p, 4 * n, 1'b0, 0, 3'd2, 2'd0, col + 11'd1, trk_o[p]);
++    request(REQ_MRW, p, 4 * n + 2, 14'd0, 14'((rl - 22) * 2));
++    return (e + longint'(trk_o[p]) + 15) / 8;
++  endfunction
++
++  // With the FIFO full, a record dropped in the cycle in which the replacement of cycle n is lost.
++  function automatic longint drop_pair(input int p, input longint n, input longint loss_lag, input longint record_lag);
++    read_ending(p, n + loss_lag - record_lag, 11'h520);
++    return replace_read(p, n, 11'h510);
++  endfunction
++
++  // just after the edge that ends cycle target
++  task automatic wait_until(input longint target);
++    while (cyc < target) @(posedge clk);
++    #(period_ns * 0.3);
++  endtask
++
    function automatic void core_reset_begin();
      gen_stop_all();
      requests.delete();
-@@ -1958,13 +2048,13 @@
+@@ -1958,13 +2111,13 @@
      join_none
    endtask
  
@@ -251,7 +351,7 @@
      #(period_ns * 0.3);
      rst_n      = 1'b1;
      first_high = cyc + 1;
-@@ -2318,6 +2408,15 @@
+@@ -2318,6 +2471,15 @@
      write_expect(A_XTRIG_OUT0, 32'h0000_0000, 4'b0001);
      read_expect(A_XTRIG_OUT0, 32'h0000_0300);
      write_expect(A_XTRIG_OUT0, 32'h0000_0000);
@@ -267,7 +367,7 @@
      write_expect(A_TS_CTRL, 32'hFFFF_FFFE);
      read_expect(A_TS_CTRL, 32'd0);
      write_expect(A_TS_CTRL, 32'hFFFF_FFFF, 4'b0010);
-@@ -2534,6 +2633,41 @@
+@@ -2534,6 +2696,41 @@
      drain();
      counters_expect(2);
      check_read(part_address(6, P_DROPS));
@@ -309,7 +409,7 @@
      finish_run();
    endtask
  
-@@ -2544,6 +2678,7 @@
+@@ -2544,6 +2741,7 @@
      longint      first_high;
      longint      k;
      longint      start;
@@ -317,7 +417,7 @@
      bench_start();
      write_expect(A_SCRATCH, 32'hA5A5_5A5A);
      write_expect(A_XTRIG_OUT1, 32'h0000_0200);
-@@ -2628,6 +2763,67 @@
+@@ -2628,6 +2826,67 @@
        /*verilator unroll_disable*/
        for (int p = 0; p < SUBS; p++) counters_expect(p);
      end
@@ -385,7 +485,7 @@
      finish_run();
    endtask
  
-@@ -2686,6 +2882,57 @@
+@@ -2686,6 +2945,57 @@
      drain();
      /*verilator unroll_disable*/
      for (int p = 0; p < SUBS; p++) counters_expect(p);
@@ -443,7 +543,7 @@
      finish_run();
    endtask
  
-@@ -2950,10 +3197,23 @@
+@@ -2950,10 +3260,42 @@
    task automatic test_xtrig();
      logic [31:0] data;
      logic [1:0]  resp;
@@ -464,10 +564,44 @@
 +    int          read_meetings;
 +    int          clear_meetings;
 +    int          pulses;
++    longint      read_lag;
++    longint      loss_lag;
++    longint      record_lag;
++    longint      write_start_lag;
++    longint      read_start_lag;
++    longint      drops_before;
++    longint      n;
++    longint      last;
++    longint      at;
++    longint      start;
++    longint      target;
++    longint      meet;
++    longint      reported;
++    longint      pulse_at [$];
++    logic [31:0] first_value;
++    logic [31:0] want;
++    int          offset;
++    bit          in_first;
++    bit          reached [2][6];
      bench_start();
      gen_all(GEN_BUSY, cyc + 4);
      wait_cycles(150);
-@@ -3077,6 +3337,137 @@
+@@ -2967,6 +3309,14 @@
+     axi_read(A_TIME, data, resp);
+     if (resp !== OKAY || longint'(data) < ar_cycle - (rise + 4) || longint'(data) > r_cycle - (rise + 4))
+       fail($sformatf("TIME reads %0d, expected %0d to %0d", data, ar_cycle - rise - 4, r_cycle - rise - 4));
++
++    // TIME counts from zero in cycle rise + 4, so its value gives the cycle in which a core register is read
++    read_lag = rise + 4 + longint'(data) - ar_cycle;
++    wait_cycles(3);
++    axi_read(A_TIME, data, resp);
++    if (rise + 4 + longint'(data) - ar_cycle != read_lag)
++      fail($sformatf("TIME read %0d cycles after its AR handshake, and the read before %0d", rise + 4 + longint'(data) - ar_cycle,
++                     read_lag));
+     axi_read(part_address(3, P_TIME), data, resp);
+     if (resp !== OKAY || longint'(data) < ar_cycle - (rise + 4) || longint'(data) > r_cycle - (rise + 4))
+       fail($sformatf("u_part3 TIME reads %0d, expected %0d to %0d", data, ar_cycle - rise - 4, r_cycle - rise - 4));
+@@ -3077,6 +3427,296 @@
      wait_cycles(4);
      check_read(A_XTRIG_STATUS);
      check_read(part_address(0, P_STATUS));
@@ -594,6 +728,165 @@
 +      fail($sformatf("drops landed in %0d reads and %0d clears, so a meeting was not tried", read_meetings, clear_meetings));
 +    $display("drop meetings: %0d drops, %0d in an XTRIG_STATUS read, %0d in a stop-latch clear", pulses, read_meetings,
 +             clear_meetings);
++
++    // TWO DROPS IN ONE CYCLE
++    // u_part6 fills its FIFO behind a low trace_ready with the drop enable clear, which must raise nothing. With the
++    // enable set, a lone replacement then gives the cycles from the replacing read to the pulse of its loss, and the
++    // replacing read's own record, dropped since the FIFO is full, the cycles from a dropped record's last cycle to
++    // its pulse. A record dropped in the cycle of a later loss makes the partition report evt_drop = 2, with bit 0
++    // clear. Each pair episode must add three drops to DROPS (the pair and the replacing read's record). With the
++    // enable set the pair gives one pulse of one cycle on each output, so both drops came in one cycle, and it sets
++    // the status bit and the stop latch as one drop does. With the enable clear nothing rises.
++    write_expect(A_XTRIG_OUT0, 32'h0000_0040);
++    write_expect(A_XTRIG_OUT1, 32'h0000_0040);
++    write_expect(A_XTRIG_STOP, 32'h0000_0040);
++    write_expect(A_XTRIG_CTRL, 32'h0000_0001);
++    axi_read(A_XTRIG_STATUS, data, resp);
++    if (lat_rl[6] != 64) fail($sformatf("bench expects RL 64 in u_part6, not %0d", lat_rl[6]));
++    start = cyc;
++    fill_fifos(8'h40, 150, 8);
++    if (pulses_between(0, start, cyc) + pulses_between(1, start, cyc) != 0)
++      fail("records dropped with the drop enable clear pulsed a trigger output");
++    read_expect(A_XTRIG_STATUS, 32'h0000_0000);
++    write_expect(A_XTRIG_STOP, 32'h0001_0040);
++
++    // lone loss
++    axi_read(part_address(6, P_DROPS), data, resp);
++    drops_before = longint'(data);
++    n    = cyc + 8;
++    last = replace_read(6, n, 11'h500);
++    wait_cycles(int'(last - cyc) + 30);
++    pulse_at.delete();
++    /*verilator unroll_disable*/
++    for (int i = 0; i < pulse_log[0].size(); i++) if (pulse_log[0][i] >= n) pulse_at.push_back(pulse_log[0][i]);
++    if (pulse_at.size() != 2 || pulse_at[0] >= last) begin
++      fail($sformatf("%0d pulses on trace_trig_out[0] after a lone replacement in cycle %0d, the replacing read ending in cycle %0d",
++                     pulse_at.size(), n, last));
++      finish_run();
++    end
++    loss_lag   = pulse_at[0] - n;
++    record_lag = pulse_at[1] - last;
++    if (pulses_between(1, n, cyc) != 2 || first_pulse(1, n, cyc) != pulse_at[0])
++      fail("trace_trig_out[1] did not pulse with trace_trig_out[0] for the lone replacement");
++    axi_read(part_address(6, P_DROPS), data, resp);
++    if (longint'(data) != drops_before + 2) fail($sformatf("DROPS grew by %0d over a lone replacement, not 2", longint'(data) - drops_before));
++    read_expect(A_XTRIG_STATUS, 32'h0001_0040);
++    write_expect(A_XTRIG_CTRL, 32'h0000_0001);
++    read_expect(A_XTRIG_STATUS, 32'h0000_0000);
++
++    // pair with the drop enable set
++    axi_read(part_address(6, P_DROPS), data, resp);
++    drops_before = longint'(data);
++    n    = cyc + 40;
++    at   = n + loss_lag;
++    last = drop_pair(6, n, loss_lag, record_lag);
++    while (cyc < at) @(posedge clk);
++    axi_read(A_XTRIG_STATUS, data, resp);
++    meet = ar_cycle + read_lag;
++    if (meet < at || meet >= last + record_lag - 1)
++      fail($sformatf("bench read XTRIG_STATUS in cycle %0d, outside cycles %0d to %0d", meet, at, last + record_lag - 2));
++    else if (data !== 32'h0001_0040)
++      fail($sformatf("XTRIG_STATUS reads %08h after u_part6 reported two drops in cycle %0d", data, at - 2));
++    wait_cycles(int'(last + record_lag - cyc) + 8);
++    /*verilator unroll_disable*/
++    for (int i = 0; i < 2; i++) begin
++      if (pulses_between(i, n, cyc) != 2 || first_pulse(i, n, cyc) != at || first_pulse(i, at + 1, cyc) != last + record_lag)
++        fail($sformatf("trace_trig_out[%0d] gave %0d pulses, the first in cycle %0d, for two drops in cycle %0d and one in %0d",
++                       i, pulses_between(i, n, cyc), first_pulse(i, n, cyc), at - 2, last + record_lag - 2));
++    end
++    axi_read(part_address(6, P_DROPS), data, resp);
++    if (longint'(data) != drops_before + 3)
++      fail($sformatf("DROPS grew by %0d over the pair episode, not 3", longint'(data) - drops_before));
++    $display("drop pair: u_part6 reported two drops in cycle %0d, one pulse in cycle %0d", at - 2, at);
++    read_expect(A_XTRIG_STATUS, 32'h0001_0040);
++
++    // pair with the drop enable clear
++    write_expect(A_XTRIG_STOP, 32'h0000_0040);
++    write_expect(A_XTRIG_CTRL, 32'h0000_0001);
++    read_expect(A_XTRIG_STATUS, 32'h0000_0000);
++    axi_read(part_address(6, P_DROPS), data, resp);
++    drops_before = longint'(data);
++    n    = cyc + 40;
++    last = drop_pair(6, n, loss_lag, record_lag);
++    wait_cycles(int'(last + record_lag - cyc) + 8);
++    if (pulses_between(0, n - 30, cyc) + pulses_between(1, n - 30, cyc) != 0)
++      fail("a drop pair with the drop enable clear pulsed a trigger output");
++    read_expect(A_XTRIG_STATUS, 32'h0000_0000);
++    axi_read(part_address(6, P_DROPS), data, resp);
++    if (longint'(data) != drops_before + 3)
++      fail($sformatf("DROPS grew by %0d over the pair episode with the enable clear, not 3", longint'(data) - drops_before));
++
++    // MEETINGS IN EXACT CYCLES
++    // A core register is read read_lag cycles after the AR handshake, and a write takes the same path through the
++    // bridge, so a stop-latch clear acts read_lag cycles after its AW handshake. Each trial drops one record of the
++    // full FIFO, placed to be reported offset cycles from the cycle of a clear (first six trials) or of a status read,
++    // and its pulse gives the cycle in which it was reported. A drop reported in cycle x - 2 or earlier lands before
++    // a clear in cycle x, and one reported in x - 1 lands in the clear's cycle and keeps the latch set. A drop
++    // reported in cycle y - 1 lands in the cycle of a read in y and goes to the next read, like one in y or later.
++    write_expect(A_XTRIG_OUT1, 32'h0000_0000);
++    write_expect(A_XTRIG_STOP, 32'h0001_0040);
++    @(posedge axi_clk_out);
++    start = cyc + 2;
++    wait_until(start);
++    axi_write(A_XTRIG_CTRL, 32'h0000_0001, resp);
++    write_start_lag = aw_cycle - start;
++    @(posedge axi_clk_out);
++    start = cyc + 2;
++    wait_until(start);
++    axi_read(A_XTRIG_STATUS, data, resp);
++    read_start_lag = ar_cycle - start;
++    /*verilator unroll_disable*/
++    for (int trial = 0; trial < 12; trial++) begin
++      offset = trial % 6 - 3;
++      if (trial >= 6) write_expect(A_XTRIG_CTRL, 32'h0000_0001);
++      @(posedge axi_clk_out);
++      start  = cyc + 40;
++      target = start + ((trial < 6) ? write_start_lag : read_start_lag) + read_lag + longint'(offset);
++      read_ending(6, target + 2 - record_lag, 11'h600 + 11'(trial));
++      wait_until(start);
++      if (trial < 6) begin
++        axi_write(A_XTRIG_CTRL, 32'h0000_0001, resp);
++        meet = aw_cycle + read_lag;
++      end else begin
++        axi_read(A_XTRIG_STATUS, first_value, resp);
++        meet = ar_cycle + read_lag;
++      end
++      while (cyc < target + 6) @(posedge clk);
++      axi_read(A_XTRIG_STATUS, data, resp);
++      reported = first_pulse(0, target - 10, cyc) - 2;
++      if (reported < 0 || pulses_between(0, target - 10, cyc) != 1) begin
++        fail($sformatf("%0d pulses for the drop placed in cycle %0d", pulses_between(0, target - 10, cyc), target));
++        continue;
++      end
++      if (reported - meet >= -3 && reported - meet <= 2) reached[trial / 6][reported - meet + 3] = 1'b1;
++      if (trial < 6) begin
++        want = (reported - meet >= -1) ? 32'h0001_0040 : 32'h0000_0040;
++        if (data !== want)
++          fail($sformatf("XTRIG_STATUS %08h after a drop in cycle %0d and a stop-latch clear in cycle %0d, expected %08h", data,
++                         reported, meet, want));
++      end else begin
++        in_first = (reported - meet <= -2);
++        want     = in_first ? 32'h0001_0040 : 32'h0000_0000;
++        if (first_value !== want)
++          fail($sformatf("XTRIG_STATUS read in cycle %0d gives %08h with a drop in cycle %0d, expected %08h", meet, first_value,
++                         reported, want));
++        want = in_first ? 32'h0001_0000 : 32'h0001_0040;
++        if (data !== want)
++          fail($sformatf("XTRIG_STATUS read after the one in cycle %0d gives %08h with a drop in cycle %0d, expected %08h", meet,
++                         data, reported, want));
++      end
++    end
++    /*verilator unroll_disable*/
++    for (int kind = 0; kind < 2; kind++) begin
++      /*verilator unroll_disable*/
++      for (int i = 0; i < 6; i++)
++        if (!reached[kind][i]) fail($sformatf("no drop was reported %0d cycles from the cycle of a %s", i - 3, kind ? "status read" : "stop-latch clear"));
++    end
++    $display("exact meetings: drops reported -3 to +2 cycles from a stop-latch clear and from an XTRIG_STATUS read, read %0d cycles after the handshake",
++             read_lag);
++    release_drops(8'h40);
++    check_read(part_address(6, P_DROPS));
++    counters_expect(6);
 +    drop_judged   = 1'b1;
 +    trig_unjudged = 1'b0;
 +    write_expect(A_XTRIG_CTRL, 32'h0000_0001);
@@ -605,7 +898,7 @@
      finish_run();
    endtask
  
-@@ -3140,6 +3531,7 @@
+@@ -3140,6 +3780,7 @@
        gen_rank[p]    = 0;
        gen_left[p]    = 0;
        gen_extra[p]   = 0;

@@ -155,3 +155,6 @@ $(ECO_HANDOFF)/handoff.list: $(handoff_eco_part) $(handoff_eco_top) flow/handoff
 	python3 flow/handoff_list.py $(ECO_HANDOFF) $(patsubst $(ECO_HANDOFF)/%,%,$(handoff_eco_part) $(handoff_eco_top))
 
 handoff-eco: $(ECO_HANDOFF)/handoff.list
+
+# Release 1.2 hands off the ECO top. handoff-1-1 gives release 1.1's views of both levels.
+handoff: handoff-eco

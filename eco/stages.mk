@@ -20,6 +20,8 @@ eco-release-1-1: $(ECO1)/release_1_1.txt
 $(eval $(call stage_rule,$(ECO1),eco_edit,$(TOP)/final.odb $(ECO1)/release_1_1.txt,eco/spare_eco.py,$(ECO1_RUN),\
   $(OPENROAD_PYTHON),$(ECO1)/synth.v eco/netfn.py flow/session.py flow/corners.tcl $(TOP)/scan_chains.json $(TOP)/synth.log \
   $(TOP_FLOW_SDC) $(TOP_REPAIR_VIEWS)))
+# The edit reads the patched netlist, which only synth-eco makes.
+$(ECO1)/eco_edit.stamp: $(ECO1)/synth.v
 $(ECO1)/scan_chains.json: $(ECO1)/eco_edit.odb ;
 $(eval $(call stage_rule,$(ECO1),eco,$(ECO1)/eco_edit.odb,eco/route.tcl,$(ECO1_RUN) THREADS=$(THREADS),$(OPENROAD),\
   flow/eco_route.tcl flow/corners.tcl flow/extract.tcl $(TOP_FLOW_SDC) $(TOP_REPAIR_VIEWS)))

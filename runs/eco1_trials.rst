@@ -119,7 +119,12 @@ listed with their SHA-256. The top's GDS there equals ``build/eco1/final.gds`` (
 sign-off's (67fbb00f...), and its chain file names spare_03_flop as the ECO register in chain 32.
 
 The whole clock tree reads about 1.3 ps later than in release 1.1 (mean clk register arrival 411.2 ps at SS against
-409.9 ps), although no clock cell changed; the cause was not traced. The worst hold, on ``fe6_dq[9]`` into u_part6 in
+409.9 ps), although no clock cell changed. The cause is coupling from the ECO's new wires to the clock trunk. In the
+two sign-offs' SS parasitics, the root trunk net clk_trunk_root_net6007 gains 1.7 fF of coupling to eco1_drop_1_n
+(22.0 to 23.3 fF in all), the region net clk_trunk_region_net5983 gains 1.8 fF to eco1_errors_5, and the enable
+register's own leaf gains 1.9 fF. No other clock net moves by more than 0.4 fF. Timed in OpenROAD on the same
+parasitics (func, SS), the root net's loads arrive 0.7 ps later, the region driver 1.7 ps later and the eight
+partition clk pins 1.2 ps later on average. The worst hold, on ``fe6_dq[9]`` into u_part6 in
 the test modes at FF, is 1.7 ps smaller than release 1.1's worst.
 
 ========================== ============ ============== ================= ================ ============

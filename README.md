@@ -100,8 +100,8 @@ those of the 1.1 column.
 
 The project needs the `signoff` command installed on the machine; it is the project's sign-off. The flow uses
 OpenROAD, Yosys (with `read_slang`), OpenSTA, Verilator, Icarus Verilog and KLayout, and reads the ASAP7 platform from
-`$FLOW_HOME/platforms/asap7` at run time. `make eco-sources` needs `patch`, and `make model` the Debian package
-`rumur`.
+`$FLOW_HOME/platforms/asap7` at run time. `make eco-sources` needs `patch`, `make eco-mutants` needs `jq`, and
+`make model` the Debian package `rumur`.
 
 ## Use
 
@@ -110,15 +110,17 @@ OpenROAD, Yosys (with `read_slang`), OpenSTA, Verilator, Icarus Verilog and KLay
     make route-part      # partition: synthesis to GDS (hold ECO stage included), timing in every mode at SS and FF
     make abstract-part   # the partition's LEF and its Liberty at SS, TT and FF, each corner in a session of its own
     make route-top       # top: floorplan with eight partitions to GDS, on the partition's views, trunk and hold ECO
-    make handoff         # GDS, LEF, Liberty, netlist, SPEF, mode SDC, pin order and chain files of both levels,
-                         # listed with their SHA-256 in build/handoff/handoff.list
+    make handoff-1-1     # release 1.1: GDS, LEF, Liberty, netlist, SPEF, mode SDC, pin order and chain files of
+                         # both levels, listed with their SHA-256 in build/handoff/handoff.list
     make picture-top     # the placed and the routed top, drawn by unit
     make eco-top         # release 1.2: the 1.1 levels checked against eco/release_1_1.sha256, the patched RTL
                          # synthesized, and the metal-only ECO on the 1.1 top, routed, filled and streamed to GDS
     make signoff         # both 1.1 levels from a clean checkout to GDS, the ECO, sign-off of the partition and of
                          # the ECO top, then the own checks on the ECO top
     make own-checks-eco  # floorplan and chains, SLVT share, reset, shift, MBIST and flat timing on the ECO top
-    make handoff-eco     # the ECO top's views beside the 1.1 partition's, in build/handoff_eco1
+    make handoff         # release 1.2: the ECO top's views beside the 1.1 partition's, listed with their SHA-256
+                         # in build/handoff_eco1/handoff.list (also make handoff-eco)
+    make -j4 eco-mutants # the ECO bench against eleven planted faults in the ECO logic, each of which must fail it
     make signoff-1-1     # the release 1.1 sign-off of both levels and its own checks
     make own-checks      # floorplan, SLVT share, reset (RTL and final netlists), shift, MBIST and flat timing in
                          # every mode at SS and FF, on the release 1.1 top
