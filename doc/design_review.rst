@@ -428,7 +428,8 @@ rules.
        and the reset). The ECO takes the first: the second missed setup by 256 ps on the reset's long net in its
        second trial (``runs/eco1_trials.rst``).
      - equivalence of the ECO top (dbc_top-eco1), the ECO bench's core-reset run with the enable set and drops in
-       and just after the reset
+       and just after the reset, and the planted fault drop_after_reset_gating, which that run catches
+       (``make eco-mutants``)
    * - E4
      - medium
      - The rebuilt 1.1 top database is where the frozen check starts, but no committed file held release 1.1's
@@ -442,4 +443,5 @@ rules.
      - The plan said that with the enable clear every register behaves as in release 1.1, while TOP_ID and the IDCODE
        change in any case.
      - The interface states the revision fields as changed whatever the enable.
-     - the ECO bench's TOP_ID read through AXI4-Lite and IDCODE read through the TAP
+     - the ECO bench's TOP_ID read through AXI4-Lite and IDCODE read through the TAP, and the planted faults
+       top_id_old and idcode_old (``make eco-mutants``)

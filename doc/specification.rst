@@ -734,3 +734,8 @@ Verification
 - Own scripts cover what the sign-off command does not: flat timing across the hierarchy with insertion and skew,
   chain lengths and a shift simulation of every chain, the MBIST simulation on the final netlists, a four-state reset
   simulation in Icarus, the SLVT share, and a floorplan check that runs in CI.
+- In release 1.2 the ECO bench also makes a partition report two drops in one cycle (``evt_drop`` = 2, bit 0 clear)
+  and places single drops in each cycle from three before to two after a stop-latch clear and an XTRIG_STATUS read.
+  ``make eco-mutants`` plants eleven faults in the ECO logic (tests/cases/eco/mutants), among them a drop term on
+  bit 0 alone and the term after the reset gating, and runs the ECO bench on each in Verilator. Every one must fail
+  a run while the unplanted copy passes all twelve.

@@ -43,6 +43,9 @@ top ECO trial 1          ECO, flow     -1,155.3 ps (flow)   not read     +4.0 ps
 top ECO trial 2          ECO, flow     -255.9 ps (flow)     not read     not read  not read  none  n/a    4,867      ``eco1_trials.rst``
 top ECO trial 3          ECO, GDS      +24.1 / +24.1 ps     0            +6.5 ps   not read  0     74.3%  4,867      ``eco1_trials.rst``
 top ECO trial 4          ECO, GDS      +23.7 / +23.7 ps     0            +5.4 ps   not read  0     74.3%  4,867      ``eco1_trials.rst``
+release 1.2, attempt 1   ECO edit      not reached          none         none      none      none  n/a    n/a        ``release_1_2_candidate.rst``
+partition, 1.2 candidate routed, GDS   +11.7 / +11.7 ps     0            +4.4 ps   0 grt     0     57.8%  6,545      ``release_1_2_candidate.rst``
+ECO top, 1.2 candidate   ECO, GDS      +23.7 / +23.7 ps     0            +5.4 ps   not read  0     74.3%  4,867      ``release_1_2_candidate.rst``
 ======================== ============= ==================== ============ ========= ========= ===== ====== ========== ======================
 
 The partition budgets that the constraints use are derived in ``budgets.rst``.

@@ -19,18 +19,20 @@ and on the top (31 checks), and every own check passed: floorplan and chains wit
 four-state reset simulation on the RTL and on the final netlists, shift simulation through all 36 chains, MBIST
 through the TAP, and flat timing in all four modes at SS and FF. The hold-cell targets are met at both levels.
 
-Release 1.2 is in trial and not released. It makes record drops a cross-trigger source (XTRIG_STOP bit 16) and
-raises TOP_ID to 0xDBC0_0701 and the IDCODE to 0x2DBC_0001, by a metal-only ECO on the spare cells of the release
-1.1 top (`eco/`, configuration `signoff/dbc_top_eco1.toml`, name dbc_top-eco1). The partition is the release 1.1
-partition. The ECO's trial runs on the release 1.1 build are in `runs/eco1_trials.rst`. `make signoff` now rebuilds
-both 1.1 levels, checks them against release 1.1's checksums, makes the ECO and signs off the partition and the ECO
-top. That run from a clean checkout, which releases 1.2, has not been made.
+Release 1.2 is a candidate and not yet released. It makes record drops a cross-trigger source (XTRIG_STOP bit 16)
+and raises TOP_ID to 0xDBC0_0701 and the IDCODE to 0x2DBC_0001, by a metal-only ECO on the spare cells of the
+release 1.1 top (`eco/`, configuration `signoff/dbc_top_eco1.toml`, name dbc_top-eco1). The partition is the release
+1.1 partition. `make signoff` rebuilds both 1.1 levels, checks them against release 1.1's checksums, makes the ECO,
+signs off the partition and the ECO top and runs every own check on the ECO top. Its run from a clean checkout
+(`runs/release_1_2_candidate.rst`) stopped at the ECO on a missing prerequisite after rebuilding both 1.1 levels
+equal to release 1.1. Continued on 434d593, which adds it, the run gave SIGNOFF PASS on the partition and on the ECO
+top, and every own check passed. Release 1.2 needs that run once more without a stop.
 
 | Release | Commit | State | Figures |
 |---|---|---|---|
 | 1.0 | 2cd1b7c | both levels signed off: one `make signoff` from a clean checkout of d05beda gave SIGNOFF PASS on the partition (29 checks) and the top (31 checks), and every own check passed | `runs/release_1_0.rst` |
 | 1.1 | d52c3bd | both levels signed off: one `make signoff` from a clean checkout of 5f27da6 gave SIGNOFF PASS on the partition (29 checks) and the top (31 checks), and every own check passed. Chains stitched again by clock leaf after the tree, hold margins brought down to what the later stages can mend, port budgets chosen on parasitics as sign-off chooses them, a lockup latch behind the clock generators, counters drawn to their clock gates, register-file derates from the kit, spare cells at both levels, slews repaired again after timing repair, ECO routes in sessions of their own | `runs/release_1_1.rst`; the candidate run `runs/release_1_1_candidate.rst`, earlier starts `runs/release_1_1_attempt_1.rst`, trial runs `runs/part_leaf_2.rst`, `runs/top_leaf_1.rst`, `runs/top_leaf_2.rst` |
-| 1.2 | not released | in trial: the metal-only ECO of the 1.1 top signs off as dbc_top-eco1 (SIGNOFF PASS, 31 checks) and passes every own check on the release 1.1 build; the release run of `make signoff` from a clean checkout has not been made | `runs/eco1_trials.rst` |
+| 1.2 | not released | candidate: the continued `make signoff` of 434d593 gave SIGNOFF PASS on the partition (28 checks) and on the ECO top dbc_top-eco1 (31 checks), with the lock check not applicable in that clone, and every own check passed; the ECO's GDS equals the fourth trial's | `runs/release_1_2_candidate.rst`; the trials `runs/eco1_trials.rst` |
 
 The partition's ECO stage still stops once on DRT-1231 at a scan-enable pin of a net that the ECO never touches,
 and routes clean in its next attempt, which runs in a session of its own. The stop costs about 4 minutes, and its
@@ -42,14 +44,14 @@ key of the project's own. The register files' timing and power rest on their sin
 The 1.0 figures come from the release 1.0 run of d05beda (`runs/release_1_0.rst`). The 1.1 figures come from the
 release 1.1 run of 5f27da6 (`runs/release_1_1.rst`): the sign-off of each level in `build/signoff/dbc_part` and
 `build/signoff/dbc_top`, the own checks that `make signoff` ran after them, and `make hold-report` on its final
-databases. The 1.2 trial figures come from the fourth ECO trial (`runs/eco1_trials.rst`), made by `make eco-top` on
-the release 1.1 build with the flow of this commit: the sign-off of dbc_top-eco1 in `build/signoff/dbc_top-eco1` and
-`make own-checks-eco`. They are not a release run. The partition of 1.2 is the 1.1 partition, so its figures are
-those of the 1.1 column.
+databases. The 1.2 candidate figures come from the continued `make signoff` of 434d593
+(`runs/release_1_2_candidate.rst`): the sign-off of dbc_top-eco1 in `build/signoff/dbc_top-eco1` and the own checks
+that followed it. Its ECO is byte for byte the fourth trial's (`runs/eco1_trials.rst`). The partition of 1.2 is the
+1.1 partition, so its figures are those of the 1.1 column.
 
-| Target (specification) | Limit | Release 1.0 | Release 1.1 | 1.2 trial (ECO trial 4) | Check |
+| Target (specification) | Limit | Release 1.0 | Release 1.1 | 1.2 candidate (434d593) | Check |
 |---|---|---|---|---|---|
-| Routed partition: every `signoff run` check | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | the 1.1 partition, unchanged | `signoff run signoff/dbc_part.toml` |
+| Routed partition: every `signoff run` check | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | the 1.1 partition: SIGNOFF PASS, 28 checks, lock not applicable in the clone | `signoff run signoff/dbc_part.toml` |
 | Partition setup and hold, every mode and corner | >= 0 | setup +4.3 ps (SS), hold +3.7 ps (FF) | setup +11.7 ps (SS), hold +4.4 ps (FF) | as 1.1 | partition sign-off |
 | Partition clock latency, register skew, port skew | 290 ps budget, 50 ps share | 239.5, 41.4, 18.3 ps | 237.6, 27.4, 18.3 ps | as 1.1 | partition sign-off |
 | Partition hold cells (placed instances, cell area) | at most 1,440 | 5,771 (42,942, 6,939 um2) | 1,280 (39,111, 6,545 um2) | as 1.1 | `make hold-report` |
@@ -67,7 +69,7 @@ those of the 1.1 column.
 | Throughput, partition | >= 500 bursts per 1000 cycles | 500 | 500 | 500 (1.1 partition) | partition sign-off (`bench`) |
 | Throughput, trace port | >= 4000 records per 1000 cycles | 4000 | 4000 | 4000 | top sign-off (`bench`) |
 | Record latency, last beat to trace port | <= 12 cycles | 10 | 10 | 10 | top sign-off (`bench`) |
-| Benches, coverage and mutants | every run passes; 90% lines and branches; 85% and 70% mutants | partition: lines 97.8%, branches 95.6%, mutants 27 of 30, control 20 of 20; top: lines 97.8%, branches 94.3%, mutants 27 of 30, control 19 of 20 | partition: lines 97.8%, branches 95.6%, mutants 27 of 30, control 20 of 20; top: lines 97.8%, branches 94.3%, mutants 27 of 30, control 19 of 20 | ECO top: lines 97.9%, branches 94.3%, mutants 27 of 30, control 19 of 20 | sign-off of both levels |
+| Benches, coverage and mutants | every run passes; 90% lines and branches; 85% and 70% mutants | partition: lines 97.8%, branches 95.6%, mutants 27 of 30, control 20 of 20; top: lines 97.8%, branches 94.3%, mutants 27 of 30, control 19 of 20 | partition: lines 97.8%, branches 95.6%, mutants 27 of 30, control 20 of 20; top: lines 97.8%, branches 94.3%, mutants 27 of 30, control 19 of 20 | ECO top: lines 97.9%, branches 94.3%, mutants 27 of 30, control 19 of 20; the ECO probe catches 11 of 11 planted faults in the ECO logic (`make eco-mutants` on 434d593) | sign-off of both levels |
 | SLVT share | <= 25% of instances per level | partition 3.3%, top 9.4% of its synthesized cells | partition 3.3%, top 9.4% | partition 3.3%, top 9.2% of the patched synthesis, 7.3% of the ECO top's 31,130 placed cells | `make check-vt` |
 | Scan chains | 36 chains, each level within 5%, none over 2,500 | partition 2,162 to 2,163, top 1,465 to 1,466; shift simulation passes all 36 chains (2,227 cycles) | same lengths, stitched by clock leaf; shift simulation passes all 36 chains (2,227 cycles) and the cut-chain probe fails chain 1 alone; leaf order holds at both levels | partition as 1.1, top 1,465 to 1,467 (chain 32 holds the ECO register); shift simulation passes all 36 chains (2,227 cycles), the cut-chain probe fails chain 1 alone, the ECO register's cut fails chain 32 alone, leaf order holds, and each chain reader stops on an unlisted spare flip-flop | `make check-chains shift-sim shift-sim-cut` |
 | MBIST through the TAP at 1.0 GHz on the final netlists | all 24 pass; a planted fault fails its bit alone | all 24 pass; bits 17 and 7 alone fail on their planted faults | all 24 pass; bits 17 and 7 alone fail on their planted faults | all 24 pass with the IDCODE 0x2DBC_0001 read through the TAP; bits 17 and 7 alone fail on their planted faults | `make mbist-sim` |
