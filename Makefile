@@ -18,7 +18,7 @@ CORNERS := SS TT FF
 
 .PHONY: ir-top cts-top grt-top route-top hold-report derates all synth-part floorplan-part pdn-part gpl-part place-part cts-part grt-part route-part abstract-part size-part \
 	synth-top floorplan-top pdn-top gpl-top place-top picture-part picture-top model test test-part test-top signoff \
-	abstract-top handoff handoff-1-1 handoff-part handoff-top signoff-1-1 FORCE
+	abstract-top handoff handoff-part handoff-top FORCE
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 
@@ -305,7 +305,7 @@ $(HANDOFF)/handoff.list: $(handoff_dbc_part) $(handoff_dbc_top) flow/handoff_lis
 abstract-top: $(HANDOFF)/dbc_top/dbc_top.lef $(foreach corner,$(CORNERS),$(HANDOFF)/dbc_top/dbc_top_$(corner).lib)
 handoff-part: $(handoff_dbc_part)
 handoff-top: $(handoff_dbc_top)
-handoff-1-1: $(HANDOFF)/handoff.list
+handoff: $(HANDOFF)/handoff.list
 
 # PICTURES
 # A placed level drawn by unit, with klayout's Python module.
@@ -340,23 +340,14 @@ test-part:
 test-top:
 	signoff run signoff/dbc_top.toml --only lock,design,bench,mutants -j $(MUTANT_CORES) --out build/signoff/test_top
 
-# Both release 1.1 levels are rebuilt to GDS with the partition's views and checked against release 1.1, the ECO
-# of release 1.2 is made on the top, the partition and the ECO top are signed off whole, each in its own folder, and
-# the project's own checks follow on the ECO top. Every failure is reported and the target fails if any did.
-# signoff-1-1 is the sign-off of release 1.1: both levels and the own checks on the 1.1 top.
-signoff: route-part abstract-part route-top eco-top
-	@status=0; \
-	signoff run signoff/dbc_part.toml --out build/signoff/dbc_part || status=1; \
-	signoff run signoff/dbc_top_eco1.toml --out build/signoff/dbc_top-eco1 || status=1; \
-	$(MAKE) -k own-checks-eco || status=1; \
-	exit $$status
-
-signoff-1-1: route-part abstract-part route-top
+# Both levels are rebuilt to GDS, the top with the partition's views, each is signed off whole in its own folder,
+# and the project's own checks follow. Every failure is reported and the target fails if any did.
+signoff: route-part abstract-part route-top
 	@status=0; \
 	for level in dbc_part dbc_top; do \
 	  signoff run signoff/$$level.toml --out build/signoff/$$level || status=1; \
 	done; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
 # OWN CHECKS
@@ -446,6 +437,3 @@ flat-timing-%: | kit-$$*
 
 flat-timing:
 	status=0; for corner in SS FF; do $(MAKE) --no-print-directory flat-timing-$$corner || status=1; done; exit $$status
-
-# METAL-ONLY ECO OF RELEASE 1.2
-include $(sort $(wildcard eco/*.mk))

@@ -604,6 +604,10 @@ def self_test(crc_parameters):
     import trace_merge
     failures.extend(trace_merge.self_test())
 
+    # Cross-triggers
+    import xtrig
+    failures.extend(xtrig.self_test())
+
     for failure in failures:
         print("FAIL", failure)
     print("self-test", "failed" if failures else "passed", f"({len(failures)} failures)")
