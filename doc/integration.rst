@@ -295,12 +295,11 @@ A run, as the MBIST simulation drives it:
 #. Reset the TAP (``trst_n`` low, or five ``tck`` cycles with TMS high) and go to Run-Test/Idle.
 #. Shift IR = MBIST_CTRL and DR = 1. The rising edge of run starts the sequencer, so a run bit that is still set
    from an earlier run must be cleared first.
-#. The sequencer synchronizes run into ``clk``, clears every fail bit, raises ``mbist_en`` and waits 8 cycles for
-   the partitions to hand the macros over. It then runs March C- on all 24 macros at once: up w0; up r0 w1; up r1
-   w0; down r0 w1; down r1 w0; up r0, over addresses 0 to 127, one operation per ``clk`` cycle. That is 1,280
-   cycles (640 writes and 640 reads), and the 64-word violation-log macros ignore addresses 64 to 127. A drain of
-   16 cycles lets the last compares reach the fail registers, so ``mbist_en`` is high for 1,304 cycles (1.3 us at
-   1.0 GHz).
+#. The sequencer synchronizes run into ``clk``, clears every fail bit, raises ``mbist_en`` and waits 8 cycles. It
+   then runs March C- on all 24 macros at once: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0, over
+   addresses 0 to 127, one operation per ``clk`` cycle. That is 1,280 cycles (640 writes and 640 reads), and the
+   64-word violation-log macros ignore addresses 64 to 127. A drain of 16 cycles lets the last compares reach the
+   fail registers, so ``mbist_en`` is high for 1,304 cycles (1.3 us at 1.0 GHz).
 #. Shift IR = MBIST_STATUS and shift 26-bit DRs until bit 0 (done) reads 1. Busy (bit 1) is then 0, and bits 25:2
    hold the fail bits, 1 for a failing macro. The fail bits read zero while done is low.
 

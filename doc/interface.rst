@@ -17,7 +17,8 @@ Conventions
 - A cycle is one period of ``clk`` (1.0 ns in the functional mode). "Cycle c at the pin" means the value sampled at
   the pin by the rising edge that ends cycle c.
 - A unit interval (UI) is one eighth of a cycle. DDR5-8000 has a 4 GHz CK, so one cycle holds four CK and eight UI.
-- Bus bit fields are written high to low. Register offsets are byte addresses of 32-bit words.
+- Bus bit fields are written high to low. Register offsets are byte addresses of 32-bit words. Bits outside a
+  register's fields read as zero and ignore writes.
 - All resets are active low. Unless stated otherwise, a register resets to zero.
 
 Partition ports
@@ -31,7 +32,8 @@ Port               Dir   Width Function
 ``clk``            in    1     Core clock
 ``rst_n``          in    1     Synchronous reset from the top, registered there
 ``fe_valid``       in    1     The front end delivers a captured cycle. When low, the cycle is taken as one
-                               with no strobe driven and no chip select low, and the data is ignored
+                               with no strobe driven and no chip select low. A burst that spans it is signed
+                               over its DQ as driven
 ``fe_dq``          in    320   Eight UI of 40 DQ bits. UI u is ``fe_dq[40u+39:40u]``, u = 0 is the earliest
 ``fe_dqs``         in    16    Strobe flags, two per UI: ``fe_dqs[2u]`` is *driven* (the strobe is not
                                tri-stated in UI u) and ``fe_dqs[2u+1]`` is *edge* (a data edge in UI u)
@@ -49,10 +51,12 @@ Port               Dir   Width Function
 ``cfg_ack``        out   1     Acknowledge, high for exactly one cycle
 ``cfg_rdata``      out   32    Read data, valid in the ``cfg_ack`` cycle, zero for writes
 ``cfg_ready``      out   1     The partition accepts configuration requests
-``evt_cmd``        out   3     Commands decoded in the cycle (0 to 4)
+``evt_cmd``        out   3     Commands decoded in the cycle (0 to 4). A command is counted three cycles after
+                               the cycle that holds its first slot
 ``evt_burst``      out   2     Records made in the cycle. The tracker lets out one record a cycle, so bit 1
                                is tied low
-``evt_viol``       out   2     Offending column commands found in the cycle (0 to 2)
+``evt_viol``       out   2     Offending column commands found in the cycle (0 to 2). An offending command is
+                               counted within ten cycles of the cycle that holds its first slot
 ``evt_drop``       out   2     Records dropped in the cycle (0 to 2)
 ``evt_err``        out   1     A record with status MISSING or ORPHAN was made in the cycle
 ``trig_stop``      in    1     Cross-trigger stop: while high, the violation log is frozen
@@ -78,9 +82,10 @@ partition is cleared or set to its reset value, ``rec_valid``, ``cfg_ack``, ``cf
 ``mbist_fail`` are low, and requests are not accepted. ``cfg_ready`` rises in the second cycle after the first cycle in
 which ``rst_n`` is high at the pin. A request at the pin in any cycle from the first in which ``rst_n`` is low to the
 first in which it is high again is dropped without an acknowledge. A request in the cycle after that is taken, one
-cycle before ``cfg_ready`` rises. A request that is outstanding when ``rst_n`` falls is never acknowledged. The
-record FIFO and the violation log are empty after reset. The macros keep their contents, but nothing reads them
-before it has been written again.
+cycle before ``cfg_ready`` rises. An acknowledge can still come in the first cycle in which ``rst_n`` is low at the
+pin. A request not acknowledged by then never is. Data at the fe pins is taken from the cycle after the first one in
+which ``rst_n`` is high. The record FIFO and the violation log are empty after reset. The macros keep their contents,
+but nothing reads them before it has been written again.
 
 Local time
 ^^^^^^^^^^
@@ -119,8 +124,8 @@ A two-slot command takes its second half even from a cycle with ``fe_valid`` low
 
 Mode-register snooping, when CTRL.snoop is set:
 
-- MRW with MRA = 0 sets LATENCY.rl = 22 + 2 OP[6:2] and LATENCY.wl = LATENCY.rl - 2 (CK), each clamped to the
-  supported range (`Delay lines`_). The new values apply to column commands whose first slot comes after
+- MRW with MRA = 0 sets LATENCY.rl = 22 + 2 OP[6:2] and LATENCY.wl = 20 + 2 OP[6:2] (CK), each clamped on its own
+  to the supported range (`Delay lines`_). The new values apply to column commands whose first slot comes after
   the second slot of the MRW.
 - MRW with MRA = 2 sets write leveling of the addressed rank to OP[1]. The rank leaves write leveling at the first
   slot of an MRW that clears OP[1] while it is set.
@@ -233,9 +238,10 @@ record offered in the first cycle of ``mbist_en`` can still be transferred. A pa
 Turnaround checks
 -----------------
 
-All times are CK indices of the first slot of column commands. A check compares the distance from an earlier command
-with a programmed limit in TURN_RW or TURN_ODT; an earlier access more than 255 CK back never fails a check. Two
-column commands in one cycle are checked in slot order, so the second sees the first.
+Distances are counted in CK elapsed between the first slots of column commands, so a restart of local time does not
+change them. A check compares the distance from an earlier command with a programmed limit in TURN_RW or TURN_ODT; an
+earlier access more than 255 CK back never fails a check. Two column commands in one cycle are checked in slot order,
+so the second sees the first.
 
 ======= ===== ==================================================================================================
 Check   Bit   Fails when
@@ -245,7 +251,8 @@ rtw     1     the command is WR and a RD to any rank is less than tRTW CK back
 wtr     2     the command is RD and a WR to the same rank and bank group is less than tWTR_L CK back, or a WR to
                 the same rank and another bank group is less than tWTR_S CK back
 odt     3     the previous column command went to the other rank and the gap between the end of its expected
-                burst and the start of this one's is less than tODT UI (negative gaps count as less)
+                burst and the start of this one's is less than tODT UI (negative gaps count as less). The gap
+                is E - (E_prev + 16) UI, so back-to-back bursts have gap 0
 wlvl    4     the rank is in write leveling, or left it less than tWLEXIT CK back
 ======= ===== ==================================================================================================
 
@@ -256,8 +263,9 @@ Violation log
 ^^^^^^^^^^^^^
 
 The log holds the 64 most recent offending commands in a circular buffer of 64-bit entries. Entries are written in
-command order through a queue of four entries ahead of the macro. An entry that finds the queue full, or that comes
-while the log is frozen (CTRL.freeze set or ``trig_stop`` high), is not written and increments VLOG_MISSED.
+command order through a queue of four entries ahead of the macro. The queue writes one entry a cycle into the macro.
+An entry that finds the queue full, or that comes while the log is frozen (CTRL.freeze set or ``trig_stop`` high), is
+not written and increments VLOG_MISSED.
 
 ========= ======== ==========================================================================================
 Bits      Field    Meaning
@@ -272,7 +280,7 @@ Bits      Field    Meaning
                    (for wtr, the nearer failing write; for wlvl, from the MRW that ended leveling, or zero
                    while in write leveling)
 63:52     seq      Sequence number of the offending command, counting every offending command from reset
-                   (modulo 4096), logged or not
+                   (modulo 4096), logged or not. The first offending command after reset has seq 0
 ========= ======== ==========================================================================================
 
 A read of VLOG_LO[i] returns the low word of entry i and latches the entry's high word, which the next read of
@@ -302,18 +310,19 @@ Offset      Name         Access Fields                                          
 0x020       VLOG_MISSED  RC     Offending commands not logged since the last read, saturating;
                                 cleared by the read
 0x024       VLOG_PTR     RO     [5:0] index of the next entry to be written, [6] the log has wrapped
-0x028       TIME         RO     Local time T
+0x028       TIME         RO     Local time T of the request cycle
 0x02C       OFFSET       RO     [5:0] tracked offset O, signed
 0x800+8i    VLOG_LO[i]   RO     Low word of entry i (i = 0 to 63); latches the high word
 0x804+8i    VLOG_HI      RO     High word latched by the last VLOG_LO read, whatever i
 =========== ============ ====== ======================================================================== ============
 
 The reset value of TURN_RW gives tR2R 8, tRTW 16, tWTR_L 40 and tWTR_S 12 CK; that of TURN_ODT gives tODT 2 UI and
-tWLEXIT 32 CK. A write to CTRL.freeze, and a change of ``trig_stop``, takes effect within 8 cycles. An offending command
-decoded in that interval may or may not be logged, and every offending command that is not logged is counted in
-VLOG_MISSED, so the logged entries plus the missed count always equal the offending commands. A command that is
-missed in the cycle in which a VLOG_MISSED read clears the count is not in the value read and is counted in the next
-one.
+tWLEXIT 32 CK. A write to CTRL.freeze, and a change of ``trig_stop``, takes effect within 8 cycles of the write's
+``cfg_req`` cycle, or of the cycle in which ``trig_stop`` changes at the pin. An offending command whose first slot
+is at the fe pins from 8 cycles before to 8 cycles after it may or may not be logged, and every offending command
+that is not logged is counted in VLOG_MISSED, so the logged entries plus the missed count always equal the offending
+commands. A command that is missed in the cycle in which a VLOG_MISSED read clears the count is not in the value read
+and is counted in the next one.
 
 A LATENCY write and a snooped MRW can land in the same cycle. The write then wins, and the MRW's latencies apply
 only to the column commands decoded up to that cycle.
@@ -321,16 +330,17 @@ only to the column commands decoded up to that cycle.
 MBIST
 ^^^^^
 
-While ``mbist_en`` is high, the three macros are driven from the ``mbist_*`` inputs, the record FIFO and the violation
-log are emptied (both are empty when ``mbist_en`` falls), ``rec_valid`` is low from the second cycle on, new records and log entries are
-discarded without being counted as dropped or missed, and reads of the VLOG window return zero. Decoding, tracking,
-the turnaround checks and the ``evt_*`` outputs keep running. Configuration requests are still acknowledged.
+While ``mbist_en`` is high, the three macros are driven from the ``mbist_*`` inputs, the record FIFO and the
+violation log are emptied (both are empty when ``mbist_en`` falls), ``rec_valid`` is low from the second cycle on,
+new records and log entries are discarded without being counted as dropped or missed, and reads of the VLOG window
+return zero. MBIST also sets VLOG_PTR to zero. Decoding, tracking, the turnaround checks and the ``evt_*`` outputs
+keep running. Configuration requests are still acknowledged.
 
 ``mbist_we`` writes ``{64{mbist_data}}`` at ``mbist_addr`` into all three macros; ``mbist_re`` reads there and, three
 cycles later, compares each macro's word with ``{64{mbist_data}}`` as it was in the read cycle. A mismatch sets that
 macro's sticky bit in ``mbist_fail``. The violation log holds 64 words, so accesses and compares with
 ``mbist_addr[6]`` set are blocked for it. ``mbist_clear`` clears the sticky bits. ``mbist_we`` and ``mbist_re`` are
-never high together.
+never high together, and they act from the first cycle in which ``mbist_en`` is high.
 
 Top ports
 ---------
@@ -411,23 +421,25 @@ drives each partition's ``rst_n`` through one more register. The reset that acts
 - **TAP reset** (``trst_n`` low, or the Test-Logic-Reset state). The TAP returns to Test-Logic-Reset with IDCODE
   selected and clears MBIST_CTRL. A running MBIST stops at the end of its current March element and reports not done.
 
-The AXI registers take their reset on ``axi_clk`` edges. When ``s_axi_aresetn`` falls at the pin, the reset reaches them
-at the third rising edge of ``axi_clk_out`` after the fall at the latest. s_axi_awready, s_axi_wready, s_axi_arready,
-s_axi_bvalid and s_axi_rvalid are low after that edge until the AXI domain leaves reset. The output enable changes on
-the same ``clk`` edges as the AXI registers, those on which ``axi_clk`` rises.
+A low pulse of one ``clk`` cycle or more on ``s_axi_aresetn`` resets the AXI domain. The AXI registers take their
+reset on ``axi_clk`` edges. When ``s_axi_aresetn`` falls at the pin, the reset reaches them at the third rising edge
+of ``axi_clk_out`` after the fall at the latest. s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid and
+s_axi_rvalid are low after that edge until the AXI domain leaves reset. The output enable changes on the same ``clk``
+edges as the AXI registers, those on which ``axi_clk`` rises.
 
 While a domain is in reset, no port in front of it accepts a transfer.
 
 Top address map
 ---------------
 
-The AXI4-Lite slave serves one transfer at a time. When a write (AW and W) and a read (AR) are both waiting in the same
-cycle, the write is served first, so a read of the register that the write targets returns the new value. AW and W
-are accepted together. While AW and W wait for the core to accept them, no read is served, even of an AXI-domain
+The AXI4-Lite slave serves one transfer at a time. When a write (AW and W) and a read (AR) are both waiting in the
+same cycle, the write is served first, so a read of the register that the write targets returns the new value. AW and
+W are accepted together. While AW and W wait for the core to accept them, no read is served, even of an AXI-domain
 register. After an AXI reset, core addresses also wait until the acknowledge of the transfer that the reset cut off
-has come back. Writes to AXI-domain registers honour ``s_axi_wstrb``. A write to a core address with a strobe
-other than 0xF is answered SLVERR and not performed. Unmapped addresses are answered DECERR, read data zero, whatever
-the strobes. Writes to read-only registers are answered OKAY and ignored, and write-only registers read as zero.
+has come back, or until a core reset has ended that transfer. Writes to AXI-domain registers honour ``s_axi_wstrb``.
+A write to a core address with a strobe other than 0xF is answered SLVERR and not performed. Unmapped addresses are
+answered DECERR, read data zero, whatever the strobes. Writes to read-only registers are answered OKAY and ignored,
+and write-only registers read as zero.
 
 AXI-domain registers (served on ``axi_clk``, kept through a core reset):
 
@@ -455,7 +467,8 @@ Address             Name            Access Fields
 0x1008+0x10p        CNT_VIOL[p]     RO     Offending commands (sum of ``evt_viol``)
 0x100C+0x10p        CNT_DROP[p]     RO     Dropped records (sum of ``evt_drop``)
 0x1080              CNT_CLEAR       WO     Writing 1 to bit 0 clears every counter
-0x1084              TIME            RO     Global time, cycles since the last timestamp restart
+0x1084              TIME            RO     Global time, cycles since the last timestamp restart. A core reset
+                                           also restarts TIME
 0x1088              XTRIG_STATUS    RC     [9:0] sources seen since the last read, [16] stop latch;
                                            the read clears bits 9:0
 0x108C              XTRIG_CTRL      WO     Writing 1 to bit 0 clears the stop latch; bit 1 restarts time
@@ -497,8 +510,9 @@ cycle e, the cross-trigger logic leaves reset in cycle e+3 and the partitions in
 the first cycle after the core reset ends.
 
 A restart of time (a rising edge of ``trace_ts_sync`` while TS_CTRL enables it, or XTRIG_CTRL bit 1) reaches every
-partition's ``ts_sync`` in the same cycle. A rising edge of ``trace_ts_sync`` at the pin in cycle c (low in c-1, high in
-c) gives T(c+4) = 0 in every partition and TIME reads zero in the same cycle.
+partition's ``ts_sync`` in the same cycle. Either restart sets TIME to zero in the cycle in which every partition's T
+is zero. A rising edge of ``trace_ts_sync`` at the pin in cycle c (low in c-1, high in c) gives T(c+4) = 0 in every
+partition. After a core reset with ``rst_n`` high from cycle e, an edge of ``trace_ts_sync`` counts from cycle e+2 on.
 
 Trace port
 ----------
@@ -506,7 +520,8 @@ Trace port
 Lane k carries the records of u_partk and u_part(k+4), with the ``row`` bit set for the second. Within a lane the two
 partitions are served alternately when both have records, so each gets half the lane. A lane transfers a record in a
 cycle in which its ``trace_valid`` bit and ``trace_ready`` are high. When ``trace_ready`` is low every lane holds its
-record, and the partitions' FIFOs fill. Records of one partition leave in the order the partition made them. Without
+record, and the partitions' FIFOs fill. Up to four records that the lane took before ``trace_ready`` rose leave
+first. The alternation then resumes. Records of one partition leave in the order the partition made them. Without
 contention a record reaches the trace port at most 12 cycles after the cycle that holds the last UI of its burst at
 the fe pins.
 
@@ -520,7 +535,7 @@ Instruction  Code      Data register
 ============ ========= =============================================================================================
 IDCODE       0b0001    32 bits, 0x2DBC_0001 (version 2, part 0xDBC0, manufacturer field zero, set at integration);
                        0x1DBC_0001 (version 1) in release 1.1
-MBIST_CTRL   0b1000    1 bit, run. Update-DR loads it; Test-Logic-Reset clears it
+MBIST_CTRL   0b1000    1 bit, run. Capture-DR loads run, Update-DR loads it and Test-Logic-Reset clears it
 MBIST_STATUS 0b1001    26 bits, captured: [0] done, [1] busy, [25:2] fail bit of macro 3p+m at bit 2+3p+m, m as in
                        ``mbist_fail``
 BYPASS       0b1111    1 bit; every other code selects it too
