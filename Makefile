@@ -359,10 +359,10 @@ PART_FINAL ?= build/signoff/dbc_part/layout/final.v
 TOP_FINAL ?= build/signoff/dbc_top/layout/final.v
 
 .PHONY: own-checks check-floorplan check-floorplan-top check-floorplan-faults check-chains check-vt reset-sim reset-sim-broken \
-	reset-sim-final shift-sim shift-sim-part shift-sim-top shift-sim-cut mbist-sim flat-timing
+	reset-sim-final shift-sim shift-sim-part shift-sim-top shift-sim-cut mbist-sim mbist-status-sim flat-timing
 
 own-checks: check-floorplan-top check-floorplan-faults check-chains check-vt reset-sim reset-sim-broken reset-sim-final shift-sim \
-	shift-sim-cut mbist-sim flat-timing
+	shift-sim-cut mbist-sim mbist-status-sim flat-timing
 
 # FLOORPLAN AND CHAINS
 # CI checks the partition alone after stitching, as it places no top. Both levels are checked once legalized.
@@ -423,6 +423,10 @@ shift-sim-cut:
 
 mbist-sim:
 	PART_NETLIST=$(PART_FINAL) TOP_NETLIST=$(TOP_FINAL) OUT_DIR=$(CHECKS)/mbist scripts/mbist_sim.sh
+
+# MBIST_STATUS captured around the end of runs on the RTL, with a random crossing delay in every synchronizer.
+mbist-status-sim:
+	OUT_DIR=$(CHECKS)/mbist_status scripts/mbist_status_sim.sh
 
 # Each level's SPEF for the corner is read from build/signoff too. Each mode is timed in a session of its own, one
 # after the other, and the corner fails when any mode does.

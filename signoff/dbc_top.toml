@@ -76,19 +76,14 @@ reason = "MBIST run, a level from the TAP, synchronized on clk by the sequencer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mbist_seq/done_q_reg"]
-reason = "MBIST done, a level from the sequencer, synchronized on tck by the TAP"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_mbist_seq/mbist_en_q_reg"]
-reason = "MBIST busy, the sequencer's enable register, high exactly while it is not idle, synchronized on tck by the TAP"
+from = ["u_mbist_seq/status_q_reg*"]
+reason = "MBIST status, a two-bit code of idle, busy and done in which every step flips one bit, synchronized bit by bit on tck by the TAP. Steps are at least one core cycle apart, the crossing's bound, so the TAP always takes a code that the sequencer held"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist_seq/fail_q_reg*"]
-gated_by = ["u_tap/u_done_sync/q_reg"]
-reason = "the fail bits are held while done is high, and the TAP captures them only while the synchronized done is high"
+gated_by = ["u_tap/u_status0_sync/q_reg", "u_tap/u_status1_sync/q_reg"]
+reason = "the fail bits load only after done has been low for over a microsecond and a core reset leaves them, and the TAP captures them only while the synchronized status decodes as done"
 
 [[crossing]]
 scheme = "static"
