@@ -6,8 +6,8 @@ limits, errors and mode changes; and the budgets. A second reading of the plan a
 S1 to S5. Every finding below was worked through with a concrete case, and the plan was changed.
 
 Later work found more faults in the architecture, the floorplan and the budgets. They are listed as L1 to L17, each
-with the run that showed it. The revision after release 1.0 was reviewed as V1 to V5, and the metal-only ECO of
-release 1.2 as E1 to E5.
+with the run that showed it. The revision after release 1.0 was reviewed as V1 to V5, the metal-only ECO of
+release 1.2 as E1 to E5, and the repairs of release 1.3 as F1 to F5.
 
 The last column names the run or check that covers each finding. Bench runs are written as ``part:NAME`` and
 ``top:NAME`` (the benches' own test names), the project's own checks by their make target, and flow runs by their name
@@ -391,7 +391,7 @@ Review of the metal-only ECO plan
 
 The plan of release 1.2 (record drops as a cross-trigger source behind an enable, and new revision fields, made at
 the top on the spare cells of release 1.1) was read once against the released design and the sign-off command's
-rules.
+rules. The ECO's bench, sign-off configuration and make targets named below run at commit 670455c.
 
 .. list-table::
    :header-rows: 1
@@ -445,3 +445,69 @@ rules.
      - The interface states the revision fields as changed whatever the enable.
      - the ECO bench's TOP_ID read through AXI4-Lite and IDCODE read through the TAP, and the planted faults
        top_id_old and idcode_old (``make eco-mutants``)
+
+Repairs of release 1.3
+----------------------
+
+Release 1.2 showed five faults at its ports, four in the partition and one at the top. Release 1.3 mends them in the
+RTL of both levels, which are laid out again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 40 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - medium
+     - ts_sync is high at the partition in two cycles a few apart, or held high, while a read whose P or matched S lies
+       before the first restart is still in the tracker. Its record reads 0xFFFFFFF8 instead of 0x00000128, because
+       the record assembly remembered one restart only, and the second overwrote it. At the top, two rising edges of
+       trace_ts_sync 2 to 6 cycles apart do the same.
+     - The record assembly keeps the local time of each of the last 64 cycles, as far back as the tracker's UI time
+       reaches, and stamps every record with the count of the cycle that holds its UI.
+     - part:config (two restarts 1 to 5 cycles apart and one held for 4 cycles, with P and matched starts up to 3
+       cycles before them), top:tracking (two restarts 2 to 6 cycles apart)
+   * - F2
+     - high
+     - Overrun traffic (rl 64, wl 62, W 3, G 2, 28 commands in 84 CK on rank 0, some with bursts) delays burst records
+       behind MISSING ones, and a third signature that arrives while two are held is lost. Every later burst record
+       then carries the next burst's signature, one command gives neither a record nor a drop, and held records
+       leave after newer ones. After 16 such records the partition makes no record until a reset.
+     - The signature hold has a place for each of the tracker's 16, so a signature waits as long as its record does.
+     - part:tracker (40 overrun rounds from reset, then ten reads on time: every command a record or a counted drop,
+       records in order of E with their own signatures)
+   * - F3
+     - medium
+     - The tracker resolved at most two commands a cycle, so its resolution fell behind the UI that decide it. Behind
+       an early burst and four colliding commands (rl 118, wl 49, W 6, G 3), a write whose preamble starts 2 UI
+       before its P was reported MISSING instead of EARLY. Behind three failed searches with E two UI apart (W 2), an
+       orphan burst one UI after the last window gave no record, in 36 of 384 placements.
+     - The tracker resolves up to four commands a cycle, as many as one cycle can decide, so the search and the
+       orphan check keep up with the UI that decide them.
+     - part:window (a search behind four collisions from reset in every slot, an orphan behind two to four misses of
+       both orders at every W from 2 to 7 and every slot)
+   * - F4
+     - low
+     - Reads in CK slots 0 and 2 of ten cycles, each with a write whose E falls between theirs (rl 72, wl 40), fill the
+       tracker so that three commands are dropped in one cycle. evt_drop saturated at 2, so CNT_DROP[5] read 36 while
+       u_part5's DROPS read 42.
+     - evt_drop is 4 bits and carries the exact count of a cycle, 0 to 11 (eight commands with the tracker full, two
+       replaced in the delay lines, one record). The counters and the cross-triggers take all four bits.
+     - part:fifo_full and top:counters (three and four drops in one cycle, CNT_DROP against DROPS and the drops
+       fields)
+   * - F5
+     - high
+     - At the end of a run busy fell and done rose on one clk edge, each through its own synchronizer, so a
+       Capture-DR between their arrivals read busy with done, or neither. A core reset one tck cycle before a capture
+       cleared the fail bits in clk while the synchronized done was still high, so a die with a stuck bit in
+       u_part2's record FIFO read as a pass.
+     - Busy and done cross as one two-bit code whose every step flips one bit (00 idle, 01 busy, 11 done, and 10 for
+       one cycle while a core reset clears done). The fail bits have no reset, load only at the end of a complete run
+       and are captured only while the synchronized code reads done.
+     - ``make mbist-status-sim`` (a random crossing delay in every synchronizer, captures in six tck phases around the
+       end of each run), top:mbist (rst_n 8 to 36 ns before a capture at done, with and without a planted fault),
+       sign-off crossings of the top

@@ -8,18 +8,17 @@ forwarded clock, a TAP and 36 scan chains. Ports and registers are specified in 
 budgets are derived in the specification.
 
 The figures below are those of the release 1.1 run, one ``make signoff`` from a clean checkout of commit 5f27da6,
-whose final databases the hand-off reads, unless another run is named (``runs/release_1_1.rst``). Both levels are
-signed off: ``signoff run`` gives SIGNOFF PASS on the partition (29 checks) and on the top (31 checks). Flat timing of
-both final netlists passes setup and hold in every mode at SS and FF, and skew through the hierarchy (44.8 ps at SS,
-46.8 ps at FF). Figures that rest on the register files' single typical model are marked as estimates.
+unless another run is named (``runs/release_1_1.rst``). Both levels are signed off: ``signoff run`` gives SIGNOFF
+PASS on the partition (29 checks) and on the top (31 checks). Flat timing of both final netlists passes setup and
+hold in every mode at SS and FF, and skew through the hierarchy (44.8 ps at SS, 46.8 ps at FF). Figures that rest
+on the register files' single typical model are marked as estimates.
 
 Against release 1.0, release 1.1 orders the chains by clock leaf after the tree, places a lockup latch behind the
 clock generators, adds spare cells, carries the register files to each corner by the kit's own ratios and needs far
 fewer hold cells. The pins, outline, bump map and port budgets are unchanged.
 
-Release 1.2 is a metal revision of the top of release 1.1 (see Metal revision below). The partition and the base
-layers of the top are those of release 1.1, so the figures of this page hold for it unless the ECO's run record says
-otherwise.
+Release 1.3 lays out both levels again from RTL that holds the record-drop cross-trigger and the revision fields of
+release 1.2 (see Revision fields below).
 
 Outline and placement
 ---------------------
@@ -248,9 +247,10 @@ hold check, so the board may drive them from any clock. ``rst_n`` and ``s_axi_ar
 =================== ===================================================================================================
 Reset alone         What it does
 =================== ===================================================================================================
-``rst_n``           Resets the partitions, trace merge, counters, cross-triggers, timestamp and MBIST sequencer. Core
-                    AXI transfers end with SLVERR, and new ones wait for every partition's ``cfg_ready``. The
-                    AXI-domain registers keep their contents.
+``rst_n``           Resets the partitions, trace merge, counters, cross-triggers, timestamp and MBIST sequencer. The
+                    sequencer keeps the last run's fail bits, which MBIST_STATUS shows only with done. Core AXI
+                    transfers end with SLVERR, and new ones wait for every partition's ``cfg_ready``. The AXI-domain
+                    registers keep their contents.
 ``s_axi_aresetn``   Resets the AXI slave and its registers. The partitions and the trace port keep running, and a late
                     core acknowledge is dropped.
 ``trst_n``          Returns the TAP to Test-Logic-Reset with IDCODE selected. A running MBIST stops at the end of its
@@ -263,7 +263,7 @@ chip:
 - While ``rst_n`` and ``s_axi_aresetn`` are both asserted, the dividers stop after four cycles and ``axi_clk_out``
   stays low, so the AXI host loses its clock. When either reset ends the clock restarts, and the AXI domain stays
   in reset for at least four more ``axi_clk`` edges.
-- ``clk`` must run while the resets are asserted, because every register outside the TAP has a synchronous reset.
+- ``clk`` must run while the resets are asserted, because every reset outside the TAP is synchronous.
 
 At power-up we assert all three together with ``clk`` running and hold them for 40 ``clk`` cycles, as the four-state
 reset simulation and the MBIST simulation do, and then release them in any order. After ``rst_n`` rises, core
@@ -295,11 +295,11 @@ A run, as the MBIST simulation drives it:
 #. Reset the TAP (``trst_n`` low, or five ``tck`` cycles with TMS high) and go to Run-Test/Idle.
 #. Shift IR = MBIST_CTRL and DR = 1. The rising edge of run starts the sequencer, so a run bit that is still set
    from an earlier run must be cleared first.
-#. The sequencer synchronizes run into ``clk``, clears every fail bit, raises ``mbist_en`` and waits 8 cycles. It
-   then runs March C- on all 24 macros at once: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0, over
-   addresses 0 to 127, one operation per ``clk`` cycle. That is 1,280 cycles (640 writes and 640 reads), and the
-   64-word violation-log macros ignore addresses 64 to 127. A drain of 16 cycles lets the last compares reach the
-   fail registers, so ``mbist_en`` is high for 1,304 cycles (1.3 us at 1.0 GHz).
+#. The sequencer synchronizes run into ``clk``, clears the partitions' sticky fail bits, raises ``mbist_en`` and
+   waits 8 cycles. It then runs March C- on all 24 macros at once: up w0; up r0 w1; up r1 w0; down r0 w1; down r1
+   w0; up r0, over addresses 0 to 127, one operation per ``clk`` cycle. That is 1,280 cycles (640 writes and 640
+   reads), and the 64-word violation-log macros ignore addresses 64 to 127. A drain of 16 cycles lets the last
+   compares reach the fail registers, so ``mbist_en`` is high for 1,304 cycles (1.3 us at 1.0 GHz).
 #. Shift IR = MBIST_STATUS and shift 26-bit DRs until bit 0 (done) reads 1. Busy (bit 1) is then 0, and bits 25:2
    hold the fail bits, 1 for a failing macro. The fail bits read zero while done is low.
 
@@ -360,9 +360,6 @@ Chains      Through                      Flip-flops  Lockup latch (DLLx1)       
   clocked about 250 ps ahead of the rest, and its last latch is clocked from their branch.
 - The chains are ordered by clock leaf after the tree (specification, Test architecture). The lengths are those of
   the release 1.1 run's chain files.
-- In release 1.2 chain 32 also holds the spare flip-flop that keeps the drop enable, beside the other XTRIG_STOP
-  registers. It then has 1,467 flip-flops and returns its data inverted, and the lockup latches after that flip-flop
-  stand one index later.
 
 Chain definitions
 ^^^^^^^^^^^^^^^^^
@@ -400,10 +397,9 @@ phase             ``in_phase`` if the cell holds the bit applied at ``scan_in``,
 Hand-off views
 --------------
 
-``make handoff`` gives the views of release 1.2: the ECO top's beside the 1.1 partition's, from the final databases
-as they stand, in ``build/handoff_eco1/dbc_part`` and ``build/handoff_eco1/dbc_top``. ``make signoff`` (or ``make
-route-part abstract-part route-top eco-top``) comes first, and the hand-off never rebuilds a database. ``make
-handoff-1-1`` gives release 1.1's views of both levels in ``build/handoff`` (``HANDOFF=`` names another folder).
+``make handoff`` gives the views of both levels from the final databases as they stand, in ``build/handoff/dbc_part``
+and ``build/handoff/dbc_top`` (``HANDOFF=`` names another folder). ``make signoff`` (or ``make route-part
+abstract-part route-top``) comes first, and the hand-off never rebuilds a database.
 
 ===================== ===================================================================================================
 File                  Content
@@ -447,27 +443,19 @@ spare flip-flops stand in no chain. The specification gives the placement rule a
 cells). A metal-only change connects spares by rerouting their nets, and is checked by sign-off's frozen check
 against the released database.
 
-Metal revision
---------------
+Revision fields
+---------------
 
-Release 1.2 is made on the spare cells of the release 1.1 top in the metal layers alone. Its base masks are those of
-release 1.1, and no cell is added, removed, moved or resized. It adds one function, record drops as a cross-trigger
-source behind an enable in XTRIG_STOP bit 16 (*Interface of Hazel-DBC*, section Cross-triggers), and changes the
-revision fields, whatever that enable:
+=============== =========================== ============
+Field           Read through                Value
+=============== =========================== ============
+IDCODE          TAP, instruction 0b0001     0x2DBC_0001
+TOP_ID          AXI4-Lite, address 0x0000   0xDBC0_0701
+partition ID    AXI4-Lite, 0x8000+0x1000p   0xDBC0_0100
+=============== =========================== ============
 
-=============== =========================== ============== ==============
-Field           Read through                Release 1.1    Release 1.2
-=============== =========================== ============== ==============
-IDCODE          TAP, instruction 0b0001     0x1DBC_0001    0x2DBC_0001
-TOP_ID          AXI4-Lite, address 0x0000   0xDBC0_0700    0xDBC0_0701
-partition ID    AXI4-Lite, 0x8000+0x1000p   0xDBC0_0100    0xDBC0_0100
-=============== =========================== ============== ==============
-
-A tester tells the two releases apart by the version field of the IDCODE (bits 31:28), and software by TOP_ID.
-With the enable clear, which it is after the AXI reset, the block behaves as release 1.1 in every other respect. The
-pins, pin order, outline, bump map, port budgets and the partition's hand-off views are unchanged. The top's hand-off
-views of release 1.2 come from the ECO's final database, and its chain file holds the spare flip-flop that the ECO
-uses (see Scan chains).
+Release 1.1 reads 0x1DBC_0001 and 0xDBC0_0700, so a tester tells it from later releases by the version field of the
+IDCODE (bits 31:28), and software by TOP_ID. Releases 1.2 and 1.3 read the same value in all three fields.
 
 Open at hand-off
 ----------------

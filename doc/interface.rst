@@ -6,10 +6,7 @@ burst with a CRC-32 and streams one 128-bit record per burst to a 512-bit trace 
 the ports and registers of the partition (``dbc_part``) and the top (``dbc_top``). It is written so that a testbench can
 be built from it alone. Every clock edge below is a rising edge of ``clk`` unless another clock is named.
 
-The page describes release 1.2, a metal revision of release 1.1. It adds the drop enable of the cross-triggers and
-new revision fields, TOP_ID 0xDBC0_0701 and IDCODE 0x2DBC_0001, which read so whatever the drop enable. In release 1.1
-XTRIG_STOP bit 16 reads zero and ignores writes, TOP_ID reads 0xDBC0_0700 and IDCODE 0x1DBC_0001. The partition is
-the same in both releases, its ID included.
+The page describes release 1.3.
 
 Conventions
 -----------
@@ -57,7 +54,7 @@ Port               Dir   Width Function
                                is tied low
 ``evt_viol``       out   2     Offending column commands found in the cycle (0 to 2). An offending command is
                                counted within ten cycles of the cycle that holds its first slot
-``evt_drop``       out   2     Records dropped in the cycle (0 to 2)
+``evt_drop``       out   4     Records dropped in the cycle (0 to 11), see `Record FIFO`_
 ``evt_err``        out   1     A record with status MISSING or ORPHAN was made in the cycle
 ``trig_stop``      in    1     Cross-trigger stop: while high, the violation log is frozen
 ``ts_sync``        in    1     Timestamp restart, see `Local time`_
@@ -137,8 +134,8 @@ Each RD is delayed by the read latency RL and each WR by the write latency WL, b
 LATENCY register as it stands when the command is decoded. The expected data start of a column command at CK index k
 is E = 2 (k + L) in UI. A restart of local time does not move a command that is already in a delay line: its data is
 expected the same number of cycles after its command as before, and E is counted in the new time. A record's time is
-always the UI time of the cycle that holds that UI, so a MISSING record whose P falls before a restart carries the old
-count.
+always the UI time of the cycle that holds that UI, however many restarts come between that cycle and the record, so
+a MISSING record whose P, or a matched record whose S, falls before a restart carries the count of its own cycle.
 
 Supported latencies run from 40 CK to 4 DELAY_DEPTH - 8 CK, which is 72 CK at the DELAY_DEPTH of 20 that the
 partition is built with. A write to LATENCY, or a snooped MRW, outside that range stores the nearest supported value.
@@ -229,8 +226,10 @@ its last UI. A MISSING record that is resolved in the same cycle as another reco
 
 A record that finds the FIFO full is dropped and counted in DROPS, in ``evt_drop`` and in the drops field of the next
 record that enters. Commands that the tracker cannot hold, or that are replaced in a delay line, are counted the same
-way. While CTRL.capture is clear, new records are discarded without being counted as dropped, and records already in
-the FIFO still leave. ``rec_valid`` is low during reset and in every cycle after one in which ``mbist_en`` is high at the pin, so a
+way. ``evt_drop`` gives the exact number dropped in the cycle, at most 11: eight commands that come up while all 16
+places of the tracker are taken, two commands replaced in the delay lines and one record. While CTRL.capture is
+clear, new records are discarded without being counted as dropped, and records already in the FIFO still leave.
+``rec_valid`` is low during reset and in every cycle after one in which ``mbist_en`` is high at the pin, so a
 record offered in the first cycle of ``mbist_en`` can still be transferred. A partition that always sees
 ``rec_ready`` high never drops a record at one burst every two cycles. Nothing in the partition waits for
 ``rec_ready`` other than the FIFO read side.
@@ -405,8 +404,9 @@ low while the AXI domain is in reset (below).
 drives each partition's ``rst_n`` through one more register. The reset that acts in each domain:
 
 - **Core reset alone** (``rst_n`` low). Partitions, trace merge, counters, cross-trigger logic, timestamp and MBIST
-  sequencer are reset. ``trace_valid`` is low. The AXI slave ends every outstanding transfer to a core address (see
-  `Top address map`_) with SLVERR and holds AWREADY and ARREADY low for core addresses until every partition reports
+  sequencer are reset. The sequencer keeps the last run's fail bits, which MBIST_STATUS shows only with done.
+  ``trace_valid`` is low. The AXI slave ends every outstanding transfer to a core address (see `Top address map`_)
+  with SLVERR and holds AWREADY and ARREADY low for core addresses until every partition reports
   ``cfg_ready``; AXI-domain registers keep their contents and are still served.
 - **AXI reset alone** (``s_axi_aresetn`` low). The AXI slave and the AXI-domain registers are reset. An acknowledge
   from the core that returns after the reset is dropped and never completes a later transfer. Partitions keep
@@ -548,7 +548,13 @@ A rising edge of MBIST_CTRL.run starts a run: the sequencer clears every sticky 
 partition, runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) over addresses 0 to 127, lowers
 ``mbist_en`` between elements only, and then sets done with the 24 fail bits. Clearing run during a run stops it at the
 end of the current element, with done low. Done stays set until the next start or a core reset. MBIST_STATUS shows
-fail bits only while done is set; a fail bit is 1 for a failing macro.
+fail bits only while done is set; a fail bit is 1 for a failing macro. A core reset leaves the fail bits of the last
+complete run in place, hidden while done is low.
+
+MBIST_STATUS follows the sequencer two to three ``tck`` cycles late, and every capture shows a state that the
+sequencer held: idle, busy, or done with the fail bits of its run. Busy and done are never both set, and no capture
+between busy and done shows both clear. A capture that soon after a start or a core reset can therefore still
+read done with the last run's fail bits.
 
 The sequencer samples run at the end of each March element, so clearing run and setting it again within one element
 does not stop the run. A core reset ends a run at once, with done low. A run bit that is set during a core reset, or
@@ -587,6 +593,7 @@ MBIST and traffic at the top                                    records discarde
 MBIST start while a run is going                                no effect                          Test access port
 TAP reset or cleared run during a run                           stops at the end of the element    Test access port
 Core reset during a run                                         stops at once                      Test access port
+Start or core reset and a capture of MBIST_STATUS               the state before or after          Test access port
 AXI write and read waiting together                             the write first                    Top address map
 AXI write to a core address waiting and a read                  the read waits                     Top address map
 AXI access to a core address in core reset                      SLVERR, or not accepted            Clocks and resets at

@@ -12,8 +12,8 @@ that holds the shared logic. Ports, registers, the record format and the exact b
 *Interface of Hazel-DBC*. This page gives the structure, clocking, test architecture, floorplan and budgets, and
 derives the main sizes.
 
-The page describes release 1.2, a metal-only change of the top of release 1.1 on its spare cells. Section Release 1.2
-gives the change and how it is made, and says where release 1.1 differs.
+The page describes release 1.3, in which both levels are laid out whole from RTL that holds the record-drop
+cross-trigger and the revision fields of release 1.2 (section Release 1.2).
 
 Levels and units
 ----------------
@@ -99,7 +99,16 @@ Clock           Source                                                 Period   
 =============== ====================================================== ======== =========================================
 
 The partition has the single clock ``clk``, and every partition port is synchronous to it. axi_clk and clk are
-synchronous, so crossings between them are timed paths. Only tck crosses asynchronously, through synchronizers.
+synchronous, so crossings between them are timed paths. Only tck crosses asynchronously. MBIST run and the two-bit
+MBIST status code cross through synchronizers, and the fail bits as a word held in clk that the TAP captures only
+while the synchronized code reads done.
+
+The status code is 00 idle, 01 busy and 11 done, with 10 for one cycle when a core reset clears done. A start goes
+from 00 or 11 to 01, a complete run from 01 to 11, an abort or a core reset during a run from 01 to 00, and a core
+reset at done from 11 through 10 to 00. Every step flips one bit, so the TAP always takes a code that the sequencer
+held. The two steps of a core reset at done come one cycle apart, and the constraints bound each clk-to-tck path to
+one core cycle, so they reach the TAP's synchronizers in order. The 24 fail bits have no reset and load only at the
+end of a complete run, one cycle before the code goes to done, so they never change while the TAP can see done.
 
 The divider register and the axi_clk_out register are clocked from a tap near the root of the clk trunk, early enough
 that the registers behind the divider, its buffer and the test clock mux land within 40 ps of the partitions' mean
@@ -137,7 +146,9 @@ synchronous ``rst_n`` from the top and registers it once more.
 What each reset does alone is stated in *Interface of Hazel-DBC*, section Clocks and resets at the top. In short:
 
 - Core reset alone ends every outstanding AXI transfer to a core address with SLVERR and refuses new ones until every
-  partition reports ``cfg_ready``. The trace port goes idle and the AXI-domain registers keep their contents.
+  partition reports ``cfg_ready``. The trace port goes idle and the AXI-domain registers keep their contents. The
+  MBIST sequencer keeps the last run's fail bits, so a capture that still sees done after the reset reads that run's
+  result.
 - AXI reset alone leaves the partitions and the trace port running. The bridge drops any acknowledge that returns
   after the reset, so it never completes a new transfer.
 - Both resets together hold the divider high and axi_clk_out low, so both clocks stop. Because the AXI registers have
@@ -246,8 +257,7 @@ Test architecture
 - A lockup latch stands at every clock-domain crossing of a chain, at the end of every partition chain before
   scan_out, and behind the top's two clock generator registers.
 - The TAP and its data registers (62 flip-flops) are left out of scan, because they control the test. The spare
-  flip-flops (see Spare cells) are left out too, except the one that release 1.2 uses as the drop enable. No other
-  register is left out.
+  flip-flops (see Spare cells) are left out too. No other register is left out.
 - The scan stage stitches the chains after global placement, in the order of a path through the placed flip-flops
   of each chain's region. Each partition chain holds 2,162 or 2,163 flip-flops and ends on a lockup latch (DLLx1),
   and the top's chains hold 1,465 or 1,466. ASAP7's scan flip-flop has only an inverted output, so a chain with an
@@ -376,8 +386,10 @@ tie low         1     TIELOx1_ASAP7_75t_L     TIELOx1_ASAP7_75t_L
   outputs are left open.
 - The gates and the tie are dont_touch, so repair neither resizes nor buffers them. The flip-flop is not, because the
   clock tree builder stops on a dont_touch register (ODB-0370). Its clock is tied, so no tree reaches it.
-- The spare flip-flops are left out of the scan chains, and the chain lengths above do not count them. Release 1.2
-  puts the one that it uses into a top chain (see Release 1.2).
+- The spare flip-flops are left out of the scan chains, and the chain lengths above do not count them. A metal-only
+  change that uses one as a register joins it to a chain by metal and lists it in the chain data as an ECO register,
+  after the flip-flop that precedes it. The chain definitions, the chain check and the shift simulation take a spare
+  flip-flop in a chain only where it is so listed, and stop on any other.
 
 The number of groups is 1% of the level's cell area (taps, fill and macros aside) over the area of one group,
 rounded up. The groups stand on a regular grid whose cells are close to square. In the partition the grid covers
@@ -622,101 +634,20 @@ Partition ports                             Input (ps)    Output (ps)   Derivati
 every port in shift and capture             0 to 4500     0 to 4500     4000 at the top, 300 of spine, 40
 =========================================== ============= ============= ================================================
 
-Release 1.2: metal-only ECO
----------------------------
+Release 1.2
+-----------
 
-Release 1.2 changes the function of the top of release 1.1 (commit d52c3bd) in the metal layers alone, on the top's
-spare cells, so that the base masks of release 1.1 are reused. The partition is the release 1.1 partition at every
-layer.
+Release 1.2 was a metal-only change of the release 1.1 top (commit d52c3bd) on its spare cells, with the release 1.1
+partition. It made record drops a cross-trigger source behind XTRIG_STOP bit 16 and changed the revision fields to
+TOP_ID 0xDBC0_0701 and IDCODE 0x2DBC_0001. Those changes are part of the RTL, the reference model and the benches,
+and release 1.3 synthesizes them with the rest.
 
-The change
-^^^^^^^^^^
-
-- Record drops become a cross-trigger source. A trace that has lost records cannot be trusted from the first loss
-  on, so the user can make drops count as partition errors. XTRIG_STOP bit 16 is the enable, a register of the AXI
-  domain (u_axi_slave/xtrig_drop_q) that the AXI reset clears like its neighbours. While it is set, partition p's
-  error is ``evt_err``, a nonzero ``evt_viol`` or a nonzero ``evt_drop`` of u_partp, for both trigger outputs, the
-  stop latch and XTRIG_STATUS. The term enters u_xtrig's part_error registers, which the core reset clears as before.
-- The revision fields change whatever the enable, so the tester and software can tell the metal revision. TOP_ID
-  goes from 0xDBC0_0700 to 0xDBC0_0701 (bit 0) and the IDCODE from 0x1DBC_0001 to 0x2DBC_0001 (version field 2,
-  bits 28 and 29). The partition's ID stays 0xDBC0_0100.
-
-With the enable clear, every port and register behaves as in release 1.1 apart from the two revision fields. The
-cycle in which the enable acts, its reset, and its meetings with status reads, latch clears and the core reset are
-given in *Interface of Hazel-DBC*, section Cross-triggers. A core reset clears the sources as before. The
-partitions take the core reset one cycle after the top's logic, so a drop that a partition reports in the first
-cycle of a core reset reaches a cleared part_error register and raises nothing.
-
-The reference model gains the cross-trigger unit (model/xtrig.py, added by the model patch): its sources with the
-enable, both outputs, the stop latch and XTRIG_STATUS, cycle by cycle. Its self-test runs with the model's others.
-A one-off comparison with the patched dbc_xtrig in Verilator, on 4,000 cycles of random inputs, agreed cycle for
-cycle. That comparison is not kept as a test.
-
-What stays frozen
-^^^^^^^^^^^^^^^^^
-
-- The RTL, benches, constraints and flow stages of release 1.1 stay as they are, so ``make`` rebuilds the 1.1
-  databases of both levels. The change is held as patches in eco/ on the RTL, the reference model and the benches.
-  make applies every ``eco/*.patch`` in name order to a copy of rtl/, tb/, model/ and tests/cases/ in build/eco1/src,
-  and fails on any hunk that does not apply exactly. The patched top is synthesized as the 1.1 top is, with the
-  partition as a black box, into build/eco1/synth.v, and sign-off proves the ECO's netlist against it.
-- The ECO starts from the rebuilt 1.1 top database. eco/ holds the SHA-256 of release 1.1's final DEF, final netlist
-  and GDS at both levels, and make compares the rebuilt databases with them before the ECO reads them. A rebuild that
-  moved one cell would pass every other check while its metal no longer fits the 1.1 base masks.
-- The base layers (every cell in its place, fill included), the placement, the clock tree, the ports, pins, pin
-  order and outline, and the wires of M8 and M9 stay as in release 1.1. The only exception is the spare cells, and
-  the spare flip-flop that holds the enable is the clock tree's one new sink.
-
-What the ECO may do
-^^^^^^^^^^^^^^^^^^^
-
-- Connect spare cells (``spare_*``) by metal. No cell is added, removed, moved or resized.
-- The ECO script works on the 1.1 top's final database. It finds its nets from named registers and ports by query
-  (u_xtrig's part_error registers, the XTRIG_STOP registers of u_axi_slave, the TAP's data register), never by a
-  generated net or instance number, and takes for each new gate the nearest free spare of its function.
-- A spare input that the ECO leaves unused stays on its group's tie net, and a base cell whose output it cuts keeps
-  every input driven.
-- The drop term enters where the core reset already clears part_error: it is ORed into the 1.1 net that carries the
-  OR of ``evt_err`` and ``evt_viol[1]`` ahead of the reset gating, found by its function and reaching no other
-  register. An OR placed after the reset gating would set part_error during the first cycle of a core reset, and
-  equivalence with the patched RTL would fail. Gating the term with the core reset on spare gates instead missed
-  setup by 256 ps on the reset's long net in a trial.
-- A new read term (TOP_ID bit 0, XTRIG_STOP bit 16) is gated as synthesis gates the register reads of the patched
-  RTL, with the core state flop low as well as the address state flop high. Equivalence compares register by
-  register over every state of the one-hot flops, and a term gated by the address state alone differed from the
-  patched RTL's netlist where both flops are set.
-- The enable register is a spare scan flip-flop on the clock leaf of its AXI-domain neighbours. It joins the chain
-  that holds them, next to one of them, by metal, with the chain's inversion accounted for. The scan stitch, the
-  chain definitions and the floorplan check of release 1.1 stop on a spare flip-flop in a chain, so the ECO writes
-  its own chain data, with the used flip-flop as a scan register and the other 24 left out. The chain definitions,
-  chain check, shift simulation and hand-off chain files of the ECO top read that data. The chain grows from 1,466 to
-  1,467 flip-flops, within 5% of the longest.
-- Timing is closed by the ECO's routing and by spare buffers and inverters alone, because the spare groups hold no
-  delay cell. The ECO's route stage runs an incremental global route, takes up the wires of the nets it touched,
-  routes in a session of its own with the retry attempts of the 1.1 ECO route (see Clock tree), and fills.
-
-The spare cells that the ECO uses are counted by function in its run record, with the nets rerouted and the setup
-and hold before and after.
-
-Sign-off of the ECO
-^^^^^^^^^^^^^^^^^^^
-
-The configuration dbc_top-eco1 includes the locked limits and power file of the top, so every limit is that of
-dbc_top. Its files.synth is the synthesis of the patched RTL, so equiv proves the ECO's function. Its frozen table
-starts from the rebuilt 1.1 top database and keeps base_layers, placement, clock_tree, ports, pins, pin_order and
-outline and the wires of M8 and M9, with ``spare*`` as its one exception. Its own targets are goals on figures of the
-run:
-
-================================================= ============================================
-Figure                                            Target
-================================================= ============================================
-cells_added, cells_removed, cells_resized,        at most 0
-cells_moved
-nets_rerouted                                     the bound taken from the ECO trial
-setup and hold slack, every mode and corner       at least 0
-================================================= ============================================
-
-The levels check of the ECO top reads the sign-off run of the 1.1 partition, which is unchanged.
+The ECO's scripts and patches in eco/, its sign-off configuration dbc_top-eco1 (signoff/dbc_top_eco1.toml with
+designs/dbc_top_eco1.json) and its make targets run at commit 670455c and are outside the build and CI. Two rules
+that it relied on stay in the flow: each detailed-route attempt of the ECO stage runs in a session of its own after
+DRT-1231 (see Clock tree), and a spare flip-flop stands in a chain only where the chain data lists it (see Spare
+cells). What a later metal-only change must keep is listed in *Design review*, section Review of the metal-only ECO
+plan.
 
 Verification
 ------------
@@ -729,14 +660,20 @@ Verification
 - MBIST runs include a fault-free run, in which all 24 bits pass, and a run with one planted macro fault, in which
   only that bit fails.
 - A Python reference model in model/ gives the expected records, signatures and violations for a directed run of the
-  partition bench, and in release 1.2 the cross-trigger sources, outputs, stop latch and status with the drop
-  enable. The command-to-data ordering and the alignment loop are model-checked in Murphi (make model);
+  partition bench, and the cross-trigger sources, outputs, stop latch and status with the drop enable, cycle by
+  cycle. The cross-trigger part has a self-test of its own, and no kept test compares it with dbc_xtrig. The
+  command-to-data ordering and the alignment loop are model-checked in Murphi (make model);
   the results are in *Model checking of the burst tracker*.
 - Own scripts cover what the sign-off command does not: flat timing across the hierarchy with insertion and skew,
   chain lengths and a shift simulation of every chain, the MBIST simulation on the final netlists, a four-state reset
   simulation in Icarus, the SLVT share, and a floorplan check that runs in CI.
-- In release 1.2 the ECO bench also makes a partition report two drops in one cycle (``evt_drop`` = 2, bit 0 clear)
+- The MBIST status simulation (``make mbist-status-sim``) runs MBIST through the TAP on the RTL of the top with a
+  model of dbc_sync that passes each new value on two or three destination edges later, at random, and captures
+  MBIST_STATUS in six ``tck`` phases around the end of fault-free runs. No capture may show busy with done, or both
+  clear once the run has been seen busy. A zero-delay simulation takes both status bits on the same ``tck`` edge, so
+  it never captures between their arrivals. The top bench's MBIST runs, one of them with a planted fault, lower
+  ``rst_n`` 8 to 36 ns before a capture of MBIST_STATUS at done, and the capture must show either done with the
+  run's fail bits or all zero.
+- The top bench's cross-trigger run makes a partition report two drops in one cycle (``evt_drop`` = 2, bit 0 clear)
   and places single drops in each cycle from three before to two after a stop-latch clear and an XTRIG_STATUS read.
-  ``make eco-mutants`` plants eleven faults in the ECO logic (tests/cases/eco/mutants), among them a drop term on
-  bit 0 alone and the term after the reset gating, and runs the ECO bench on each in Verilator. Every one must fail
-  a run while the unplanted copy passes all twelve.
+  The top bench's counter run and the partition bench's FIFO run make three and four drops in one cycle.
