@@ -340,14 +340,39 @@ test-part:
 test-top:
 	signoff run signoff/dbc_top.toml --only lock,design,bench,mutants -j $(MUTANT_CORES) --out build/signoff/test_top
 
-# Both levels are rebuilt to GDS, the top with the partition's views, each is signed off whole in its own folder,
-# and the project's own checks follow. Every failure is reported and the target fails if any did.
-signoff: route-part abstract-part route-top
+# Both levels are rebuilt to GDS, the top with the partition's views, and each is signed off whole in its own folder.
+# With make -j2 the partition is signed off while the top is laid out, the checks that read no sign-off netlist run
+# beside the top's sign-off, and the rest of the own checks then run three at a time. Each step keeps its exit status
+# under build/signoff/status, so every failure is reported and the target fails if any did.
+SIGNOFF_STATUS := build/signoff/status
+OWN_CHECKS_LAYOUT := check-floorplan-top check-floorplan-faults check-chains check-vt reset-sim reset-sim-broken \
+	mbist-status-sim
+OWN_CHECKS_FINAL := reset-sim-final shift-sim shift-sim-cut mbist-sim flat-timing
+
+.PHONY: signoff-part signoff-top own-checks-layout own-checks-final
+
+signoff-part: route-part
+	@mkdir -p $(SIGNOFF_STATUS)
+	@signoff run signoff/dbc_part.toml --out build/signoff/dbc_part; echo $$? > $(SIGNOFF_STATUS)/dbc_part
+
+signoff-top: route-top abstract-part signoff-part
+	@mkdir -p $(SIGNOFF_STATUS)
+	@signoff run signoff/dbc_top.toml --out build/signoff/dbc_top; echo $$? > $(SIGNOFF_STATUS)/dbc_top
+
+own-checks-layout: route-part route-top
+	@mkdir -p $(SIGNOFF_STATUS)
+	@$(MAKE) -k $(OWN_CHECKS_LAYOUT); echo $$? > $(SIGNOFF_STATUS)/own_checks_layout
+
+own-checks-final: signoff-part signoff-top
+	@mkdir -p $(SIGNOFF_STATUS)
+	@$(MAKE) -k -j3 $(OWN_CHECKS_FINAL); echo $$? > $(SIGNOFF_STATUS)/own_checks_final
+
+signoff: signoff-part signoff-top own-checks-layout own-checks-final
 	@status=0; \
-	for level in dbc_part dbc_top; do \
-	  signoff run signoff/$$level.toml --out build/signoff/$$level || status=1; \
+	for step in dbc_part dbc_top own_checks_layout own_checks_final; do \
+	  read result < $(SIGNOFF_STATUS)/$$step || result=missing; \
+	  if [ "$$result" != 0 ]; then echo "make signoff: $$step failed ($$result)"; status=1; fi; \
 	done; \
-	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
 # OWN CHECKS
@@ -361,8 +386,7 @@ TOP_FINAL ?= build/signoff/dbc_top/layout/final.v
 .PHONY: own-checks check-floorplan check-floorplan-top check-floorplan-faults check-chains check-vt reset-sim reset-sim-broken \
 	reset-sim-final shift-sim shift-sim-part shift-sim-top shift-sim-cut mbist-sim mbist-status-sim flat-timing
 
-own-checks: check-floorplan-top check-floorplan-faults check-chains check-vt reset-sim reset-sim-broken reset-sim-final shift-sim \
-	shift-sim-cut mbist-sim mbist-status-sim flat-timing
+own-checks: $(OWN_CHECKS_LAYOUT) $(OWN_CHECKS_FINAL)
 
 # FLOORPLAN AND CHAINS
 # CI checks the partition alone after stitching, as it places no top. Both levels are checked once legalized.
