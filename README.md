@@ -95,39 +95,31 @@ that followed it. Its ECO is byte for byte the fourth trial's (`runs/eco1_trials
 | `scripts/` | own checks: floorplan, SLVT share, reset simulation, MBIST simulation, scan shift, flat timing |
 | `doc/` | specification, interface, integration notes, design review, model check |
 | `runs/` | run table and one record per run that decided something |
-| `eco/` | the release 1.2 ECO: patches on the RTL, model and benches, the spare-cell edit, its route stage and the release 1.1 checksums |
+| `eco/` | the metal-only ECO of release 1.2 (patches, spare-cell edit, route stage, release 1.1 checksums), outside the build and CI; it runs at commit 670455c |
 | `tests/cases/` | inputs that the project writes for its tests |
 
 ## Tools
 
 The project needs the `signoff` command installed on the machine; it is the project's sign-off. The flow uses
 OpenROAD, Yosys (with `read_slang`), OpenSTA, Verilator, Icarus Verilog and KLayout, and reads the ASAP7 platform from
-`$FLOW_HOME/platforms/asap7` at run time. `make eco-sources` needs `patch`, `make eco-mutants` needs `jq`, and
-`make model` the Debian package `rumur`.
+`$FLOW_HOME/platforms/asap7` at run time. The make rules read design files with `jq`, and `make model` needs the
+Debian package `rumur`.
 
 ## Use
 
-    make test            # the test command: sign-off of RTL, benches and mutants at both levels, and of the
-                         # ECO top's patched RTL and bench
+    make test            # the test command: sign-off of RTL, benches and mutants at both levels
     make route-part      # partition: synthesis to GDS (hold ECO stage included), timing in every mode at SS and FF
     make abstract-part   # the partition's LEF and its Liberty at SS, TT and FF, each corner in a session of its own
     make route-top       # top: floorplan with eight partitions to GDS, on the partition's views, trunk and hold ECO
-    make handoff-1-1     # release 1.1: GDS, LEF, Liberty, netlist, SPEF, mode SDC, pin order and chain files of
-                         # both levels, listed with their SHA-256 in build/handoff/handoff.list
+    make -j2 signoff     # both levels from a clean checkout to GDS, sign-off of each, then every own check
+    make own-checks      # floorplan and chains, SLVT share, reset (RTL and final netlists), shift, MBIST through
+                         # the TAP (final netlists, and MBIST_STATUS with random crossing delays on the RTL) and
+                         # flat timing in every mode at SS and FF
+    make handoff         # GDS, LEF, Liberty, netlist, SPEF, mode SDC, pin order and chain files of both levels,
+                         # listed with their SHA-256 in build/handoff/handoff.list
     make picture-top     # the placed and the routed top, drawn by unit
-    make eco-top         # release 1.2: the 1.1 levels checked against eco/release_1_1.sha256, the patched RTL
-                         # synthesized, and the metal-only ECO on the 1.1 top, routed, filled and streamed to GDS
-    make signoff         # both 1.1 levels from a clean checkout to GDS, the ECO, sign-off of the partition and of
-                         # the ECO top, then the own checks on the ECO top
-    make own-checks-eco  # floorplan and chains, SLVT share, reset, shift, MBIST and flat timing on the ECO top
-    make handoff         # release 1.2: the ECO top's views beside the 1.1 partition's, listed with their SHA-256
-                         # in build/handoff_eco1/handoff.list (also make handoff-eco)
-    make -j4 eco-mutants # the ECO bench against eleven planted faults in the ECO logic, each of which must fail it
-    make signoff-1-1     # the release 1.1 sign-off of both levels and its own checks
-    make own-checks      # floorplan, SLVT share, reset (RTL and final netlists), shift, MBIST and flat timing in
-                         # every mode at SS and FF, on the release 1.1 top
     make model           # Murphi model check of the tracker (outside CI)
 
 CI (`.ci/run`) runs `make test`, takes the partition through global placement, checks its floorplan, runs early
-sign-off on both levels, runs the ECO configuration's lock, design and bench, and checks the SLVT share. The flow's repair stages read `constraints/*/flow.sdc`, the
+sign-off on both levels, and checks the SLVT share and the register-file derates. The flow's repair stages read `constraints/*/flow.sdc`, the
 functional mode with scan_en left free; sign-off reads the four mode files.
