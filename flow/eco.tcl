@@ -262,8 +262,14 @@ if {[llength $partition_pins]} {
 # at FF gets a delay cell in front of its pin, placed beside it, as long as setup at SS keeps its own margin. Flat
 # timing reads hold inside a block a few ps worse than the block alone, hence the margin.
 set hold_margin 5.0
+# A delay cell costs about 65 ps of setup at SS. An endpoint with less room takes a BUFx2, which cost 29 to 42 ps at
+# SS for 12 to 19 ps of hold at FF on two chain heads of the first release 1.3 partition. There, scan_in[3] and
+# scan_in[2] reached u_burst_track/u_record/g_history[37].count_q_reg[1]/SI and u_part_regs/cfg_ack_reg/SI at -5.4 and
+# -1.9 ps with 75.9 and 51.4 ps of setup, both left alone under the delay cell's rule, and missed hold in every mode.
 set setup_margin 20.0
 set delay_cell HB2xp67_ASAP7_75t_R
+set small_delay_cell BUFx2_ASAP7_75t_R
+set cell_of [dict create]
 set units [$block getDbUnitsPerMicron]
 set candidates {}
 foreach path [find_timing_paths -path_delay min -corner FF -slack_max $hold_margin -group_path_count 2000 \
@@ -281,12 +287,17 @@ foreach {pin slack} $candidates {
   }
   set setup_paths [find_timing_paths -path_delay max -corner SS -to $pin]
   set setup [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : 1e9}]
-  if {$setup < $setup_margin + 60.0} {
+  if {$setup >= $setup_margin + 60.0} {
+    set cell $delay_cell
+  } elseif {$setup >= $setup_margin + 30.0} {
+    set cell $small_delay_cell
+  } else {
     puts [format "ECO hold: %s left alone (%.1f ps), setup %.1f ps leaves no room" $name $slack $setup]
     continue
   }
-  puts [format "ECO hold: %s at %.1f ps, setup %.1f ps" $name $slack $setup]
+  puts [format "ECO hold: %s at %.1f ps, setup %.1f ps: %s" $name $slack $setup $cell]
   lappend endpoints $pin
+  dict set cell_of $name $cell
 }
 
 # LONG NETS
@@ -556,7 +567,7 @@ if {[llength $endpoints] || [llength $long_pins] || [llength $weak_drivers] || [
       lassign [$db_pin getAvgXY] found x y
     }
     incr index
-    insert_buffer -buffer_cell $delay_cell -load_pins $pin -location [list [expr {double($x) / $units}] \
+    insert_buffer -buffer_cell [dict get $cell_of [get_full_name $pin]] -load_pins $pin -location [list [expr {double($x) / $units}] \
       [expr {double($y) / $units}]] -buffer_name eco_hold_$index -net_name eco_hold_net_$index
     lappend touched [$db_pin getNet]
   }
