@@ -1,17 +1,17 @@
 name,figure,value
 dbc_part,bench_bursts_per_kcycle,500
-dbc_part,cell_area_um2,6543.5
-dbc_part,core_area_um2,12783.7
-dbc_part,die_area_um2,13029.4
+dbc_part,cell_area_um2,7464.51
+dbc_part,core_area_um2,14274.4
+dbc_part,die_area_um2,14533.9
 dbc_part,excepted_endpoints,0
 dbc_part,exceptions,9
-dbc_part,hold_slack_ns,0.002875
+dbc_part,hold_slack_ns,0.006212
 dbc_part,period_ns,1
-dbc_part,power_mw,42.2344
-dbc_part,setup_slack_ns,0.013896
-dbc_part,synth_cells,35423
-dbc_part,timed_endpoints,71663
-dbc_part,wire_length_um,244019
+dbc_part,power_mw,43.4044
+dbc_part,setup_slack_ns,0.015915
+dbc_part,synth_cells,39773
+dbc_part,timed_endpoints,80811
+dbc_part,wire_length_um,278012
 dbc_top,bench_record_latency_cycles,10
 dbc_top,bench_records_per_kcycle,4000
 dbc_top,cell_area_um2,4798.23
