@@ -46,6 +46,11 @@ top ECO trial 4          ECO, GDS      +23.7 / +23.7 ps     0            +5.4 ps
 release 1.2, attempt 1   ECO edit      not reached          none         none      none      none  n/a    n/a        ``release_1_2_candidate.rst``
 partition, 1.2 candidate routed, GDS   +11.7 / +11.7 ps     0            +4.4 ps   0 grt     0     57.8%  6,545      ``release_1_2_candidate.rst``
 ECO top, 1.2 candidate   ECO, GDS      +23.7 / +23.7 ps     0            +5.4 ps   not read  0     74.3%  4,867      ``release_1_2_candidate.rst``
+partition placement 4    placement     -27.9 / not read     -817 ps      +17.1 ps  none      none  55.3%  6,887      ``part_place_4.rst``
+partition, 1.3 run place placement     +8.7 / not read      0            +17.1 ps  none      none  53.7%  6,812      ``part_place_4.rst``
+partition, 1.3 attempt 1 routed, GDS   +16.2 ps (flow)      0            -5.6 ps   0 grt     0     n/a    n/a        ``release_1_3_candidate.rst``
+partition, 1.3 candidate routed, GDS   +15.9 / +15.9 ps     0            +6.2 ps   0 grt     0     58.2%  7,465      ``release_1_3_candidate.rst``
+top, 1.3 candidate       routed, GDS   +21.7 ps (flow)      0            +4.3 ps   0 grt     none  n/a    n/a        ``release_1_3_candidate.rst``
 ======================== ============= ==================== ============ ========= ========= ===== ====== ========== ======================
 
 The partition budgets that the constraints use are derived in ``budgets.rst``.

@@ -13,9 +13,10 @@ Step                             Start (UTC)            Result
 both levels, synthesis           2026-12-25 21:25       partition 39,773 cells, 6,846 um2
 partition, floorplan to GDS      21:26                  routed at 22:44: setup +16.2 ps (SS), hold -5.6 ps (FF) in the flow
 partition sign-off, attempt 1    22:48                  slack fails: two chain heads miss hold in every mode; run stopped
-partition, ECO to views (b2dca18) 22:59                 ECO routed clean in attempt 2; views written at 23:36
+partition, ECO to views          22:59 (b2dca18)        ECO routed clean in attempt 2; views written at 23:36
 partition sign-off               23:36                  27 of 29 pass; goals (die area) and record fail
-top, floorplan to GDS            23:35                  see Top
+top, floorplan to GDS            23:35                  routed and filled at 02:01; setup +21.7 ps (SS), hold +4.3 ps (FF) in the flow
+top sign-off and own checks      02:07                  partly ended when this record was written, see Top
 ================================ ====================== ==================================================================
 
 Partition
@@ -88,3 +89,43 @@ Lines, branches                  97.8%, 95.6%           99.4%, 98.2%
 Five mutants survive in the partition's draw: a reset constant of the turnaround checker's level_exit_age (8), an
 inverted clock on a delay-line clock gate of the kind listed before (10), two in the saturation of the tracker's
 window at its floor (93, 100) and bit 2 of last_missing (107). No test has been written for them yet.
+
+Top
+---
+
+The top's floorplan follows the partition's outline, so the die grew to 571.54 x 285.66 um (163,265 um2) against
+the 148,025 um2 frozen before the repairs. The flow's final reports gave setup +21.7 ps at SS (func) and hold +5.3 ps
+(func) and +4.3 ps (capture) at FF. The ECO left two output ports over the slew limit, which its rule leaves to the
+port's own driver::
+
+   ECO slew: port scan_out[29] at 381.8 ps left alone
+   ECO slew: port scan_out[22] at 341.8 ps left alone
+
+When this record was written the top's sign-off had passed lock, size, design, structure, equiv, bench (16 of 16),
+gatesim, coverage and placement, and failed rebuilt: the committed bump map (signoff/dbc_top_power.toml, written by
+flow/bumps.py) still held the 33 bump pairs of the smaller die, and the run's build has 36. The file was written again
+from the run. Its mutants check runs the run's bench, which caught 24 of 30; the bench of fb417a3 adds collisions
+between two captures on every partition and catches 26 of 30 and 18 of 20 in a run of ``signoff run --only
+mutants`` on its own. The die area goal fails as the partition's does. The rest of the top's checks had not ended.
+
+Own checks
+----------
+
+These ran beside the top's sign-off (``own-checks-layout``); the checks on the sign-off netlists had not started.
+
+- Floorplan and chains: every partition and top chain is complete and balanced (partition 2,438 to 2,439 flops,
+  top 1,470 to 1,471, longest 2,439 against 2,500). Leaf order holds in the partition and fails in the top: chain 32
+  returns twice to a clock leaf it had left, at flops 1,441 and 1,442.
+- SLVT: 4.1% of the partition's cells at global placement, 9.5% of the top's synthesized cells.
+- ``make mbist-status-sim``: passes, seeds 1 to 3, 60 runs each, busy and done never seen together or both clear.
+- Reset simulation on the RTL: fails to compile. Icarus rejects the reworked tracker's loops over slots, which index
+  arrays with loop variables where it wants constants (18 elaboration errors, for example
+  ``rtl/dbc_track_offset.sv:53: error: Array index expressions must be constant here``). Verilator and Yosys accept the
+  same code. The RTL must be written so that Icarus elaborates it, or the check cannot run.
+
+Not run
+-------
+
+Shift simulation, MBIST through the TAP and the reset simulation on the final netlists, and flat timing, which wait
+for the top's sign-off netlist, had not run when the session ended. ``make hold-report`` and the pictures were not
+made on these databases.
