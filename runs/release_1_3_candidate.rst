@@ -102,11 +102,14 @@ port's own driver::
    ECO slew: port scan_out[22] at 341.8 ps left alone
 
 When this record was written the top's sign-off had passed lock, size, design, structure, equiv, bench (16 of 16),
-gatesim, coverage and placement, and failed rebuilt: the committed bump map (signoff/dbc_top_power.toml, written by
-flow/bumps.py) still held the 33 bump pairs of the smaller die, and the run's build has 36. The file was written again
-from the run. Its mutants check runs the run's bench, which caught 24 of 30; the bench of fb417a3 adds collisions
-between two captures on every partition and catches 26 of 30 and 18 of 20 in a run of ``signoff run --only
-mutants`` on its own. The die area goal fails as the partition's does. The rest of the top's checks had not ended.
+gatesim, coverage, placement, power, grid, crossings (12 of 12, the new MBIST status code included), rtl, macros,
+parasitics, electrical (25 of 25, so the two port slews above stand within the limit at sign-off), corners, slack
+(72 of 72) and lvs. It failed rebuilt: the committed bump map (signoff/dbc_top_power.toml, written by flow/bumps.py)
+still held the 33 bump pairs of the smaller die, and the run's build has 36. The file was written again from the
+run. Its mutants check ran the run's bench, which caught 24 of 30; the bench of fb417a3 adds collisions between two
+captures on every partition and catches 26 of 30 and 18 of 20 in a run of ``signoff run --only mutants`` on its own.
+The die area goal fails as the partition's does. drc, ir, routing, clocks, sdc, constrained, exceptions, levels,
+goals and record had not ended.
 
 Own checks
 ----------

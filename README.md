@@ -60,10 +60,10 @@ figures are from the RTL of fb417a3, whose bench differs from the run's only in 
 | Partition setup and hold, every mode and corner | >= 0 | setup +11.7 ps (SS), hold +4.4 ps (FF) | as 1.1 | setup +15.9 ps (SS), hold +6.2 ps (FF) | partition sign-off |
 | Partition clock latency, register skew, port skew | 290 ps budget, 50 ps share | 237.6, 27.4, 18.3 ps | as 1.1 | 280.5, 28.5, 18.3 ps | partition sign-off |
 | Partition hold cells (placed instances, cell area) | at most 1,440 | 1,280 (39,111, 6,545 um2) | as 1.1 | not counted (`make hold-report` was not run on this run's databases); the ECO added 2 cells | `make hold-report` |
-| Routed top: every `signoff run` check | SIGNOFF PASS | SIGNOFF PASS, 31 checks | ECO top dbc_top-eco1: SIGNOFF PASS, 31 checks | sign-off had not ended when this was written; failed so far: rebuilt (the committed bump map predates the larger die, since written again); goals (die area, pending) and mutants (24 of 30 with the run's bench, 26 of 30 with the bench of fb417a3) are known misses | `signoff run signoff/dbc_top.toml`; for 1.2 `signoff/dbc_top_eco1.toml` |
-| Top setup and hold, every mode and corner | >= 0 | setup +24.7 ps (SS), hold +7.1 ps (FF) | setup +23.7 ps (SS), hold +5.4 ps (FF) | flow's final reports: setup +21.7 ps (SS), hold +4.3 ps (capture, FF); sign-off figure not read | top sign-off |
+| Routed top: every `signoff run` check | SIGNOFF PASS | SIGNOFF PASS, 31 checks | ECO top dbc_top-eco1: SIGNOFF PASS, 31 checks | sign-off had not ended when this was written: 19 checks passed (slack, electrical, crossings, equiv, rtl, lvs, gatesim, power, grid among them); rebuilt failed on the old bump map (since written again) and mutants on the run's bench (24 of 30; 26 of 30 with the bench of fb417a3); drc, ir, routing, clocks, sdc and goals (die area, pending) had not ended | `signoff run signoff/dbc_top.toml`; for 1.2 `signoff/dbc_top_eco1.toml` |
+| Top setup and hold, every mode and corner | >= 0 | setup +24.7 ps (SS), hold +7.1 ps (FF) | setup +23.7 ps (SS), hold +5.4 ps (FF) | sign-off slack passes in every mode and corner (72 of 72); flow's final reports: setup +21.7 ps (SS), hold +4.3 ps (capture, FF) | top sign-off |
 | Top hold cells on SI pins, all top hold cells (placed instances, cell area) | at most 900, at most 3,900 | 48, 2,904 (31,138, 4,867 um2) | as 1.1, the ECO adds no cell | not counted | `make hold-report` |
-| Slew at every pin | <= 320 ps | both levels pass | both levels pass | partition passes; top: the flow's ECO left output ports scan_out[29] and scan_out[22] at 381.8 and 341.8 ps (sign-off not read) | sign-off of both levels |
+| Slew at every pin | <= 320 ps | both levels pass | both levels pass | both levels pass (electrical, 25 of 25 at each) | sign-off of both levels |
 | Clock pin slew at TT | <= 60 ps | partition 29.0 ps, top 15.8 ps | top 17.1 ps | partition 31.4 ps, top not read | sign-off of both levels |
 | DRC, router violations, LVS | 0, 0, clean | 0, 0, clean at both levels | 0, 0, clean | partition 0, 0, clean; top not read | sign-off of both levels |
 | Static IR drop at peak power | top 1.9%, partition 0.5% | partition 0.399%; top 1.681% | top 1.681% | partition 0.337%; top not read | sign-off of both levels |
