@@ -889,9 +889,10 @@ def check_eco_registers(results, level, geometry, traced, path):
 
 
 # LEAF ORDER
-def check_leaf_order(results, level, traced, definitions):
+def check_leaf_order(results, level, traced, path):
     """Each chain's flops on one clock leaf net stand together: a chain leaves a leaf only once. A synchronizer's
     second stage follows its first on whatever leaf it is."""
+    definitions, _ = read_chain_file(path)
     synchronizers = set(definitions.get("synchronizers") or [])
     runs = 0
     leaves = 0
@@ -950,7 +951,7 @@ def check_level(results, path, expected, options, partition=None):
     if definitions is not None:
         check_eco_registers(results, expected, geometry, traced, chain_file)
     if options.leaf_order and definitions is not None:
-        check_leaf_order(results, expected, traced, definitions)
+        check_leaf_order(results, expected, traced, chain_file)
     return {"lengths": {index: chain["flops"] for index, chain in traced.items()}, "definitions": definitions}
 
 
