@@ -1,24 +1,26 @@
 Integration of Hazel-DBC
 ========================
 
-Chip integration takes ``dbc_top`` as one hard block of 543.888 x 272.160 um. It holds eight instances of the hardened
+Chip integration takes ``dbc_top`` as one hard block of 571.536 x 285.660 um. It holds eight instances of the hardened
 partition ``dbc_part`` and the shared logic in the spine between them, and it is fed from bumps placed straight over
 it. The chip sees it through its pins on the four die edges, its bumps, one core clock, an AXI4-Lite port on a
 forwarded clock, a TAP and 36 scan chains. Ports and registers are specified in *Interface of Hazel-DBC*, and the
 budgets are derived in the specification.
 
-The figures below are those of the release 1.1 run, one ``make signoff`` from a clean checkout of commit 5f27da6,
-unless another run is named (``runs/release_1_1.rst``). Both levels are signed off: ``signoff run`` gives SIGNOFF
-PASS on the partition (29 checks) and on the top (31 checks). Flat timing of both final netlists passes setup and
-hold in every mode at SS and FF, and skew through the hierarchy (44.8 ps at SS, 46.8 ps at FF). Figures that rest
-on the register files' single typical model are marked as estimates.
+The figures below are those of the release 1.3 run, one ``make -j2 signoff`` from a clean checkout of commit
+d8125a8, unless another run is named (``runs/release_1_3.rst``). Release 1.3 is not signed off. Every sign-off check
+of layout, timing, power and function passes at both levels, but the partition's die (14,534 um2) and the top's
+(163,265 um2) are larger than the outlines frozen before the repairs, so the outline goals stay open. Flat timing of
+both final netlists passes setup and hold in every mode at SS and FF, and skew through the hierarchy (36.4 ps at
+SS, 47.1 ps at FF). Figures that rest on the register files' single typical model are marked as estimates.
 
 Against release 1.0, release 1.1 orders the chains by clock leaf after the tree, places a lockup latch behind the
 clock generators, adds spare cells, carries the register files to each corner by the kit's own ratios and needs far
-fewer hold cells. The pins, outline, bump map and port budgets are unchanged.
+fewer hold cells. The pins, outline, bump map and port budgets are those of release 1.0.
 
 Release 1.3 lays out both levels again from RTL that holds the record-drop cross-trigger and the revision fields of
-release 1.2 (see Revision fields below).
+release 1.2 (see Revision fields below). Its partition outline is 126.36 x 115.02 um and its top 571.54 x 285.66 um,
+against 119.45 x 109.08 um and 543.89 x 272.16 um in release 1.1, and the bump map has 36 bumps a net.
 
 Outline and placement
 ---------------------
@@ -30,19 +32,19 @@ instance, in um from the block's origin.
 =================== ================== ================================== ============
 Object              Size (um)          Origin (um)                        Orientation
 =================== ================== ================================== ============
-``dbc_top`` die     543.888 x 272.160  0, 0                               R0
-u_part0 to u_part3  119.448 x 109.080  x 12.096, 141.264, 270.864,        R0
-                                       400.464; y 3.780
-u_part4 to u_part7  119.448 x 109.080  same x; y 159.300                  MX
+``dbc_top`` die     571.536 x 285.660  0, 0                               R0
+u_part0 to u_part3  126.360 x 115.020  x 12.096, 148.176, 284.688,        R0
+                                       421.200; y 3.780
+u_part4 to u_part7  126.360 x 115.020  same x; y 166.860                  MX
 =================== ================== ================================== ============
 
 The core is inset by 0.54 um on every side of each level for the end caps and pins.
 
-The channels between columns are 9.72 um wide and hold no cells. The spine is about 46 um high, the west margin
+The channels between columns are 9.72 um wide and hold no cells. The spine is 48.06 um high, the west margin
 12.1 um and the east margin 24.0 um, which holds the trace output stage.
 
 Signals use M1 to M7 in the top and M1 to M6 in the partitions. Over the partitions the top routes on M7 alone, which
-runs north and south, and the release run puts only 18 um of signal wire on it. M8
+runs north and south, and the release 1.3 run puts only 50 um of signal wire on it. M8
 and M9 carry power only. The block thus occupies every layer up to M9, and chip signals do not cross it.
 
 Pins
@@ -74,22 +76,22 @@ The block's supply pins are VDD and VSS on M9. Its grid has M1/M2 rails, M5 and 
 (horizontal) and M9 (vertical). Each partition carries its own grid up to M6, where the M7 straps land on its 20 pins
 of each net.
 
-The mesh is laid out for bumps on a 50 um grid centred on the die, 11 columns by 6 rows:
+The mesh is laid out for bumps on a 50 um grid centred on the die, 12 columns by 6 rows:
 
-- Bump centres stand at x = 21.945 + 50 i um (i = 0 to 10) and y = 11.080 + 50 j um (j = 0 to 5).
-- VDD and VSS alternate along rows and columns, with VDD at i + j even (the south-west corner), so each net has 33
+- Bump centres stand at x = 10.768 + 50 i um (i = 0 to 11) and y = 17.830 + 50 j um (j = 0 to 5).
+- VDD and VSS alternate along rows and columns, with VDD at i + j even (the south-west corner), so each net has 36
   bumps. Pads are 16 um and lie wholly on the die.
 - The M8 and M9 pair pitch is 6.25 um, an eighth of the bump pitch. A VDD strap runs 1.5625 um below or left of
   every bump centre and a VSS strap as far above or right, so three straps of the pad's own net run under each pad.
 
 The chip's bump plan must keep this map: a bump of the wrong net lands on no strap of its own. flow/bumps.py reads
-the map off the built grid and writes sign-off's feed points, 12 a bump along its three M9 straps (396 a net), into
+the map off the built grid and writes sign-off's feed points, 12 a bump along its three M9 straps (432 a net), into
 signoff/dbc_top_power.toml.
 
-Power and static drop are given in the specification (Power grid, Budgets). In short, the whole block draws 349.5 mW
-on the workload at TT, with 42.2 mW in each partition (an estimate, because 24.5 mW of the partition's power is in the
-register files, a figure of partition route 4). The top's sign-off drop is 1.681%, read with the partitions' current
-(350 mW in the analysis) against the top's share of 1.9%. The partition drops 0.399% against its 0.5%.
+Power and static drop are given in the specification (Power grid, Budgets). In short, the whole block draws 359.9 mW
+on the workload at TT, with 43.5 mW in each partition (an estimate, because 24.5 mW of the partition's power is in the
+register files). The top's sign-off drop is 1.621%, read with the partitions' current, against the top's share of
+1.9%. The partition drops 0.337% against its 0.5%.
 
 Clock
 -----
@@ -99,19 +101,19 @@ scripted trunk along the spine taps each partition's clk pin and the top's own s
 and ``axi_clk_out`` hangs on a branch of its own off the trunk root.
 
 The partition's tree is balanced by delay at every leaf net. Behind its clk pin the registers are clocked at a mean
-of 219.9 ps at SS and 141.6 ps at FF, as the partition's views give them from the read-back SPEF. The top's
+of 245.7 ps at SS and 159.9 ps at FF, as the partition's views give them from the read-back SPEF. The top's
 leaves were balanced to the partitions' pins plus 1.05 times that mean at SS. After routing, the ECO stage balances
-the trunk again by threshold voltage, so the eight clk pins stand within 2.3 ps of each other at SS (214.9 to
-217.2 ps). It then moves the top's early leaves later by threshold voltage, and gives registers that stand far behind
+the trunk again by threshold voltage, so the eight clk pins stand within 6.1 ps of each other at SS (221.3 to
+227.4 ps). It then moves the top's early leaves later by threshold voltage, and gives registers that stand far behind
 a long leaf a short chain of delay stages of their own.
 
 =================================== =============== =============== =============== ==============================
 Figure                              dbc_part        dbc_top         Limit           Run
 =================================== =============== =============== =============== ==============================
-clock latency                       237.6 ps                        290 ps          partition sign-off
-clock skew                          27.4 ps                         50 ps           partition sign-off
-clock latency, skew                                 409.9, 273.9 ps                 top sign-off, dividers included
-clock pin slew                      29.0 ps         15.8 ps (TT)    60 ps           sign-off of both levels
+clock latency                       265.0 ps                        290 ps          partition sign-off
+clock skew                          28.4 ps                         50 ps           partition sign-off
+clock latency, skew                                 450.4, 294.4 ps                 top sign-off, dividers included
+clock pin slew                      36.8 ps         16.6 ps (TT)    60 ps           sign-off of both levels
 =================================== =============== =============== =============== ==============================
 
 Flat timing over both final netlists, functional mode (``make flat-timing``):
@@ -119,15 +121,15 @@ Flat timing over both final netlists, functional mode (``make flat-timing``):
 ================================================= ============= ============= ===============
 Figure                                            SS            FF            Limit
 ================================================= ============= ============= ===============
-latest register (insertion)                       470.6 ps      320.7 ps      595 ps
-partition registers                               438.1 to      285.5 to
-                                                  470.6 ps      320.7 ps
-mean of the partition registers                   449.2 ps      302.9 ps
-top registers on clk                              425.8 to      273.9 to
-                                                  462.2 ps      306.4 ps
-axi_clk registers from the partitions' mean       14.1 ps       16.7 ps       40 ps
-top registers from the partitions' mean, worst    23.4 ps       29.0 ps       40 ps
-skew through the hierarchy                        44.8 ps       46.8 ps       100 ps
+latest register (insertion)                       500.6 ps      348.9 ps      595 ps
+partition registers                               470.5 to      314.0 to
+                                                  499.3 ps      348.9 ps
+mean of the partition registers                   483.5 ps      329.2 ps
+top registers on clk                              464.2 to      301.7 to
+                                                  500.6 ps      334.6 ps
+axi_clk registers from the partitions' mean       9.5 ps        16.9 ps       40 ps
+top registers from the partitions' mean, worst    19.4 ps       27.5 ps       40 ps
+skew through the hierarchy                        36.4 ps       47.1 ps       100 ps
 ================================================= ============= ============= ===============
 
 On top route 3 the trunk had been balanced to a partition register mean of 169.4 ps at SS. That figure came from
@@ -136,9 +138,9 @@ short of the partition's registers with parasitics. Top route 4 balanced to the 
 to the partitions' mean, but on placement estimates, so its earliest registers reached 41.7 ps before that mean at
 FF. Since top route 5 the ECO stage balances them again on the routed parasitics.
 
-The partition registers spread 32.5 ps flat at SS and 35.2 ps at FF, against their 50 ps share and against 27.4 ps
-inside one partition in its own sign-off. The eight clk pins arrive up to 2.3 ps apart at SS, which explains part of
-the difference; the rest was not analysed. In release 1.0 the spread was 49.1 ps at SS.
+The partition registers spread 28.9 ps flat at SS and 34.9 ps at FF, against their 50 ps share and against 28.4 ps
+inside one partition in its own sign-off. The eight clk pins arrive up to 6.1 ps apart at SS, which explains part of
+the difference at FF; the rest was not analysed. In release 1.0 the spread was 49.1 ps at SS.
 
 Port budgets
 ------------
@@ -149,7 +151,7 @@ register of trace lane 0). Every output carries a 5 fF load, every input other t
 BUFx2_ASAP7_75t_R, and ``clk`` and ``tck`` by BUFx4_ASAP7_75t_R. Uncertainty is 30 ps for setup and 8 ps for hold.
 Figures are max and min in ps.
 
-Sign-off of the top meets setup with at least 24.7 ps and hold at FF with at least 7.1 ps in every mode and
+Sign-off of the top meets setup with at least 17.5 ps and hold at FF with at least 7.0 ps in every mode and
 corner.
 
 Front end
@@ -339,27 +341,27 @@ are left out of scan. All 36 chains below shift on the final netlists.
 =========== ============================ =========== ================================= ==============
 Chains      Through                      Flip-flops  Lockup latch (DLLx1)              scan_out
 =========== ============================ =========== ================================= ==============
-4p          u_partp chain 0              2,163       after flop 2,163, before scan_out inverted
-4p + 1      u_partp chain 1              2,163       after flop 2,163                  inverted
-4p + 2      u_partp chain 2              2,162       after flop 2,162                  in phase
-4p + 3      u_partp chain 3              2,163       after flop 2,163                  inverted
-32          top                          1,466       after flop 157, axi_clk to clk;   in phase
-                                                     after flop 1,466, before scan_out
-33          top                          1,466       none                              in phase
-34          top                          1,465       none                              inverted
-35          top                          1,466       none                              in phase
+4p          u_partp chain 0              2,438       after flop 2,438, before scan_out in phase
+4p + 1      u_partp chain 1              2,438       after flop 2,438                  in phase
+4p + 2      u_partp chain 2              2,439       after flop 2,439                  inverted
+4p + 3      u_partp chain 3              2,438       after flop 2,438                  in phase
+32          top                          1,470       after flop 158, axi_clk to clk;   in phase
+                                                     after flop 1,470, before scan_out
+33          top                          1,470       none                              in phase
+34          top                          1,471       none                              inverted
+35          top                          1,470       none                              in phase
 =========== ============================ =========== ================================= ==============
 
-- A load takes 2,163 shift cycles, 21.6 us. The shift simulation on the final netlists passes all 36
-  chains in 2,227 cycles (``make shift-sim-top``).
+- A load takes 2,439 shift cycles, 24.4 us. The shift simulation on the final netlists passes all 36
+  chains in 2,503 cycles (``make shift-sim-top``).
 - ASAP7's scan flip-flop has only an inverted output, so a chain of odd length returns the complement of the bit
   shifted in. The lockup latches do not invert.
 - Every scan output passes an AND gate with ``test_mode``, so it is low in func and mbist.
-- In chain 32 the first 157 flip-flops are the AXI slave's, on ``axi_clk``, which the test clock mux puts on ``clk``
+- In chain 32 the first 158 flip-flops are the AXI slave's, on ``axi_clk``, which the test clock mux puts on ``clk``
   in shift and capture. Its last two are the clock generators (u_clock_reset/axi_out_q_reg, then axi_div_q_reg),
   clocked about 250 ps ahead of the rest, and its last latch is clocked from their branch.
 - The chains are ordered by clock leaf after the tree (specification, Test architecture). The lengths are those of
-  the release 1.1 run's chain files.
+  the release 1.3 run's chain files.
 
 Chain definitions
 ^^^^^^^^^^^^^^^^^

@@ -31,8 +31,9 @@ The first plan counted 7,500 scan flip-flops and 18,500 other cells per partitio
 partition had 33,556 cells at DELAY_DEPTH 24, 32,087 at 20 and 36,503 at 32 (*Partition size against DELAY_DEPTH*).
 The delay lines and the tracker's half-burst registers hold more state than estimated, so no depth in the accepted
 range of 20 to 32 comes near 26,000. We build with DELAY_DEPTH 20, the nearest, and correct the planned size instead
-of cutting function. After the tracker gained its 16-entry command queue, the partition synthesizes to 35,412 cells
-and places as 37,127 instances, so the whole design is about 8 x 37,000 + 19,000 = 315,000 instances.
+of cutting function. With the tracker's 16-entry command queue and the repairs of release 1.3, the partition
+synthesizes to 39,747 cells and is routed as 44,371 placed instances, and the whole design as
+8 x 44,371 + 31,914 = 386,882.
 
 Partition i serves subchannel i, and DIMM channel k owns partitions 2k and 2k+1. The south row holds u_part0 to
 u_part3 from west to east, the north row u_part4 to u_part7.
@@ -259,8 +260,8 @@ Test architecture
 - The TAP and its data registers (62 flip-flops) are left out of scan, because they control the test. The spare
   flip-flops (see Spare cells) are left out too. No other register is left out.
 - The scan stage stitches the chains after global placement, in the order of a path through the placed flip-flops
-  of each chain's region. Each partition chain holds 2,162 or 2,163 flip-flops and ends on a lockup latch (DLLx1),
-  and the top's chains hold 1,465 or 1,466. ASAP7's scan flip-flop has only an inverted output, so a chain with an
+  of each chain's region. Each partition chain holds 2,438 or 2,439 flip-flops and ends on a lockup latch (DLLx1),
+  and the top's chains hold 1,470 or 1,471. ASAP7's scan flip-flop has only an inverted output, so a chain with an
   odd number of flip-flops returns its data complemented.
 - The clock tree then puts neighbours on different leaves, and hold repair filled each crossing between leaves with
   delay cells: release 1.0 carried 4,849 of the partition's 5,771 hold cells on scan inputs alone. The stitch stage
@@ -356,6 +357,11 @@ die_area_um2              13,029.6                       148,024.6
   pairs), with the east margin at 24 um and the west at 12 um, so the width is 4 w + 66 um. The top's own logic
   (4,313 um2 with taps) does not set the outline. The macros counted for the top are the eight partitions.
 
+Release 1.3 keeps these rules with the repaired RTL, whose partition synthesizes to 39,747 cells and 6,842 um2. At
+54% its core is 125.28 x 113.94 um (54.9% at placement), its die 126.36 x 115.02 um (14,534 um2), and the top's die
+571.54 x 285.66 um (163,265 um2). Both dies are larger than the frozen outlines above, which the sign-off goals still
+hold, so the two goals stay open.
+
 Spare cells
 ^^^^^^^^^^^
 
@@ -435,9 +441,9 @@ M7        0.544        2.7                            20%
 M8, M9    1.6          6.25                           26%
 ========= ============ ============================== ===================================================
 
-- The bumps stand on a 50 um grid centred on the die, 11 columns by 6 rows, with VDD and VSS alternating along rows
-  and columns and VDD in the south-west corner, so each net has 33 bumps. The edge rows stand 7.84 um from the die
-  edge, closer than half of the 16 um pad, so their pads are cut back to the die.
+- The bumps stand on a 50 um grid centred on the die, 12 columns by 6 rows, with VDD and VSS alternating along rows
+  and columns and VDD in the south-west corner, so each net has 36 bumps. The edge rows stand 17.83 um and the edge
+  columns 10.77 um from the die edge, so every 16 um pad lies wholly on the die.
 - The M8 and M9 pitch is an eighth of the bump pitch. A VDD strap runs a quarter of that pitch below or left of
   every bump centre and a VSS strap a quarter above or right, so three straps of each net run under every pad,
   whichever net the pad carries.
@@ -451,7 +457,7 @@ M8, M9    1.6          6.25                           26%
 We sized the mesh at the planned 265 mW, with every partition at 30 mW and the top at 25 mW. At 0.63 V that is
 421 mA a net, 12.8 mA a bump, and the top alone dropped 8.7 mV (1.38%) on its grid and 10.5 mV (1.67%) at the
 partition instances, both on VSS at SS (*Static IR drop of the top*). The measured power is higher (see Budgets): at
-351.1 mW and 0.70 V each net carries 502 mA, 15.2 mA a bump.
+359.9 mW and 0.70 V each net carries 514 mA, 14.3 mA a bump.
 
 Sign-off reads the static drop of each level at TT (0.70 V), with the power of the sign-off workload and ideal
 supplies at the level's own sources: the partition's M6 pins, and the top's bumps. The top's run counts each
@@ -567,21 +573,20 @@ power is left out.
 ===================== ============ ============ ==============================================
 Power                 Planned      Measured     Run
 ===================== ============ ============ ==============================================
-partition             30 mW        42.4 mW      partition route 5
-of it in macros       8 mW         24.5 mW      partition route 4, estimate
-top, its own logic    25 mW        11.9 mW      top route 5, whole less 8 x 42.4
-whole design          265 mW       351.1 mW     top route 5, with the eight partitions
+partition             30 mW        43.5 mW      release 1.3 run, partition sign-off
+of it in macros       8 mW         24.5 mW      release 1.3 run, estimate
+top, its own logic    25 mW        12.0 mW      release 1.3 run, whole less 8 x 43.5
+whole design          265 mW       359.9 mW     release 1.3 run, top sign-off
 ===================== ============ ============ ==============================================
 
-The runs are recorded in *Fifth routed partition: the clock tree balanced by delay* and *Fifth route of the top:
-AXI output enable, slew and late-leaf repair in the ECO stage*.
+The run is recorded in *Release 1.3: the repaired RTL laid out and checked in one run*.
 
-- The partition is 41% over its plan because of its register files, which drew 16.5 mW more than planned on
-  partition route 4. The rest of the partition drew 17.8 mW there (clock 4.3 mW, registers 7.9 mW, logic 5.7 mW)
-  against 22 mW planned. The macros' figure rests on their single typical Liberty view, so it and everything derived
-  from it are estimates.
-- The top's own logic draws less than half of its plan. On top route 3 its clock tree took 4.7 mW of the 11.4 mW.
-- On the die of 543.89 x 272.16 um the whole design is 2.4 W/mm2, and each of the 33 VDD bumps feeds about 4,500 um2.
+- The partition is 45% over its plan because of its register files, which drew 16.5 mW more than planned. The rest
+  of the partition drew 19.0 mW (clock 4.8 mW, registers 8.3 mW, logic 5.8 mW) against 22 mW planned. The macros'
+  figure rests on their single typical Liberty view, so it and everything derived from it are estimates.
+- The top's own logic draws less than half of its plan, and its clock tree takes 5.1 mW of the 12.0 mW.
+- On the die of 571.54 x 285.66 um the whole design is 2.2 W/mm2, and each of the 36 VDD bumps feeds about
+  4,500 um2.
 
 Hold repair
 ^^^^^^^^^^^

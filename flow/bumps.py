@@ -38,8 +38,7 @@ def straps(net_name):
 
 
 # BUMP MAP
-# VDD and VSS alternate along rows and columns, VDD in the south-west corner. The edge rows stand closer to the die
-# edge than half a pad, so their pads are clipped to the die.
+# VDD and VSS alternate along rows and columns, VDD in the south-west corner.
 bumps = {"VDD": [], "VSS": []}
 for column, x in enumerate(bump_centres(die_width)):
     for row, y in enumerate(bump_centres(die_height)):

@@ -51,6 +51,8 @@ partition, 1.3 run place placement     +8.7 / not read      0            +17.1 p
 partition, 1.3 attempt 1 routed, GDS   +16.2 ps (flow)      0            -5.6 ps   0 grt     0     n/a    n/a        ``release_1_3_candidate.rst``
 partition, 1.3 candidate routed, GDS   +15.9 / +15.9 ps     0            +6.2 ps   0 grt     0     58.2%  7,465      ``release_1_3_candidate.rst``
 top, 1.3 candidate       routed, GDS   +21.7 ps (flow)      0            +4.3 ps   0 grt     none  n/a    n/a        ``release_1_3_candidate.rst``
+partition, release 1.3   routed, GDS   +9.9 / +9.9 ps       0            +2.3 ps   0 grt     0     59.3%  7,621      ``release_1_3.rst``
+top, release 1.3         routed, GDS   +17.5 / +17.5 ps     0            +7.0 ps   0 grt     0     74.8%  4,945      ``release_1_3.rst``
 ======================== ============= ==================== ============ ========= ========= ===== ====== ========== ======================
 
 The partition budgets that the constraints use are derived in ``budgets.rst``.
