@@ -190,5 +190,6 @@ top: D pins, logic                            208, 738       222, 997
 Not run
 -------
 
-The hand-off views (``make handoff``) were not written from this run. The top's full sign-off was not run again after
-its figures were recorded, so no single top run has ended on the recorded figures.
+The top's full sign-off was not run again after its figures were recorded, so no single top run has ended on the
+recorded figures. ``make handoff`` ran in the same checkout after the run (08:04 to 08:20) and listed 26 files, the
+views of both levels, in build/handoff/handoff.list.
