@@ -486,8 +486,10 @@ RTL of both levels, which are laid out again.
        an early burst and four colliding commands (rl 118, wl 49, W 6, G 3), a write whose preamble starts 2 UI
        before its P was reported MISSING instead of EARLY. Behind three failed searches with E two UI apart (W 2), an
        orphan burst one UI after the last window gave no record, in 36 of 384 placements.
-     - The tracker resolves up to four commands a cycle, as many as one cycle can decide, so the search and the
-       orphan check keep up with the UI that decide them.
+     - The tracker resolves up to four commands a cycle in rank order. Release 1.4 adds the resolution of every
+       colliding command in the cycle after a capture (G1), which is what keeps the search in view behind any number
+       of collisions, and lets commands that end MISSING in the cycle of an orphan's check block only the UI up to
+       their own end (G3).
      - part:window (a search behind four collisions from reset in every slot, an orphan behind two to four misses of
        both orders at every W from 2 to 7 and every slot)
    * - F4
@@ -511,3 +513,48 @@ RTL of both levels, which are laid out again.
      - ``make mbist-status-sim`` (a random crossing delay in every synchronizer, captures in six tck phases around the
        end of each run), top:mbist (rst_n 8 to 36 ns before a capture at done, with and without a planted fault),
        sign-off crossings of the top
+
+Repairs of release 1.4
+----------------------
+
+Release 1.3 still broke the burst tracking rules in two cases, both in the tracker (G1, G2). The mend of G2 was
+read against the orphan rule and gave a third (G3). Release 1.4 mends all three and is laid out again at both
+levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 40 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - high
+     - W 4, O saturated at +15, a read A LATE by 4 and eight commands of both directions with E 2 UI apart behind it,
+       all colliding, then a read V whose preamble starts 2 UI after B_end (rl 72, wl 40). The slots emptied after the
+       capture and resolved four collisions a cycle, so V reached a slot four cycles after the capture, with its
+       window five UI behind the view, and was reported MISSING instead of EARLY.
+     - A capture also records its collision bound B_end - O (E + 16 of the captured command, S + 1 or S + 32 where O
+       saturates). In the next cycle every waiting command below it resolves MISSING at once, each slot skips its own
+       colliding entries, and the first command that searches is evaluated two cycles after the capture, as it is
+       without collisions. A MISSING record keeps E in the queue and gets P = E + O at the head.
+     - part:window (seven to fifteen collisions behind a LATE, EARLY or on-time capture, in every CK slot)
+   * - G2
+     - medium
+     - After a latency change (rl 72, wl 68, then rl 45, wl 41), two reads and two writes of each setting have their E
+       in one cycle. The tracker inserted at most four commands a cycle and counted the other four as dropped, with
+       12 of its 16 places free.
+     - Eight insertion lanes, one for each command that can come up in a cycle; only commands beyond the free places
+       are dropped.
+     - part:window (five to eight commands due in one cycle, DROPS and evt_drop)
+   * - G3
+     - medium
+     - With eight lanes, eight failed searches whose windows end in one cycle (W 4, O +4), and an orphan burst one UI
+       after the last window. The slots resolve four a cycle, so four commands are still unresolved when the orphan's
+       preamble is checked, and the burst gives no record.
+     - The orphan check also passes when every waiting command resolves MISSING in that cycle, and then blocks only
+       the UI up to each one's end. The orphan takes the entry after them.
+     - part:window (eight commands due in one cycle, then an orphan)
+
