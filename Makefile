@@ -346,7 +346,7 @@ test-top:
 # under build/signoff/status, so every failure is reported and the target fails if any did.
 SIGNOFF_STATUS := build/signoff/status
 OWN_CHECKS_LAYOUT := check-floorplan-top check-floorplan-faults check-chains check-vt reset-sim reset-sim-broken \
-	mbist-status-sim
+	mbist-status-sim late-search
 OWN_CHECKS_FINAL := reset-sim-final shift-sim shift-sim-cut mbist-sim flat-timing
 
 .PHONY: signoff-part signoff-top own-checks-layout own-checks-final
@@ -377,14 +377,15 @@ signoff: signoff-part signoff-top own-checks-layout own-checks-final
 
 # OWN CHECKS
 # What the sign-off command does not measure: floorplan and scan targets, SLVT share, the four-state reset
-# simulation, the shift and MBIST simulations on the final netlists and flat timing across the hierarchy.
+# simulation, the shift and MBIST simulations on the final netlists, flat timing across the hierarchy, and a tracker
+# case that still fails.
 CHECK_THREADS ?= 3
 CHECKS := build/checks
 PART_FINAL ?= build/signoff/dbc_part/layout/final.v
 TOP_FINAL ?= build/signoff/dbc_top/layout/final.v
 
 .PHONY: own-checks check-floorplan check-floorplan-top check-floorplan-faults check-chains check-vt reset-sim reset-sim-broken \
-	reset-sim-final shift-sim shift-sim-part shift-sim-top shift-sim-cut mbist-sim mbist-status-sim flat-timing
+	reset-sim-final shift-sim shift-sim-part shift-sim-top shift-sim-cut mbist-sim mbist-status-sim flat-timing late-search
 
 own-checks: $(OWN_CHECKS_LAYOUT) $(OWN_CHECKS_FINAL)
 
@@ -451,6 +452,11 @@ mbist-sim:
 # MBIST_STATUS captured around the end of runs on the RTL, with a random crossing delay in every synchronizer.
 mbist-status-sim:
 	OUT_DIR=$(CHECKS)/mbist_status scripts/mbist_status_sim.sh
+
+# TRACKER
+# A search after eight failed searches whose windows end in one cycle, which the tracker still gets wrong.
+late-search:
+	OUT_DIR=$(CHECKS)/late_search scripts/late_search.sh
 
 # Each level's SPEF for the corner is read from build/signoff too. Each mode is timed in a session of its own, one
 # after the other, and the corner fails when any mode does.

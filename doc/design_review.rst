@@ -519,7 +519,7 @@ Repairs of release 1.4
 
 Release 1.3 still broke the burst tracking rules in two cases, both in the tracker (G1, G2). The mend of G2 was
 read against the orphan rule and gave a third (G3). Release 1.4 mends all three and is laid out again at both
-levels.
+levels. A randomized probe of the mended tracker then found a fourth (G4), which release 1.4 does not mend.
 
 .. list-table::
    :header-rows: 1
@@ -540,15 +540,17 @@ levels.
        saturates). In the next cycle every waiting command below it resolves MISSING at once, each slot skips its own
        colliding entries, and the first command that searches is evaluated two cycles after the capture, as it is
        without collisions. A MISSING record keeps E in the queue and gets P = E + O at the head.
-     - part:window (seven to fifteen collisions behind a LATE, EARLY or on-time capture, in every CK slot)
+     - part:window (seven to fifteen collisions behind a LATE capture at O +15, eight in every CK slot, and nine
+       behind an EARLY capture at O 0)
    * - G2
      - medium
      - After a latency change (rl 72, wl 68, then rl 45, wl 41), two reads and two writes of each setting have their E
        in one cycle. The tracker inserted at most four commands a cycle and counted the other four as dropped, with
-       12 of its 16 places free.
+       its places free.
      - Eight insertion lanes, one for each command that can come up in a cycle; only commands beyond the free places
        are dropped.
-     - part:window (five to eight commands due in one cycle, DROPS and evt_drop)
+     - part:window (four to eight commands due in one cycle around a LATENCY write, with DROPS and the evt_drop
+       total)
    * - G3
      - medium
      - With eight lanes, eight failed searches whose windows end in one cycle (W 4, O +4), and an orphan burst one UI
@@ -556,5 +558,15 @@ levels.
        preamble is checked, and the burst gives no record.
      - The orphan check also passes when every waiting command resolves MISSING in that cycle, and then blocks only
        the UI up to each one's end. The orphan takes the entry after them.
-     - part:window (eight commands due in one cycle, then an orphan)
-
+     - part:window (eight commands due in one cycle, then an orphan, from O 0 and from O +4 at W 4; bursts of no
+       command 24 to 40 UI before a lone read's E over every tracker place)
+   * - G4
+     - medium
+     - After two MR0 latency changes (rl 71, wl 72, then 58 and 56, then 42 and 40, W 6, O 0), eight commands without
+       data have their E at 602 to 608 UI, so their windows all end in one cycle, at 608 to 614 UI. A ninth with E 614 has the
+       only preamble start, at 615, in its window. The slots resolve the eight four a cycle, so the ninth is first
+       evaluated two cycles after the windows end, when UI 615 has left the view, and it is reported MISSING instead
+       of LATE.
+     - None in release 1.4. Failed searches would have to resolve as fast as eight windows can end in one cycle, or the
+       search view and the DQ history would have to reach one cycle further back, and either needs another layout.
+     - ``make late-search``, which fails; ``signoff/pending`` lists it

@@ -40,12 +40,19 @@ sign-off ends SIGNOFF OPEN; the top's full sign-off has not been run again since
 
 The partition's ECO stage still stops once or twice on DRT-1231 at a scan-enable pin of a net that the ECO never
 touches, and routes clean in a later attempt, each in a session of its own. A stop costs about 4 minutes, and its
-cause in the router is not known. `signoff/pending` lists the surviving mutants with their reasons, under a key of
-the project's own. One dense tracker case is known to fail the burst tracking rules: with W 4, O at +15 and reads and
-writes alternating 2 UI apart, eight commands that collide behind a LATE capture delay the next read's search past its
-preamble, which is then reported MISSING instead of EARLY. The tracker also inserts at most four commands a cycle, so
-after a latency change a fifth to eighth command whose E falls in one cycle is dropped with tracker places free,
-which the interface does not state. The register files' timing and power rest on their single typical model and are estimates.
+cause in the router is not known. `signoff/pending` lists the surviving mutants with their reasons, under a key of the
+project's own. One tracker case still breaks the burst tracking rules: after latency changes that put the windows of
+eight failed searches in one cycle, a ninth command is searched a cycle late, and a preamble start in the last UI of
+that cycle is reported MISSING (`make late-search`, which fails and is listed in `signoff/pending`). The partition
+bench's reference model has four known weaknesses. It keeps every decoded command until it is resolved, so outside its
+overrun mode it cannot predict a command dropped by a full tracker, and the fifteen-collision case leaves out the read
+that would be dropped. Outside the config run, which reads the real limit, it clamps latencies at 88 CK instead of the
+72 CK that the partition supports at DELAY_DEPTH 20, so a latency between 72 and 88 CK written in another run would be
+predicted wrongly. It compares the event totals only at the end of a run, except in the cases that call the check
+themselves. It counts a command replaced in a delay line when the replacing command is decoded, while the RTL counts
+it about five cycles later, as it leaves the delay line, so with other drops near it the two can give a record's drops
+field differently. The interface does not say which record takes such a drop. The register files' timing and power
+rest on their single typical model and are estimates.
 
 ## Targets and measured results
 
