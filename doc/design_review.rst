@@ -7,7 +7,8 @@ S1 to S5. Every finding below was worked through with a concrete case, and the p
 
 Later work found more faults in the architecture, the floorplan and the budgets. They are listed as L1 to L17, each
 with the run that showed it. The revision after release 1.0 was reviewed as V1 to V5, the metal-only ECO of
-release 1.2 as E1 to E5, and the repairs of release 1.3 as F1 to F5.
+release 1.2 as E1 to E5, the repairs of release 1.3 as F1 to F5, and those of release 1.4 as G1 to G4, of which G4
+is not mended.
 
 The last column names the run or check that covers each finding. Bench runs are written as ``part:NAME`` and
 ``top:NAME`` (the benches' own test names), the project's own checks by their make target, and flow runs by their name
@@ -563,8 +564,8 @@ levels. A randomized probe of the mended tracker then found a fourth (G4), which
    * - G4
      - medium
      - After two MR0 latency changes (rl 71, wl 72, then 58 and 56, then 42 and 40, W 6, O 0), eight commands without
-       data have their E at 602 to 608 UI, so their windows all end in one cycle, at 608 to 614 UI. A ninth with E 614 has the
-       only preamble start, at 615, in its window. The slots resolve the eight four a cycle, so the ninth is first
+       data have their E at 602 to 608 UI, so their windows all end in one cycle, at 608 to 614 UI. A ninth with E
+       614 has the only preamble start, at 615, in its window. The slots resolve the eight four a cycle, so the ninth is first
        evaluated two cycles after the windows end, when UI 615 has left the view, and it is reported MISSING instead
        of LATE.
      - None in release 1.4. Failed searches would have to resolve as fast as eight windows can end in one cycle, or the

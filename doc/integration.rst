@@ -1,26 +1,28 @@
 Integration of Hazel-DBC
 ========================
 
-Chip integration takes ``dbc_top`` as one hard block of 571.536 x 285.660 um. It holds eight instances of the hardened
+Chip integration takes ``dbc_top`` as one hard block of 576.720 x 288.360 um. It holds eight instances of the hardened
 partition ``dbc_part`` and the shared logic in the spine between them, and it is fed from bumps placed straight over
 it. The chip sees it through its pins on the four die edges, its bumps, one core clock, an AXI4-Lite port on a
 forwarded clock, a TAP and 36 scan chains. Ports and registers are specified in *Interface of Hazel-DBC*, and the
 budgets are derived in the specification.
 
-The figures below are those of the release 1.3 run, one ``make -j2 signoff`` from a clean checkout of commit
-d8125a8, unless another run is named (``runs/release_1_3.rst``). Release 1.3 is not signed off. Every sign-off check
-of layout, timing, power and function passes at both levels, but the partition's die (14,534 um2) and the top's
-(163,265 um2) are larger than the outlines frozen before the repairs, so the outline goals stay open. Flat timing of
-both final netlists passes setup and hold in every mode at SS and FF, and skew through the hierarchy (36.4 ps at
-SS, 47.1 ps at FF). Figures that rest on the register files' single typical model are marked as estimates.
+The figures below are those of the release 1.4 run, one ``make -j2 signoff`` of commit 828d0f2, unless another run is
+named (``runs/release_1_4.rst``). With the figures recorded from this run, the sign-off of each level on its databases
+ends SIGNOFF PASS, the partition's die at 14,821 um2 against its outline goal of 15,100 um2 and the top's at 166,303
+um2 against 169,100 um2. Flat timing of both final netlists passes setup and hold in every mode at SS and FF, and skew
+through the hierarchy (43.9 ps at SS, 45.5 ps at FF). A tracker case found after the run still breaks the burst
+tracking rules (*Design review*, G4), so release 1.4 is not signed off while it stands. Figures that rest on the
+register files' single typical model are marked as estimates.
 
 Against release 1.0, release 1.1 orders the chains by clock leaf after the tree, places a lockup latch behind the
 clock generators, adds spare cells, carries the register files to each corner by the kit's own ratios and needs far
 fewer hold cells. The pins, outline, bump map and port budgets are those of release 1.0.
 
-Release 1.3 lays out both levels again from RTL that holds the record-drop cross-trigger and the revision fields of
-release 1.2 (see Revision fields below). Its partition outline is 126.36 x 115.02 um and its top 571.54 x 285.66 um,
-against 119.45 x 109.08 um and 543.89 x 272.16 um in release 1.1, and the bump map has 36 bumps a net.
+Release 1.4 lays out both levels from RTL that holds the record-drop cross-trigger and the revision fields of
+release 1.2 (see Revision fields below) and the repairs of releases 1.3 and 1.4. Its partition outline is
+127.66 x 116.10 um and its top 576.72 x 288.36 um, against 119.45 x 109.08 um and 543.89 x 272.16 um in release 1.1,
+and the bump map has 36 bumps a net.
 
 Outline and placement
 ---------------------
@@ -32,20 +34,20 @@ instance, in um from the block's origin.
 =================== ================== ================================== ============
 Object              Size (um)          Origin (um)                        Orientation
 =================== ================== ================================== ============
-``dbc_top`` die     571.536 x 285.660  0, 0                               R0
-u_part0 to u_part3  126.360 x 115.020  x 12.096, 148.176, 284.688,        R0
-                                       421.200; y 3.780
-u_part4 to u_part7  126.360 x 115.020  same x; y 166.860                  MX
+``dbc_top`` die     576.720 x 288.360  0, 0                               R0
+u_part0 to u_part3  127.656 x 116.100  x 12.096, 149.472, 287.280,        R0
+                                       425.088; y 3.780
+u_part4 to u_part7  127.656 x 116.100  same x; y 168.480                  MX
 =================== ================== ================================== ============
 
 The core is inset by 0.54 um on every side of each level for the end caps and pins.
 
-The channels between columns are 9.72 um wide and hold no cells. The spine is 48.06 um high, the west margin
-12.1 um and the east margin 24.0 um, which holds the trace output stage.
+The channel between the two west columns is 9.72 um wide and the other two channels 10.15 um, and none holds cells.
+The spine is 48.60 um high, the west margin 12.1 um and the east margin 24.0 um, which holds the trace output stage.
 
 Signals use M1 to M7 in the top and M1 to M6 in the partitions. Over the partitions the top routes on M7 alone, which
-runs north and south, and the release 1.3 run puts only 50 um of signal wire on it. M8
-and M9 carry power only. The block thus occupies every layer up to M9, and chip signals do not cross it.
+runs north and south, and the release 1.4 run puts only 13 um of signal wire on it. M8 and M9 carry power only. The
+block thus occupies every layer up to M9, and chip signals do not cross it.
 
 Pins
 ^^^^
@@ -56,29 +58,29 @@ Every signal pin is 0.24 um deep on the die edge. The hand-off pin order lists e
 Edge  Pins   Layer     Contents, in order along the edge
 ===== ====== ========= =====================================================================================
 south 1,605  M5        ``fe0_*`` to ``fe3_*``, each straight below its partition's fe pin, and ``clk`` at
-                       x = 265.788 um, in the centre channel
+                       x = 282.204 um, in the centre channel
 north 1,604  M5        ``fe4_*`` to ``fe7_*``, each straight above its partition's fe pin
-east  522    M4        from y = 98.556 to 173.580 um, south to north: ``trace_valid[k]`` and
+east  522    M4        from y = 106.668 to 181.692 um, south to north: ``trace_valid[k]`` and
                        ``trace_data`` of lane k for k = 0 to 3, then ``trace_ready``, ``trace_trig_in``,
                        ``trace_trig_out``, ``trace_ts_sync``
-west  196    M4        from y = 98.652 to 173.532 um, south to north: ``s_axi_aresetn``, ``axi_clk_out``,
+west  196    M4        from y = 106.764 to 181.644 um, south to north: ``s_axi_aresetn``, ``axi_clk_out``,
                        the AW, W, B, AR and R channels, ``rst_n``, ``tck``, ``tms``, ``tdi``, ``tdo``,
                        ``trst_n``, ``scan_en``, ``test_mode``, ``scan_in[35:0]``, ``scan_out[35:0]``
 ===== ====== ========= =====================================================================================
 
-The partition's own 650 pins are on M5: its 401 fe pins on the outer edge and the other 249 on the inner edge.
+The partition's own 652 pins are on M5: its 401 fe pins on the outer edge and the other 251 on the inner edge.
 
 Supply
 ------
 
 The block's supply pins are VDD and VSS on M9. Its grid has M1/M2 rails, M5 and M6 straps in the spine and margins
 (5.4 um pitch), M7 straps of 0.544 um every 2.7 um across the whole die, and a mesh of 1.6 um straps on M8
-(horizontal) and M9 (vertical). Each partition carries its own grid up to M6, where the M7 straps land on its 20 pins
+(horizontal) and M9 (vertical). Each partition carries its own grid up to M6, where the M7 straps land on its 22 pins
 of each net.
 
 The mesh is laid out for bumps on a 50 um grid centred on the die, 12 columns by 6 rows:
 
-- Bump centres stand at x = 10.768 + 50 i um (i = 0 to 11) and y = 17.830 + 50 j um (j = 0 to 5).
+- Bump centres stand at x = 13.360 + 50 i um (i = 0 to 11) and y = 19.180 + 50 j um (j = 0 to 5).
 - VDD and VSS alternate along rows and columns, with VDD at i + j even (the south-west corner), so each net has 36
   bumps. Pads are 16 um and lie wholly on the die.
 - The M8 and M9 pair pitch is 6.25 um, an eighth of the bump pitch. A VDD strap runs 1.5625 um below or left of
@@ -88,10 +90,10 @@ The chip's bump plan must keep this map: a bump of the wrong net lands on no str
 the map off the built grid and writes sign-off's feed points, 12 a bump along its three M9 straps (432 a net), into
 signoff/dbc_top_power.toml.
 
-Power and static drop are given in the specification (Power grid, Budgets). In short, the whole block draws 359.9 mW
-on the workload at TT, with 43.5 mW in each partition (an estimate, because 24.5 mW of the partition's power is in the
-register files). The top's sign-off drop is 1.621%, read with the partitions' current, against the top's share of
-1.9%. The partition drops 0.337% against its 0.5%.
+Power and static drop are given in the specification (Power grid, Budgets). In short, the whole block draws 362.6 mW
+on the workload at TT, with 43.9 mW in each partition (an estimate, because 24.5 mW of the partition's power is in the
+register files). The top's sign-off drop is 1.488%, read with the partitions' current, against the top's share of
+1.9%. The partition drops 0.444% against its 0.5%.
 
 Clock
 -----
@@ -101,19 +103,19 @@ scripted trunk along the spine taps each partition's clk pin and the top's own s
 and ``axi_clk_out`` hangs on a branch of its own off the trunk root.
 
 The partition's tree is balanced by delay at every leaf net. Behind its clk pin the registers are clocked at a mean
-of 245.7 ps at SS and 159.9 ps at FF, as the partition's views give them from the read-back SPEF. The top's
+of 249.2 ps at SS and 160.9 ps at FF, as the partition's views give them from the read-back SPEF. The top's
 leaves were balanced to the partitions' pins plus 1.05 times that mean at SS. After routing, the ECO stage balances
-the trunk again by threshold voltage, so the eight clk pins stand within 6.1 ps of each other at SS (221.3 to
-227.4 ps). It then moves the top's early leaves later by threshold voltage, and gives registers that stand far behind
+the trunk again by threshold voltage, so the eight clk pins stand within 3.7 ps of each other at SS (209.2 to
+212.9 ps). It then moves the top's early leaves later by threshold voltage, and gives registers that stand far behind
 a long leaf a short chain of delay stages of their own.
 
 =================================== =============== =============== =============== ==============================
 Figure                              dbc_part        dbc_top         Limit           Run
 =================================== =============== =============== =============== ==============================
-clock latency                       265.0 ps                        290 ps          partition sign-off
-clock skew                          28.4 ps                         50 ps           partition sign-off
-clock latency, skew                                 450.4, 294.4 ps                 top sign-off, dividers included
-clock pin slew                      36.8 ps         16.6 ps (TT)    60 ps           sign-off of both levels
+clock latency                       268.6 ps                        290 ps          partition sign-off
+clock skew                          39.9 ps                         50 ps           partition sign-off
+clock latency, skew                                 453.4, 295.2 ps                 top sign-off, dividers included
+clock pin slew                      29.4 ps         16.7 ps (TT)    60 ps           sign-off of both levels
 =================================== =============== =============== =============== ==============================
 
 Flat timing over both final netlists, functional mode (``make flat-timing``):
@@ -121,15 +123,15 @@ Flat timing over both final netlists, functional mode (``make flat-timing``):
 ================================================= ============= ============= ===============
 Figure                                            SS            FF            Limit
 ================================================= ============= ============= ===============
-latest register (insertion)                       500.6 ps      348.9 ps      595 ps
-partition registers                               470.5 to      314.0 to
-                                                  499.3 ps      348.9 ps
-mean of the partition registers                   483.5 ps      329.2 ps
-top registers on clk                              464.2 to      301.7 to
-                                                  500.6 ps      334.6 ps
-axi_clk registers from the partitions' mean       9.5 ps        16.9 ps       40 ps
-top registers from the partitions' mean, worst    19.4 ps       27.5 ps       40 ps
-skew through the hierarchy                        36.4 ps       47.1 ps       100 ps
+latest register (insertion)                       495.3 ps      340.0 ps      595 ps
+partition registers                               461.0 to      299.6 to
+                                                  492.8 ps      340.0 ps
+mean of the partition registers                   474.9 ps      320.3 ps
+top registers on clk                              451.4 to      294.6 to
+                                                  495.3 ps      326.2 ps
+axi_clk registers from the partitions' mean       19.4 ps       5.5 ps        40 ps
+top registers from the partitions' mean, worst    23.6 ps       25.7 ps       40 ps
+skew through the hierarchy                        43.9 ps       45.5 ps       100 ps
 ================================================= ============= ============= ===============
 
 On top route 3 the trunk had been balanced to a partition register mean of 169.4 ps at SS. That figure came from
@@ -138,9 +140,9 @@ short of the partition's registers with parasitics. Top route 4 balanced to the 
 to the partitions' mean, but on placement estimates, so its earliest registers reached 41.7 ps before that mean at
 FF. Since top route 5 the ECO stage balances them again on the routed parasitics.
 
-The partition registers spread 28.9 ps flat at SS and 34.9 ps at FF, against their 50 ps share and against 28.4 ps
-inside one partition in its own sign-off. The eight clk pins arrive up to 6.1 ps apart at SS, which explains part of
-the difference at FF; the rest was not analysed. In release 1.0 the spread was 49.1 ps at SS.
+The partition registers spread 31.8 ps flat at SS and 40.5 ps at FF, against their 50 ps share and against 39.9 ps
+inside one partition in its own sign-off. The eight clk pins arrive up to 3.7 ps apart at SS. Why the flat spread at
+SS is smaller than the partition's own skew was not analysed. In release 1.0 the spread was 49.1 ps at SS.
 
 Port budgets
 ------------
@@ -151,7 +153,7 @@ register of trace lane 0). Every output carries a 5 fF load, every input other t
 BUFx2_ASAP7_75t_R, and ``clk`` and ``tck`` by BUFx4_ASAP7_75t_R. Uncertainty is 30 ps for setup and 8 ps for hold.
 Figures are max and min in ps.
 
-Sign-off of the top meets setup with at least 17.5 ps and hold at FF with at least 7.0 ps in every mode and
+Sign-off of the top meets setup with at least 21.9 ps and hold at FF with at least 2.9 ps in every mode and
 corner.
 
 Front end
@@ -341,10 +343,10 @@ are left out of scan. All 36 chains below shift on the final netlists.
 =========== ============================ =========== ================================= ==============
 Chains      Through                      Flip-flops  Lockup latch (DLLx1)              scan_out
 =========== ============================ =========== ================================= ==============
-4p          u_partp chain 0              2,438       after flop 2,438, before scan_out in phase
-4p + 1      u_partp chain 1              2,438       after flop 2,438                  in phase
-4p + 2      u_partp chain 2              2,439       after flop 2,439                  inverted
-4p + 3      u_partp chain 3              2,438       after flop 2,438                  in phase
+4p          u_partp chain 0              2,448       after flop 2,448, before scan_out in phase
+4p + 1      u_partp chain 1              2,449       after flop 2,449                  inverted
+4p + 2      u_partp chain 2              2,449       after flop 2,449                  inverted
+4p + 3      u_partp chain 3              2,448       after flop 2,448                  in phase
 32          top                          1,470       after flop 158, axi_clk to clk;   in phase
                                                      after flop 1,470, before scan_out
 33          top                          1,470       none                              in phase
@@ -352,8 +354,8 @@ Chains      Through                      Flip-flops  Lockup latch (DLLx1)       
 35          top                          1,470       none                              in phase
 =========== ============================ =========== ================================= ==============
 
-- A load takes 2,439 shift cycles, 24.4 us. The shift simulation on the final netlists passes all 36
-  chains in 2,503 cycles (``make shift-sim-top``).
+- A load takes 2,449 shift cycles, 24.5 us. The shift simulation on the final netlists passes all 36
+  chains in 2,513 cycles (``make shift-sim-top``).
 - ASAP7's scan flip-flop has only an inverted output, so a chain of odd length returns the complement of the bit
   shifted in. The lockup latches do not invert.
 - Every scan output passes an AND gate with ``test_mode``, so it is low in func and mbist.
@@ -361,7 +363,7 @@ Chains      Through                      Flip-flops  Lockup latch (DLLx1)       
   in shift and capture. Its last two are the clock generators (u_clock_reset/axi_out_q_reg, then axi_div_q_reg),
   clocked about 250 ps ahead of the rest, and its last latch is clocked from their branch.
 - The chains are ordered by clock leaf after the tree (specification, Test architecture). The lengths are those of
-  the release 1.3 run's chain files.
+  the release 1.4 run's chain files.
 
 Chain definitions
 ^^^^^^^^^^^^^^^^^
@@ -376,11 +378,11 @@ partition chains flat, with their cells under the instance name.
 The file starts with four comment lines (``#``): the design, the number of chains and the netlist traced, then the
 meaning of the columns. Each chain then has one line::
 
-   chain 32 scan_in scan_in[32] scan_out scan_out[32] length 1466 clocks axi_clk,clk lockups_after 157 scan_out_phase in_phase
+   chain 32 scan_in scan_in[32] scan_out scan_out[32] length 1470 clocks axi_clk,clk lockups_after 158,1470 scan_out_phase in_phase
 
 followed by one line for each cell in shift order from ``scan_in``::
 
-   1 flop u_axi_slave/addr_q_reg[11] SDFHx1_ASAP7_75t_L axi_clk in_phase
+   1 flop u_axi_slave/rdata_q_reg[20] SDFHx1_ASAP7_75t_L axi_clk in_phase
 
 ================= ==================================================================================================
 Field             Meaning
@@ -439,7 +441,7 @@ Both levels carry groups of spare cells for a later fix in the metal layers alon
 group's tie net ``spare_NN_low``. Each group holds a scan flip-flop (SDFHx1), an AO22, an AOI21, an OAI21, four NAND2,
 four NOR2, a buffer, four inverters and the TIELO that ties every one of their inputs low, the flip-flop's clock
 included. Their outputs are open. The kit has no MUX2, so a multiplexer is the AO22 with an inverter on its select.
-The partition holds 36 groups on a 6 x 6 grid over its core, and the top 25 groups in one row along the middle of
+The partition holds 42 groups on a 7 x 6 grid over its core, and the top 25 groups in one row along the middle of
 the spine, about 1% of each level's cell area. The cells are fixed, the gates and ties are dont_touch, and the
 spare flip-flops stand in no chain. The specification gives the placement rule and the masters (Floorplan, Spare
 cells). A metal-only change connects spares by rerouting their nets, and is checked by sign-off's frozen check
@@ -457,7 +459,7 @@ partition ID    AXI4-Lite, 0x8000+0x1000p   0xDBC0_0100
 =============== =========================== ============
 
 Release 1.1 reads 0x1DBC_0001 and 0xDBC0_0700, so a tester tells it from later releases by the version field of the
-IDCODE (bits 31:28), and software by TOP_ID. Releases 1.2 and 1.3 read the same value in all three fields.
+IDCODE (bits 31:28), and software by TOP_ID. Releases 1.2 to 1.4 read the same value in all three fields.
 
 Open at hand-off
 ----------------

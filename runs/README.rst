@@ -53,6 +53,9 @@ partition, 1.3 candidate routed, GDS   +15.9 / +15.9 ps     0            +6.2 ps
 top, 1.3 candidate       routed, GDS   +21.7 ps (flow)      0            +4.3 ps   0 grt     none  n/a    n/a        ``release_1_3_candidate.rst``
 partition, release 1.3   routed, GDS   +9.9 / +9.9 ps       0            +2.3 ps   0 grt     0     59.3%  7,621      ``release_1_3.rst``
 top, release 1.3         routed, GDS   +17.5 / +17.5 ps     0            +7.0 ps   0 grt     0     74.8%  4,945      ``release_1_3.rst``
+partition, 1.4 trial     placement     +4.8 / not read      0            +17.2 ps  none      none  54.1%  7,025      ``release_1_4.rst``
+partition, release 1.4   routed, GDS   +12.7 / +12.7 ps     0            +2.1 ps   0 grt     0     58.4%  7,654      ``release_1_4.rst``
+top, release 1.4         routed, GDS   +21.9 / +21.9 ps     0            +2.9 ps   0 grt     0     74.8%  4,921      ``release_1_4.rst``
 ======================== ============= ==================== ============ ========= ========= ===== ====== ========== ======================
 
 The partition budgets that the constraints use are derived in ``budgets.rst``.

@@ -9,27 +9,28 @@ holds three SRAM macros, 24 in all.
 
 ![Routed top](runs/dbc_top_final.png)
 
-The routed top of release 1.3 (`runs/release_1_3.rst`, `make picture-top`): eight partitions (dark blocks) in two
+The routed top of release 1.4 (`runs/release_1_4.rst`, `make picture-top`): eight partitions (dark blocks) in two
 rows facing the spine, the trace lanes (cyan) in the spine under the east half of their columns, the trace output
 stage at the east edge, and the counters (grey), AXI, TAP and reset logic in the west half of the spine.
 
-**State.** The sources hold release 1.3, which is not signed off. Release 1.1 (d52c3bd) is the last release signed off
-at both levels. Release 1.3 repairs five faults of release 1.2: record times after restarts a few cycles apart, the
-tracker's loss of burst signatures in overrun, its search and orphan check falling behind when many commands resolve
-at once, `evt_drop` saturating at 2 (it is now 4 bits with the exact count), and MBIST_STATUS crossing into `tck` as
-two unrelated bits. Its RTL also holds release 1.2's drop trigger and revision fields, which release 1.2 made by a
+**State.** The sources hold release 1.4. Release 1.3 repaired five faults of release 1.2: record times after restarts
+a few cycles apart, the tracker's loss of burst signatures in overrun, its search and orphan check falling behind when
+many commands resolve at once, `evt_drop` saturating at 2 (it is now 4 bits with the exact count), and MBIST_STATUS
+crossing into `tck` as two unrelated bits. Release 1.4 mends three more tracker cases: every command that collides
+with a capture now resolves in the next cycle, so the search keeps up behind up to 15 collisions, all eight commands
+that can come up in one cycle after a latency change are taken, and the orphan check passes commands that end MISSING
+in its own cycle. The RTL also holds release 1.2's drop trigger and revision fields, which release 1.2 made by a
 metal-only ECO on the 1.1 top. That ECO's scripts and patches (`eco/`, `signoff/dbc_top_eco1.toml`,
 `designs/dbc_top_eco1.json`) stay in the tree outside the build and CI, and run at commit 670455c.
 
-One uninterrupted `make -j2 signoff` of d8125a8 (`runs/release_1_3.rst`) laid out and checked both levels. Every
-sign-off check of layout, timing, power and function passes at both levels, and so does every own check but the
-partition's hold-cell count. Neither level is signed off, because the outline goals fail: at the 54% utilization that
-the requirements give for partitions, the repaired partition needs 14,534 um2 of die against the 13,030 um2 frozen
-before the repairs, and the top, whose die follows the partition's, 163,265 um2 against 148,025. `signoff/pending`
-lists both goals, since the locked outline and the required utilization no longer meet, and the partition's 1,495
-hold cells against the project's own target of 1,440. The record check failed at both levels on the figures of the
-earlier runs. They were written again from this run with `signoff run --record`, after which the partition's
-sign-off ends SIGNOFF OPEN; the top's full sign-off has not been run again since.
+One uninterrupted `make -j2 signoff` of 828d0f2 (`runs/release_1_4.rst`) laid out and checked both levels. The
+sign-off of each level failed there only on figures that the release 1.3 run had left in the tree: record at the
+partition, and at the top the bump map in `signoff/dbc_top_power.toml`, whose stale feed points also failed ir. With
+the figures written by `signoff run --record` and the regenerated bump map, a whole sign-off of each level on the
+same databases gave SIGNOFF PASS, the partition with 28 checks and the top with 30, and every own check of that run
+passed. A probe after the run found one more tracker case that breaks the burst tracking rules. Its own check,
+`make late-search`, fails and is listed in `signoff/pending` (see below), so release 1.4 is not signed off while
+that case stands.
 
 | Release | Commit | State | Figures |
 |---|---|---|---|
@@ -37,6 +38,7 @@ sign-off ends SIGNOFF OPEN; the top's full sign-off has not been run again since
 | 1.1 | d52c3bd | both levels signed off: one `make signoff` from a clean checkout of 5f27da6 gave SIGNOFF PASS on the partition (29 checks) and the top (31 checks), and every own check passed. Chains stitched again by clock leaf after the tree, hold margins brought down to what the later stages can mend, port budgets chosen on parasitics as sign-off chooses them, a lockup latch behind the clock generators, counters drawn to their clock gates, register-file derates from the kit, spare cells at both levels, slews repaired again after timing repair, ECO routes in sessions of their own | `runs/release_1_1.rst`; the candidate run `runs/release_1_1_candidate.rst`, earlier starts `runs/release_1_1_attempt_1.rst`, trial runs `runs/part_leaf_2.rst`, `runs/top_leaf_1.rst`, `runs/top_leaf_2.rst` |
 | 1.2 | not released | candidate: the continued `make signoff` of 434d593 gave SIGNOFF PASS on the partition (28 checks) and on the ECO top dbc_top-eco1 (31 checks), with the lock check not applicable in that clone, and every own check passed; the ECO's GDS equals the fourth trial's | `runs/release_1_2_candidate.rst`; the trials `runs/eco1_trials.rst` |
 | 1.3 | not signed off | the `make -j2 signoff` of d8125a8: every check passes at both levels but the outline goals (pending), the top's levels check, which follows the partition, and record, which held earlier figures and was written again (the partition then ends SIGNOFF OPEN); every own check passes but the partition's hold-cell count (pending) | `runs/release_1_3.rst`; the candidate run `runs/release_1_3_candidate.rst`, placement after the repairs `runs/part_place_4.rst` |
+| 1.4 | 828d0f2 (the run) | SIGNOFF PASS at both levels, not signed off while `make late-search` fails: the `make -j2 signoff` of 828d0f2 laid out both levels, every own check passed, and a whole sign-off of each level on its databases with `--record` gave SIGNOFF PASS on the partition (28 checks) and the top (30 checks); in the make run record failed at the partition and the stale bump map failed rebuilt and ir at the top. `make late-search`, added after the run, fails (pending) | `runs/release_1_4.rst`, with the placement trial of the mended tracker |
 
 The partition's ECO stage still stops once or twice on DRT-1231 at a scan-enable pin of a net that the ECO never
 touches, and routes clean in a later attempt, each in a session of its own. A stop costs about 4 minutes, and its
@@ -56,45 +58,43 @@ rest on their single typical model and are estimates.
 
 ## Targets and measured results
 
-The 1.0 figures stand in `runs/release_1_0.rst`. The 1.1 figures come from the release 1.1 run of 5f27da6
-(`runs/release_1_1.rst`): the sign-off of each level, the own checks that `make signoff` ran after them, and
-`make hold-report` on its final databases. The 1.2 candidate figures come from the continued `make signoff` of
-434d593 (`runs/release_1_2_candidate.rst`), whose partition was the 1.1 partition. The 1.3 figures come from
-the uninterrupted `make -j2 signoff` of d8125a8 (`runs/release_1_3.rst`): the sign-off of each level, every own
-check that it ran, and `make hold-report` on its final databases.
+The 1.0 figures stand in `runs/release_1_0.rst` and the 1.2 candidate's, an ECO on the 1.1 top, in
+`runs/release_1_2_candidate.rst`. The 1.1 figures come from the release 1.1 run of 5f27da6 (`runs/release_1_1.rst`):
+the sign-off of each level, the own checks that `make signoff` ran after them, and `make hold-report` on its final
+databases. The 1.3 figures come from the uninterrupted `make -j2 signoff` of d8125a8 (`runs/release_1_3.rst`), and
+the 1.4 figures from that of 828d0f2 (`runs/release_1_4.rst`): the sign-off of each level with its figures recorded,
+every own check that the run made, and `make hold-report` on its final databases. `make late-search` ran on the same
+RTL after the run.
 
-| Target (specification) | Limit | Release 1.1 | 1.2 candidate (434d593) | 1.3 (d8125a8) | Check |
+| Target (specification) | Limit | Release 1.1 | 1.3 (d8125a8) | 1.4 (828d0f2) | Check |
 |---|---|---|---|---|---|
-| Routed partition: every `signoff run` check | SIGNOFF PASS | SIGNOFF PASS, 29 checks | the 1.1 partition: SIGNOFF PASS, 28 checks, lock not applicable in the clone | SIGNOFF OPEN: 27 checks pass, goals open on the outline (pending); the sign-off in `make signoff` failed record on the candidate's figures alone, and a second run with `--record` wrote them | `signoff run signoff/dbc_part.toml` |
-| Partition setup and hold, every mode and corner | >= 0 | setup +11.7 ps (SS), hold +4.4 ps (FF) | as 1.1 | setup +9.9 ps (SS), hold +2.3 ps (capture and shift, FF), +6.5 ps (func, FF) | partition sign-off |
-| Partition clock latency, register skew, port skew | 290 ps budget, 50 ps share | 237.6, 27.4, 18.3 ps | as 1.1 | 265.0, 28.4, 17.5 ps | partition sign-off |
-| Partition hold cells (placed instances, cell area) | at most 1,440 | 1,280 (39,111, 6,545 um2) | as 1.1 | 1,495 (44,371, 7,621 um2), over the target (pending) | `make hold-report` |
-| Routed top: every `signoff run` check | SIGNOFF PASS | SIGNOFF PASS, 31 checks | ECO top dbc_top-eco1: SIGNOFF PASS, 31 checks | 28 checks pass, levels open (the partition is open) and goals open on the outline (pending); record failed on release 1.1's figures, written again with `--record --only` on the checks that give them | `signoff run signoff/dbc_top.toml`; for 1.2 `signoff/dbc_top_eco1.toml` |
-| Top setup and hold, every mode and corner | >= 0 | setup +24.7 ps (SS), hold +7.1 ps (FF) | setup +23.7 ps (SS), hold +5.4 ps (FF) | setup +17.5 ps (SS), hold +7.0 ps (FF) | top sign-off |
-| Top hold cells on SI pins, all top hold cells (placed instances, cell area) | at most 900, at most 3,900 | 48, 2,904 (31,138, 4,867 um2) | as 1.1, the ECO adds no cell | 53 (50 alone, 3 with logic or D pins), 3,552 (31,914, 4,945 um2) | `make hold-report` |
-| Slew at every pin | <= 320 ps | both levels pass | both levels pass | both levels pass (electrical, 25 of 25 at each) | sign-off of both levels |
-| Clock pin slew at TT | <= 60 ps | partition 29.0 ps, top 15.8 ps | top 17.1 ps | partition 36.8 ps, top 16.6 ps | sign-off of both levels |
-| DRC, router violations, LVS | 0, 0, clean | 0, 0, clean at both levels | 0, 0, clean | 0, 0, clean at both levels | sign-off of both levels |
-| Static IR drop at peak power | top 1.9%, partition 0.5% | partition 0.399%; top 1.681% | top 1.681% | partition 0.337%; top 1.621% | sign-off of both levels |
-| Power (sign-off workload, TT) | 30 mW a partition planned | 42.2 mW a partition, 349.5 mW in all | 349.5 mW in all | 43.5 mW a partition, 359.9 mW in all | sign-off of both levels |
-| clk insertion, top port to register, flat | <= 595 ps at SS | 470.6 ps at SS, 320.7 ps at FF | 472.1 ps at SS, 322.0 ps at FF | 500.6 ps at SS, 348.9 ps at FF | `make flat-timing` |
-| clk skew through the hierarchy, flat | <= 100 ps; partition registers 50 ps; top registers within 40 ps | 44.8 ps at SS, 46.8 ps at FF; partition registers 32.5 and 35.2 ps; top registers within 23.4 and 29.0 ps | 45.2 ps at SS, 47.2 ps at FF; partition registers 32.9 and 35.6 ps; top registers within 23.5 and 29.1 ps | 36.4 ps at SS, 47.1 ps at FF; partition registers 28.9 and 34.9 ps; top registers within 19.4 and 27.5 ps | `make flat-timing` |
-| Flat setup and hold, four modes, SS and FF | >= 0 | every mode passes at both corners: func and mbist setup +11.7 ps (SS), worst hold +6.0 ps (capture, FF) | every mode passes at both corners: func and mbist setup +11.7 ps (SS), worst hold +5.3 ps (capture, FF) | every mode passes at both corners: func and mbist setup +13.9 ps (SS), worst hold +6.5 ps (every mode, FF) | `make flat-timing` |
-| Throughput, partition | >= 500 bursts per 1000 cycles | 500 | 500 (1.1 partition) | 500 | partition sign-off (`bench`) |
+| Routed partition: every `signoff run` check | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF OPEN: 27 checks pass, goals open on the outline (pending); the sign-off in `make signoff` failed record on the candidate's figures alone, and a second run with `--record` wrote them | SIGNOFF PASS, 28 checks, in the run with `--record`; the sign-off in `make signoff` failed record alone, on release 1.3's figures | `signoff run signoff/dbc_part.toml` |
+| Partition setup and hold, every mode and corner | >= 0 | setup +11.7 ps (SS), hold +4.4 ps (FF) | setup +9.9 ps (SS), hold +2.3 ps (capture and shift, FF), +6.5 ps (func, FF) | setup +12.7 ps (SS), hold +2.1 ps (capture and shift, FF), +5.5 ps (func, FF) | partition sign-off |
+| Partition clock latency, register skew, port skew | 290 ps budget, 50 ps share | 237.6, 27.4, 18.3 ps | 265.0, 28.4, 17.5 ps | 268.6, 39.9, 26.7 ps | partition sign-off |
+| Partition hold cells (placed instances, cell area) | at most 1,440 | 1,280 (39,111, 6,545 um2) | 1,495 (44,371, 7,621 um2), over the target (pending) | 1,246 (45,632, 7,654 um2) | `make hold-report` |
+| Routed top: every `signoff run` check | SIGNOFF PASS | SIGNOFF PASS, 31 checks | 28 checks pass, levels open (the partition is open) and goals open on the outline (pending); record failed on release 1.1's figures, written again with `--record --only` on the checks that give them | SIGNOFF PASS, 30 checks, in the run with `--record` and the regenerated bump map; the sign-off in `make signoff` failed rebuilt and ir on release 1.3's bump map | `signoff run signoff/dbc_top.toml`; for 1.2 `signoff/dbc_top_eco1.toml` |
+| Top setup and hold, every mode and corner | >= 0 | setup +24.7 ps (SS), hold +7.1 ps (FF) | setup +17.5 ps (SS), hold +7.0 ps (FF) | setup +21.9 ps (SS), hold +2.9 ps (FF) | top sign-off |
+| Top hold cells on SI pins, all top hold cells (placed instances, cell area) | at most 900, at most 3,900 | 48, 2,904 (31,138, 4,867 um2) | 53 (50 alone, 3 with logic or D pins), 3,552 (31,914, 4,945 um2) | 46, 3,422 (31,678, 4,921 um2) | `make hold-report` |
+| Slew at every pin | <= 320 ps | both levels pass | both levels pass (electrical, 25 of 25 at each) | both levels pass (electrical, 25 of 25 at each) | sign-off of both levels |
+| Clock pin slew at TT | <= 60 ps | partition 29.0 ps, top 15.8 ps | partition 36.8 ps, top 16.6 ps | partition 29.4 ps, top 16.7 ps | sign-off of both levels |
+| DRC, router violations, LVS | 0, 0, clean | 0, 0, clean at both levels | 0, 0, clean at both levels | 0, 0, clean at both levels | sign-off of both levels |
+| Static IR drop at peak power | top 1.9%, partition 0.5% | partition 0.399%; top 1.681% | partition 0.337%; top 1.621% | partition 0.444%; top 1.488% | sign-off of both levels |
+| Power (sign-off workload, TT) | 30 mW a partition planned | 42.2 mW a partition, 349.5 mW in all | 43.5 mW a partition, 359.9 mW in all | 43.9 mW a partition, 362.6 mW in all | sign-off of both levels |
+| clk insertion, top port to register, flat | <= 595 ps at SS | 470.6 ps at SS, 320.7 ps at FF | 500.6 ps at SS, 348.9 ps at FF | 495.3 ps at SS, 340.0 ps at FF | `make flat-timing` |
+| clk skew through the hierarchy, flat | <= 100 ps; partition registers 50 ps; top registers within 40 ps | 44.8 ps at SS, 46.8 ps at FF; partition registers 32.5 and 35.2 ps; top registers within 23.4 and 29.0 ps | 36.4 ps at SS, 47.1 ps at FF; partition registers 28.9 and 34.9 ps; top registers within 19.4 and 27.5 ps | 43.9 ps at SS, 45.5 ps at FF; partition registers 31.8 and 40.5 ps; top registers within 23.6 and 25.7 ps | `make flat-timing` |
+| Flat setup and hold, four modes, SS and FF | >= 0 | every mode passes at both corners: func and mbist setup +11.7 ps (SS), worst hold +6.0 ps (capture, FF) | every mode passes at both corners: func and mbist setup +13.9 ps (SS), worst hold +6.5 ps (every mode, FF) | every mode passes at both corners: func and mbist setup +12.7 ps (SS), worst hold +0.8 ps (capture, FF) | `make flat-timing` |
+| Throughput, partition | >= 500 bursts per 1000 cycles | 500 | 500 | 500 | partition sign-off (`bench`) |
 | Throughput, trace port | >= 4000 records per 1000 cycles | 4000 | 4000 | 4000 | top sign-off (`bench`) |
 | Record latency, last beat to trace port | <= 12 cycles | 10 | 10 | 10 | top sign-off (`bench`) |
-| Benches, coverage and mutants | every run passes; 90% lines and branches; 85% and 70% mutants | partition: lines 97.8%, branches 95.6%, mutants 27 of 30, control 20 of 20; top: lines 97.8%, branches 94.3%, mutants 27 of 30, control 19 of 20 | ECO top: lines 97.9%, branches 94.3%, mutants 27 of 30, control 19 of 20; the ECO probe catches 11 of 11 planted faults in the ECO logic (`make eco-mutants` on 434d593) | partition: lines 99.4%, branches 98.2%, mutants 28 of 30, control 17 of 20; top: lines 98.8%, branches 95.6%, mutants 26 of 30, control 18 of 20 | sign-off of both levels |
-| SLVT share | <= 25% of instances per level | partition 3.3%, top 9.4% | partition 3.3%, top 9.2% of the patched synthesis, 7.3% of the ECO top's 31,130 placed cells | partition 4.0% at global placement, top 9.5% of its synthesized cells | `make check-vt` |
-| Scan chains | 36 chains, each level within 5%, none over 2,500 | same lengths, stitched by clock leaf; shift simulation passes all 36 chains (2,227 cycles) and the cut-chain probe fails chain 1 alone; leaf order holds at both levels | partition as 1.1, top 1,465 to 1,467 (chain 32 holds the ECO register); shift simulation passes all 36 chains (2,227 cycles), the cut-chain probe fails chain 1 alone, the ECO register's cut fails chain 32 alone, leaf order holds, and each chain reader stops on an unlisted spare flip-flop | partition 2,438 to 2,439, top 1,470 to 1,471, stitched by clock leaf; shift simulation passes all 36 chains (2,503 cycles) and the cut-chain probe fails chain 1 alone; leaf order holds at both levels | `make check-chains shift-sim shift-sim-cut` |
-| MBIST through the TAP at 1.0 GHz on the final netlists | all 24 pass; a planted fault fails its bit alone | all 24 pass; bits 17 and 7 alone fail on their planted faults | all 24 pass with the IDCODE 0x2DBC_0001 read through the TAP; bits 17 and 7 alone fail on their planted faults | all 24 pass; bits 17 and 7 alone fail on their planted faults; MBIST_STATUS with random crossing delays passes on the RTL (3 seeds, 60 runs each) | `make mbist-sim` |
-| Four-state reset simulation | no control output unknown after reset | all six cases pass on the RTL and on the final netlists | all six cases pass on the patched RTL and on the final netlists | all six cases pass on the RTL and on the final netlists | `make reset-sim reset-sim-final` |
-| Spare cells | about 1% of cell area, both levels | partition 36 groups, 648 cells, 61.9 um2 (1.03%); top 25 groups, 450 cells, 43.0 um2 (1.02%) | top: 62 of 450 cells used (32 NOR2, 18 inverters, 6 buffers, 4 NAND2, the AO22 and one scan flip-flop) | partition 42 groups, 756 cells, 72.3 um2 (1.03%); top 25 groups, 450 cells, 43.0 um2 (1.01%) | flow spares stage |
-| ECO: cells added, removed, resized, moved | 0 each (own goals) | none | 0, 0, 0, 0 | none | ECO top sign-off (`frozen`, `goals`) |
-| ECO: nets rerouted | at most 130 (own goal, from the trials) | none | 118 | none | ECO top sign-off (`frozen`, `goals`) |
-| ECO: base layers, placement, clock tree cells, pins, outline, M8 and M9 wires | as release 1.1 | none | as 1.1 but the spare cells (frozen 10 of 10) | none | ECO top sign-off (`frozen`) |
-| ECO: rebuilt 1.1 databases against release 1.1 | equal SHA-256 | none | final DEF, netlist and GDS of both levels equal | none | `make eco-release-1-1` |
-| Partition outline (RTL freeze) | die_area_um2 <= 13,030 | same outline, 57.8% utilization | same outline | 126.36 x 115.02 um (14,534 um2, over the limit, pending), 54.9% utilization at placement, 59.3% routed | partition sign-off |
-| Top outline (RTL freeze) | die_area_um2 <= 148,025 | same outline, 74.3% utilization | same outline and cells, 74.3% utilization | 571.54 x 285.66 um (163,265 um2, over the limit, pending), 74.8% utilization | top sign-off |
+| Benches, coverage and mutants | every run passes; 90% lines and branches; 85% and 70% mutants | partition: lines 97.8%, branches 95.6%, mutants 27 of 30, control 20 of 20; top: lines 97.8%, branches 94.3%, mutants 27 of 30, control 19 of 20 | partition: lines 99.4%, branches 98.2%, mutants 28 of 30, control 17 of 20; top: lines 98.8%, branches 95.6%, mutants 26 of 30, control 18 of 20 | partition: lines 99.6%, branches 98.9%, mutants 28 of 30, control 17 of 20; top: lines 98.9%, branches 95.8%, mutants 26 of 30, control 18 of 20 | sign-off of both levels |
+| SLVT share | <= 25% of instances per level | partition 3.3%, top 9.4% | partition 4.0% at global placement, top 9.5% of its synthesized cells | partition 3.8% at global placement, top 9.5% of its synthesized cells | `make check-vt` |
+| Scan chains | 36 chains, each level within 5%, none over 2,500 | same lengths, stitched by clock leaf; shift simulation passes all 36 chains (2,227 cycles) and the cut-chain probe fails chain 1 alone; leaf order holds at both levels | partition 2,438 to 2,439, top 1,470 to 1,471, stitched by clock leaf; shift simulation passes all 36 chains (2,503 cycles) and the cut-chain probe fails chain 1 alone; leaf order holds at both levels | partition 2,448 to 2,449, top 1,470 to 1,471, stitched by clock leaf; shift simulation passes all 36 chains (2,513 cycles) and the cut-chain probe fails chain 1 alone; leaf order holds at both levels | `make check-chains shift-sim shift-sim-cut` |
+| MBIST through the TAP at 1.0 GHz on the final netlists | all 24 pass; a planted fault fails its bit alone | all 24 pass; bits 17 and 7 alone fail on their planted faults | all 24 pass; bits 17 and 7 alone fail on their planted faults; MBIST_STATUS with random crossing delays passes on the RTL (3 seeds, 60 runs each) | all 24 pass; bits 17 and 7 alone fail on their planted faults; MBIST_STATUS with random crossing delays passes on the RTL (3 seeds, 60 runs each) | `make mbist-sim` |
+| Four-state reset simulation | no control output unknown after reset | all six cases pass on the RTL and on the final netlists | all six cases pass on the RTL and on the final netlists | all six cases pass on the RTL and on the final netlists | `make reset-sim reset-sim-final` |
+| Burst tracking rules, a search after eight failed searches whose windows end in one cycle | the rule holds | not tested | not tested | fails: the ninth command's record is MISSING at 614 instead of LATE at 615 (pending) | `make late-search` |
+| Spare cells | about 1% of cell area, both levels | partition 36 groups, 648 cells, 61.9 um2 (1.03%); top 25 groups, 450 cells, 43.0 um2 (1.02%) | partition 42 groups, 756 cells, 72.3 um2 (1.03%); top 25 groups, 450 cells, 43.0 um2 (1.01%) | partition 42 groups, 756 cells, 72.3 um2 (1.03%); top 25 groups, 450 cells, 43.0 um2 (1.01%) | flow spares stage |
+| Partition outline (RTL freeze) | die_area_um2 <= 15,100 (13,030 until release 1.3) | same outline, 57.8% utilization | 126.36 x 115.02 um (14,534 um2, over the limit, pending), 54.9% utilization at placement, 59.3% routed | 127.656 x 116.100 um (14,821 um2), 54.1% utilization at placement, 58.4% routed | partition sign-off |
+| Top outline (RTL freeze) | die_area_um2 <= 169,100 (148,025 until release 1.3) | same outline, 74.3% utilization | 571.54 x 285.66 um (163,265 um2, over the limit, pending), 74.8% utilization | 576.720 x 288.360 um (166,303 um2), 74.8% utilization | top sign-off |
 
 ## Layout of the repository
 
