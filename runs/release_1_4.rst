@@ -4,8 +4,8 @@ Release 1.4: the mended tracker laid out and checked in one run
 ``make -j2 signoff THREADS=8`` ran once, uninterrupted, on a fresh clone of commit c8233b3 under /work, with
 ``build/`` a link to an empty folder. Before the partition's sign-off began, the clone took the bench commits 7b9adef
 and 828d0f2, which change no input of any layout stage, so the benches, coverage and mutants of both levels are those
-of 828d0f2. The sign-off of each level in ``make signoff`` failed record alone, on the figures of release 1.3, and the
-top's also failed rebuilt, because signoff/dbc_top_power.toml still held release 1.3's bump map. A whole sign-off of
+of 828d0f2. The partition's sign-off in ``make signoff`` failed record alone, on the figures of release 1.3, and the
+top's failed rebuilt and ir, because signoff/dbc_top_power.toml still held release 1.3's bump map. A whole sign-off of
 each level with ``--record``, on the same databases and after the bump map was copied in, gave SIGNOFF PASS.
 
 ================================ ====================== ==================================================================
@@ -257,10 +257,13 @@ saw the drops field of two records split differently from the model after unplan
 because the model counts a replacement when the replacing command is decoded and the RTL about five cycles later; the
 interface does not say which record takes such a drop, and the README lists it with the model's other weaknesses.
 
-Not run
--------
+Hand-off and margins
+--------------------
 
-``make handoff`` was not run on this release's databases. The flow's constraints still give the front-end inputs a
-20 ps minimum delay where capture and shift give 0, so no stage repairs those hold checks; this run passes them by
-2.1 ps inside the partition and 0.8 ps flat.
+``make handoff`` ran in the same checkout after the run (15:14 to 15:28) and listed 26 files, the views of both
+levels, in build/handoff/handoff.list. The chain files count 9,794 flops in the partition and 84,233 in the whole
+block over 36 chains.
+
+The flow's constraints still give the front-end inputs a 20 ps minimum delay where capture and shift give 0, so no
+stage repairs those hold checks. This run passes them by 2.1 ps inside the partition and 0.8 ps flat.
 
