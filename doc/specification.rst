@@ -475,10 +475,10 @@ top        1.488% (VSS)  1.9%    release 1.4 run, top sign-off, with the partiti
   before its drop reaches the share. On partition route 4 its worst VDD point was a macro clock buffer in the
   north-east corner, beside the FIFO column, and its worst VSS point the violation-log macro. The macros' power is an
   estimate (see Budgets), so this headroom is one too.
-- The top keeps 0.41 points of its 1.9% share with M7 straps at 2.7 um; its worst point is VSS in u_part3, and VDD
-  reads 1.394% in u_part7. At 5.4 um, with 42.3 mW in every partition,
-  the trial sign-off of top route 2 had read 2.13% on VDD and 1.99% on VSS at the middle of a partition. Top route 3
-  read 0.374% only because its levels check failed and the partitions carried no power.
+- The top keeps 0.41 points of its 1.9% share with M7 straps at 2.7 um. Its worst point is VSS in u_part3, and VDD
+  reads 1.394% in u_part7. At 5.4 um, with 42.3 mW in every partition, the trial sign-off of top route 2 had read
+  2.13% on VDD and 1.99% on VSS at the middle of a partition. Top route 3 read 0.374% only because its levels check
+  failed and the partitions carried no power.
 - Both levels together drop 1.93% at peak (1.488 + 0.444) against 2.4%, so 2.4% at 1.25 times peak against the 3%
   limit.
 
