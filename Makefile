@@ -345,19 +345,21 @@ test-top:
 # beside the top's sign-off, and the rest of the own checks then run three at a time. Each step keeps its exit status
 # under build/signoff/status, so every failure is reported and the target fails if any did.
 SIGNOFF_STATUS := build/signoff/status
+# A release whose figures move is signed off with SIGNOFF_FLAGS=--record, which writes runs/signoff.csv for a commit.
+SIGNOFF_FLAGS ?=
 OWN_CHECKS_LAYOUT := check-floorplan-top check-floorplan-faults check-chains check-vt reset-sim reset-sim-broken \
-	mbist-status-sim late-search
+	mbist-status-sim
 OWN_CHECKS_FINAL := reset-sim-final shift-sim shift-sim-cut mbist-sim flat-timing
 
 .PHONY: signoff-part signoff-top own-checks-layout own-checks-final
 
 signoff-part: route-part
 	@mkdir -p $(SIGNOFF_STATUS)
-	@signoff run signoff/dbc_part.toml --out build/signoff/dbc_part; echo $$? > $(SIGNOFF_STATUS)/dbc_part
+	@signoff run signoff/dbc_part.toml $(SIGNOFF_FLAGS) --out build/signoff/dbc_part; echo $$? > $(SIGNOFF_STATUS)/dbc_part
 
 signoff-top: route-top abstract-part signoff-part
 	@mkdir -p $(SIGNOFF_STATUS)
-	@signoff run signoff/dbc_top.toml --out build/signoff/dbc_top; echo $$? > $(SIGNOFF_STATUS)/dbc_top
+	@signoff run signoff/dbc_top.toml $(SIGNOFF_FLAGS) --out build/signoff/dbc_top; echo $$? > $(SIGNOFF_STATUS)/dbc_top
 
 own-checks-layout: route-part route-top
 	@mkdir -p $(SIGNOFF_STATUS)
@@ -377,15 +379,14 @@ signoff: signoff-part signoff-top own-checks-layout own-checks-final
 
 # OWN CHECKS
 # What the sign-off command does not measure: floorplan and scan targets, SLVT share, the four-state reset
-# simulation, the shift and MBIST simulations on the final netlists, flat timing across the hierarchy, and a tracker
-# case that still fails.
+# simulation, the shift and MBIST simulations on the final netlists, and flat timing across the hierarchy.
 CHECK_THREADS ?= 3
 CHECKS := build/checks
 PART_FINAL ?= build/signoff/dbc_part/layout/final.v
 TOP_FINAL ?= build/signoff/dbc_top/layout/final.v
 
 .PHONY: own-checks check-floorplan check-floorplan-top check-floorplan-faults check-chains check-vt reset-sim reset-sim-broken \
-	reset-sim-final shift-sim shift-sim-part shift-sim-top shift-sim-cut mbist-sim mbist-status-sim flat-timing late-search
+	reset-sim-final shift-sim shift-sim-part shift-sim-top shift-sim-cut mbist-sim mbist-status-sim flat-timing
 
 own-checks: $(OWN_CHECKS_LAYOUT) $(OWN_CHECKS_FINAL)
 
@@ -452,11 +453,6 @@ mbist-sim:
 # MBIST_STATUS captured around the end of runs on the RTL, with a random crossing delay in every synchronizer.
 mbist-status-sim:
 	OUT_DIR=$(CHECKS)/mbist_status scripts/mbist_status_sim.sh
-
-# TRACKER
-# A search after eight failed searches whose windows end in one cycle, which the tracker still gets wrong.
-late-search:
-	OUT_DIR=$(CHECKS)/late_search scripts/late_search.sh
 
 # Each level's SPEF for the corner is read from build/signoff too. Each mode is timed in a session of its own, one
 # after the other, and the corner fails when any mode does.

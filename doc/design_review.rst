@@ -8,7 +8,7 @@ S1 to S5. Every finding below was worked through with a concrete case, and the p
 Later work found more faults in the architecture, the floorplan and the budgets. They are listed as L1 to L17, each
 with the run that showed it. The revision after release 1.0 was reviewed as V1 to V5, the metal-only ECO of
 release 1.2 as E1 to E5, the repairs of release 1.3 as F1 to F5, and those of release 1.4 as G1 to G4, of which G4
-is not mended.
+is mended after release 1.4.
 
 The last column names the run or check that covers each finding. Bench runs are written as ``part:NAME`` and
 ``top:NAME`` (the benches' own test names), the project's own checks by their make target, and flow runs by their name
@@ -487,10 +487,10 @@ RTL of both levels, which are laid out again.
        an early burst and four colliding commands (rl 118, wl 49, W 6, G 3), a write whose preamble starts 2 UI
        before its P was reported MISSING instead of EARLY. Behind three failed searches with E two UI apart (W 2), an
        orphan burst one UI after the last window gave no record, in 36 of 384 placements.
-     - The tracker resolves up to four commands a cycle in rank order. Release 1.4 adds the resolution of every
-       colliding command in the cycle after a capture (G1), which is what keeps the search in view behind any number
-       of collisions, and lets commands that end MISSING in the cycle of an orphan's check block only the UI up to
-       their own end (G3).
+     - The tracker resolves up to four commands a cycle in rank order, and up to eight when all of them end MISSING
+       (G4). Release 1.4 adds the resolution of every colliding command in the cycle after a capture (G1), which is
+       what keeps the search in view behind any number of collisions, and lets commands that end MISSING in the cycle
+       of an orphan's check block only the UI up to their own end (G3).
      - part:window (a search behind four collisions from reset in every slot, an orphan behind two to four misses of
        both orders at every W from 2 to 7 and every slot)
    * - F4
@@ -520,7 +520,7 @@ Repairs of release 1.4
 
 Release 1.3 still broke the burst tracking rules in two cases, both in the tracker (G1, G2). The mend of G2 was
 read against the orphan rule and gave a third (G3). Release 1.4 mends all three and is laid out again at both
-levels. A randomized probe of the mended tracker then found a fourth (G4), which release 1.4 does not mend.
+levels. A randomized probe of the mended tracker then found a fourth (G4), which is mended after release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -568,6 +568,13 @@ levels. A randomized probe of the mended tracker then found a fourth (G4), which
        614 has the only preamble start, at 615, in its window. The slots resolve the eight four a cycle, so the ninth is first
        evaluated two cycles after the windows end, when UI 615 has left the view, and it is reported MISSING instead
        of LATE.
-     - None in release 1.4. Failed searches would have to resolve as fast as eight windows can end in one cycle, or the
-       search view and the DQ history would have to reach one cycle further back, and either needs another layout.
-     - ``make late-search``, which fails; ``signoff/pending`` lists it
+     - Failed searches resolve as fast as windows can end: at most eight commands have their E in one cycle (four E,
+       each at most one read and one write), and eight can now resolve in a cycle. Behind each slot a shadow holds the
+       entry four places on, with its window, whether the window has ended, and P < B_end. When all four slots resolve
+       MISSING, the shadows that fail resolve MISSING too, in rank order. Each slot compares the entry eight places on
+       beside the one four places on, and takes it when its own entry and its shadow both resolve, so the first
+       command that searches after them is evaluated in the next cycle, also behind a capture.
+     - part:window (the case shifted by 96 UI, the ninth in each of the four slots, with the start after the eight
+       windows and one UI later, and the eight alone), part:tracker
+       (random episodes: eight misses that end in one cycle, from a quiet tracker and behind a capture, and fifteen
+       misses that end in two cycles, each followed by a search whose only start lies after them)

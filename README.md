@@ -19,7 +19,10 @@ many commands resolve at once, `evt_drop` saturating at 2 (it is now 4 bits with
 crossing into `tck` as two unrelated bits. Release 1.4 mends three more tracker cases: every command that collides
 with a capture now resolves in the next cycle, so the search keeps up behind up to 15 collisions, all eight commands
 that can come up in one cycle after a latency change are taken, and the orphan check passes commands that end MISSING
-in its own cycle. The RTL also holds release 1.2's drop trigger and revision fields, which release 1.2 made by a
+in its own cycle. After release 1.4 the tracker mends a fourth case: when latency changes put the windows of eight
+failed searches in one cycle, the next command is still searched while its window is in view, since eight commands
+can now resolve MISSING in a cycle. That RTL is not laid out yet, so the layout figures below are release 1.4's, of
+828d0f2. The RTL also holds release 1.2's drop trigger and revision fields, which release 1.2 made by a
 metal-only ECO on the 1.1 top. That ECO's scripts and patches (`eco/`, `signoff/dbc_top_eco1.toml`,
 `designs/dbc_top_eco1.json`) stay in the tree outside the build and CI, and run at commit 670455c.
 
@@ -28,9 +31,9 @@ sign-off of each level failed there only on figures that the release 1.3 run had
 partition, and at the top the bump map in `signoff/dbc_top_power.toml`, whose stale feed points also failed ir. With
 the figures written by `signoff run --record` and the regenerated bump map, a whole sign-off of each level on the
 same databases gave SIGNOFF PASS, the partition with 28 checks and the top with 30, and every own check of that run
-passed. A probe after the run found one more tracker case that breaks the burst tracking rules. Its own check,
-`make late-search`, fails and is listed in `signoff/pending` (see below), so release 1.4 is not signed off while
-that case stands.
+passed. A probe after the run found one more tracker case that breaks the burst tracking rules on the 1.4 RTL (G4 in
+the design review), so release 1.4 is not signed off. Its mend is in the sources; the partition bench's window and
+tracker runs hold the case and the random episodes that found it.
 
 | Release | Commit | State | Figures |
 |---|---|---|---|
@@ -38,15 +41,12 @@ that case stands.
 | 1.1 | d52c3bd | both levels signed off: one `make signoff` from a clean checkout of 5f27da6 gave SIGNOFF PASS on the partition (29 checks) and the top (31 checks), and every own check passed. Chains stitched again by clock leaf after the tree, hold margins brought down to what the later stages can mend, port budgets chosen on parasitics as sign-off chooses them, a lockup latch behind the clock generators, counters drawn to their clock gates, register-file derates from the kit, spare cells at both levels, slews repaired again after timing repair, ECO routes in sessions of their own | `runs/release_1_1.rst`; the candidate run `runs/release_1_1_candidate.rst`, earlier starts `runs/release_1_1_attempt_1.rst`, trial runs `runs/part_leaf_2.rst`, `runs/top_leaf_1.rst`, `runs/top_leaf_2.rst` |
 | 1.2 | not released | candidate: the continued `make signoff` of 434d593 gave SIGNOFF PASS on the partition (28 checks) and on the ECO top dbc_top-eco1 (31 checks), with the lock check not applicable in that clone, and every own check passed; the ECO's GDS equals the fourth trial's | `runs/release_1_2_candidate.rst`; the trials `runs/eco1_trials.rst` |
 | 1.3 | not signed off | the `make -j2 signoff` of d8125a8: every check passes at both levels but the outline goals (pending), the top's levels check, which follows the partition, and record, which held earlier figures and was written again (the partition then ends SIGNOFF OPEN); every own check passes but the partition's hold-cell count (pending) | `runs/release_1_3.rst`; the candidate run `runs/release_1_3_candidate.rst`, placement after the repairs `runs/part_place_4.rst` |
-| 1.4 | 828d0f2 (the run) | SIGNOFF PASS at both levels, not signed off while `make late-search` fails: the `make -j2 signoff` of 828d0f2 laid out both levels, every own check passed, and a whole sign-off of each level on its databases with `--record` gave SIGNOFF PASS on the partition (28 checks) and the top (30 checks); in the make run record failed at the partition and the stale bump map failed rebuilt and ir at the top. `make late-search`, added after the run, fails (pending) | `runs/release_1_4.rst`, with the placement trial of the mended tracker |
+| 1.4 | 828d0f2 (the run) | SIGNOFF PASS at both levels, not signed off: a tracker case found after the run (G4) breaks the burst tracking rules on its RTL. The `make -j2 signoff` of 828d0f2 laid out both levels, every own check passed, and a whole sign-off of each level on its databases with `--record` gave SIGNOFF PASS on the partition (28 checks) and the top (30 checks); in the make run record failed at the partition and the stale bump map failed rebuilt and ir at the top | `runs/release_1_4.rst`, with the placement trial of the mended tracker |
 
 The partition's ECO stage still stops once or twice on DRT-1231 at a scan-enable pin of a net that the ECO never
 touches, and routes clean in a later attempt, each in a session of its own. A stop costs about 4 minutes, and its
 cause in the router is not known. `signoff/pending` lists the surviving mutants with their reasons, under a key of the
-project's own. One tracker case still breaks the burst tracking rules: after latency changes that put the windows of
-eight failed searches in one cycle, a ninth command is searched a cycle late, and a preamble start in the last UI of
-that cycle is reported MISSING (`make late-search`, which fails and is listed in `signoff/pending`). The partition
-bench's reference model has four known weaknesses. It keeps every decoded command until it is resolved, so outside its
+project's own. The partition bench's reference model has four known weaknesses. It keeps every decoded command until it is resolved, so outside its
 overrun mode it cannot predict a command dropped by a full tracker, and the fifteen-collision case leaves out the read
 that would be dropped. Outside the config run, which reads the real limit, it clamps latencies at 88 CK instead of the
 72 CK that the partition supports at DELAY_DEPTH 20, so a latency between 72 and 88 CK written in another run would be
@@ -63,7 +63,7 @@ The 1.0 figures stand in `runs/release_1_0.rst` and the 1.2 candidate's, an ECO 
 the sign-off of each level, the own checks that `make signoff` ran after them, and `make hold-report` on its final
 databases. The 1.3 figures come from the uninterrupted `make -j2 signoff` of d8125a8 (`runs/release_1_3.rst`), and
 the 1.4 figures from that of 828d0f2 (`runs/release_1_4.rst`): the sign-off of each level with its figures recorded,
-every own check that the run made, and `make hold-report` on its final databases. `make late-search` ran on the same
+every own check that the run made, and `make hold-report` on its final databases. The G4 case was run on the same
 RTL after the run.
 
 | Target (specification) | Limit | Release 1.1 | 1.3 (d8125a8) | 1.4 (828d0f2) | Check |
@@ -91,7 +91,7 @@ RTL after the run.
 | Scan chains | 36 chains, each level within 5%, none over 2,500 | same lengths, stitched by clock leaf; shift simulation passes all 36 chains (2,227 cycles) and the cut-chain probe fails chain 1 alone; leaf order holds at both levels | partition 2,438 to 2,439, top 1,470 to 1,471, stitched by clock leaf; shift simulation passes all 36 chains (2,503 cycles) and the cut-chain probe fails chain 1 alone; leaf order holds at both levels | partition 2,448 to 2,449, top 1,470 to 1,471, stitched by clock leaf; shift simulation passes all 36 chains (2,513 cycles) and the cut-chain probe fails chain 1 alone; leaf order holds at both levels | `make check-chains shift-sim shift-sim-cut` |
 | MBIST through the TAP at 1.0 GHz on the final netlists | all 24 pass; a planted fault fails its bit alone | all 24 pass; bits 17 and 7 alone fail on their planted faults | all 24 pass; bits 17 and 7 alone fail on their planted faults; MBIST_STATUS with random crossing delays passes on the RTL (3 seeds, 60 runs each) | all 24 pass; bits 17 and 7 alone fail on their planted faults; MBIST_STATUS with random crossing delays passes on the RTL (3 seeds, 60 runs each) | `make mbist-sim` |
 | Four-state reset simulation | no control output unknown after reset | all six cases pass on the RTL and on the final netlists | all six cases pass on the RTL and on the final netlists | all six cases pass on the RTL and on the final netlists | `make reset-sim reset-sim-final` |
-| Burst tracking rules, a search after eight failed searches whose windows end in one cycle | the rule holds | not tested | not tested | fails: the ninth command's record is MISSING at 614 instead of LATE at 615 (pending) | `make late-search` |
+| Burst tracking rules, a search after eight failed searches whose windows end in one cycle | the rule holds | not tested | not tested | fails: the ninth command's record is MISSING at 614 instead of LATE at 615 (mended after the release) | partition bench (`window`, `tracker`) |
 | Spare cells | about 1% of cell area, both levels | partition 36 groups, 648 cells, 61.9 um2 (1.03%); top 25 groups, 450 cells, 43.0 um2 (1.02%) | partition 42 groups, 756 cells, 72.3 um2 (1.03%); top 25 groups, 450 cells, 43.0 um2 (1.01%) | partition 42 groups, 756 cells, 72.3 um2 (1.03%); top 25 groups, 450 cells, 43.0 um2 (1.01%) | flow spares stage |
 | Partition outline (RTL freeze) | die_area_um2 <= 15,100 (13,030 until release 1.3) | same outline, 57.8% utilization | 126.36 x 115.02 um (14,534 um2, over the limit, pending), 54.9% utilization at placement, 59.3% routed | 127.656 x 116.100 um (14,821 um2), 54.1% utilization at placement, 58.4% routed | partition sign-off |
 | Top outline (RTL freeze) | die_area_um2 <= 169,100 (148,025 until release 1.3) | same outline, 74.3% utilization | 571.54 x 285.66 um (163,265 um2, over the limit, pending), 74.8% utilization | 576.720 x 288.360 um (166,303 um2), 74.8% utilization | top sign-off |
