@@ -81,7 +81,10 @@ set file [open $constraints w]
 puts $file "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $file "set_load 3.898"
 close $file
-abc -D $::env(CLOCK_PS) -constr $constraints {*}$liberty_args {*}$dont_use_args
+# ABC's delay model leaves out the register's clock-to-output (about 110 ps at SS), its setup, the clock uncertainty
+# and the wires, so it maps against the clock less 150 ps. Against the whole clock it left ripple-carry subtractors on
+# the tracker's window compare, 70 ps short before placement; against 850 ps the same RTL mapped to no larger area.
+abc -D [expr {$::env(CLOCK_PS) - 150}] -constr $constraints {*}$liberty_args {*}$dont_use_args
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L

@@ -56,6 +56,9 @@ top, release 1.3         routed, GDS   +17.5 / +17.5 ps     0            +7.0 ps
 partition, 1.4 trial     placement     +4.8 / not read      0            +17.2 ps  none      none  54.1%  7,025      ``release_1_4.rst``
 partition, release 1.4   routed, GDS   +12.7 / +12.7 ps     0            +2.1 ps   0 grt     0     58.4%  7,654      ``release_1_4.rst``
 top, release 1.4         routed, GDS   +21.9 / +21.9 ps     0            +2.9 ps   0 grt     0     74.8%  4,921      ``release_1_4.rst``
+partition, G4 trial 1    placement     -182.2 / not read    -34,990 ps   +17.3 ps  none      none  55.7%  7,360      ``part_g4_trials.rst``
+partition, G4 trial 2    placement     -73.2 / not read     -10,667 ps   +17.1 ps  none      none  55.3%  7,307      ``part_g4_trials.rst``
+partition, G4 trial 2    global route  +4.0 / not read      0            +13.2 ps  0 grt     none  59.7%  7,951      ``part_g4_trials.rst``
 ======================== ============= ==================== ============ ========= ========= ===== ====== ========== ======================
 
 The partition budgets that the constraints use are derived in ``budgets.rst``.

@@ -35,6 +35,11 @@ passed. A probe after the run found one more tracker case that breaks the burst 
 the design review), so release 1.4 is not signed off. Its mend is in the sources; the partition bench's window and
 tracker runs hold the case and the random episodes that found it.
 
+The mend adds a shadow and a second window compare to each of the tracker's four evaluation slots. In partition trials
+(`runs/part_g4_trials.rst`) it synthesizes to an outline of 128.088 x 117.180 um (15,009 um2, within 15,100), and
+with synthesis mapped against the clock less 150 ps it reaches global route at +4.0 ps of setup slack (SS) and
++13.2 ps of hold, with no overflow. It has not been routed or signed off yet.
+
 | Release | Commit | State | Figures |
 |---|---|---|---|
 | 1.0 | 2cd1b7c | both levels signed off: one `make signoff` from a clean checkout of d05beda gave SIGNOFF PASS on the partition (29 checks) and the top (31 checks), and every own check passed | `runs/release_1_0.rst` |
