@@ -8,7 +8,7 @@ S1 to S5. Every finding below was worked through with a concrete case, and the p
 Later work found more faults in the architecture, the floorplan and the budgets. They are listed as L1 to L17, each
 with the run that showed it. The revision after release 1.0 was reviewed as V1 to V5, the metal-only ECO of
 release 1.2 as E1 to E5, the repairs of release 1.3 as F1 to F5, and those of release 1.4 as G1 to G4, of which G4
-is mended after release 1.4.
+is mended in release 1.5.
 
 The last column names the run or check that covers each finding. Bench runs are written as ``part:NAME`` and
 ``top:NAME`` (the benches' own test names), the project's own checks by their make target, and flow runs by their name
@@ -520,7 +520,7 @@ Repairs of release 1.4
 
 Release 1.3 still broke the burst tracking rules in two cases, both in the tracker (G1, G2). The mend of G2 was
 read against the orphan rule and gave a third (G3). Release 1.4 mends all three and is laid out again at both
-levels. A randomized probe of the mended tracker then found a fourth (G4), which is mended after release 1.4.
+levels. A randomized probe of the mended tracker then found a fourth (G4), which release 1.5 mends.
 
 .. list-table::
    :header-rows: 1

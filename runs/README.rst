@@ -59,6 +59,8 @@ top, release 1.4         routed, GDS   +21.9 / +21.9 ps     0            +2.9 ps
 partition, G4 trial 1    placement     -182.2 / not read    -34,990 ps   +17.3 ps  none      none  55.7%  7,360      ``part_g4_trials.rst``
 partition, G4 trial 2    placement     -73.2 / not read     -10,667 ps   +17.1 ps  none      none  55.3%  7,307      ``part_g4_trials.rst``
 partition, G4 trial 2    global route  +4.0 / not read      0            +13.2 ps  0 grt     none  59.7%  7,951      ``part_g4_trials.rst``
+partition, release 1.5   routed, GDS   +8.5 / +8.5 ps       0            +1.0 ps   0 grt     0     59.7%  7,951      ``release_1_5.rst``
+top, release 1.5         routed, GDS   +39.2 / +39.2 ps     0            +4.7 ps   0 grt     0     75.2%  4,914      ``release_1_5.rst``
 ======================== ============= ==================== ============ ========= ========= ===== ====== ========== ======================
 
 The partition budgets that the constraints use are derived in ``budgets.rst``.

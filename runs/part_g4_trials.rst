@@ -33,19 +33,17 @@ the view, so E is never older than the floor of the relative times).
 Timing
 ------
 
-============================================= ========= ======================================= =====================
-Trial                                         Stage     Func setup WNS / TNS (SS)               Worst path
-============================================= ========= ======================================= =====================
-masks and views economies, ABC at 1,000 ps    placement +4.7 ps / 0, die 15,111 um2 (over)       slot P to last_missing
-all economies, ABC at 1,000 ps                placement -187.6 ps / -38,559 ps                   bound to slot window
-all economies, ABC at 850 ps                  placement -99.2 ps / -10,239 ps                    preamble start to
-                                                                                                 last_missing
-the committed RTL, ABC at 1,000 ps            placement -182.2 ps / -34,990 ps                   bound to slot window
-the committed RTL, ABC at 850 ps              placement -73.2 ps / -10,667 ps                    bound to slot window
-the committed RTL, ABC at 850 ps              clock tree -11.1 ps / -138 ps; hold -6.4 ps         E to slot P
-the committed RTL, ABC at 850 ps              global    +4.0 ps / 0; hold +13.2 ps; no overflow;  scan_in[0] budget; the
-                                              route     59.7% utilization, 7,951 um2 of cells     tracker at +21.5 ps
-============================================= ========= ======================================= =====================
+========================================== ============ ========================================================= ===================================
+Trial                                      Stage        Func setup WNS / TNS (SS)                                 Worst path
+========================================== ============ ========================================================= ===================================
+masks and views economies, ABC at 1,000 ps placement    +4.7 ps / 0; die 15,111 um2 (over)                        slot P to last_missing
+all economies, ABC at 1,000 ps             placement    -187.6 ps / -38,559 ps                                    bound to slot window
+all economies, ABC at 850 ps               placement    -99.2 ps / -10,239 ps                                     preamble start to last_missing
+the committed RTL, ABC at 1,000 ps         placement    -182.2 ps / -34,990 ps                                    bound to slot window
+the committed RTL, ABC at 850 ps           placement    -73.2 ps / -10,667 ps                                     bound to slot window
+the committed RTL, ABC at 850 ps           tree         -11.1 ps / -138 ps; hold -6.4 ps                          queue E to slot P
+the committed RTL, ABC at 850 ps           global route +4.0 ps / 0; hold +13.2 ps; no overflow; 59.7%, 7,951 um2 scan_in[0] budget; tracker +21.5 ps
+========================================== ============ ========================================================= ===================================
 
 The committed RTL differs from the trial above it in the table only in how the shadows' resolve test is written
 (every slot valid and MISSING, which implies that every slot is clear, in place of the rank chain).
@@ -74,4 +72,5 @@ test registers) on the scan_en port net beside its buffer, where release 1.4's p
 placement then built the scan-enable net as a chain of 36 buffers, so that the flow's own constraints, which time
 scan_en in one cycle with 400 ps of input delay, read -2,329 ps at placement and made scan-enable pins the worst
 endpoints of every repair stage. Sign-off holds scan_en at 0 in the functional mode and gives shift 10 ns, so the
-chain costs nothing there; it does cost repair iterations that the functional paths then lack. It is not mended.
+chain costs nothing there; it does cost repair iterations that the functional paths then lack. Release 1.3's
+placement had built the same kind of chain (44 buffers, ``release_1_4.rst``, Hold cells). It is not mended.
