@@ -173,7 +173,8 @@ W and G are read when a command comes up for resolution, so change TRACK only wh
 The tracker takes each column command from its delay line 4 cycles before the cycle that holds E, and holds it until
 its record has been made, 16 commands at most. That covers one column command per cycle sustained (full bus use needs
 one per two cycles). A command that comes up when all 16 places are taken gives no record and is counted as a dropped
-record.
+record, and so does an orphan burst (see below) whose preamble start is found while they are taken. Such a burst is not
+captured and leaves B_end unchanged.
 
 **Orphans.** When CTRL.orphan is set, a preamble start at UI t with t >= B_end, while no column command is waiting,
 begins an orphan burst of 16 UI at t. It gives a record with status ORPHAN and command fields zero, and sets B_end.
@@ -225,8 +226,8 @@ Records enter a FIFO of 128 entries and leave on ``rec_*`` in order. When the FI
 its last UI. A MISSING record that is resolved in the same cycle as another record follows it one cycle later.
 
 A record that finds the FIFO full is dropped and counted in DROPS, in ``evt_drop`` and in the drops field of the next
-record that enters. Commands that the tracker cannot hold, or that are replaced in a delay line, are counted the same
-way. ``evt_drop`` gives the exact number dropped in the cycle, at most 11: eight commands that come up while all 16
+record that enters. Commands and orphan bursts that the tracker cannot hold, and commands replaced in a delay line, are
+counted the same way. ``evt_drop`` gives the exact number dropped in the cycle, at most 11: eight commands that come up while all 16
 places of the tracker are taken, two commands replaced in the delay lines and one record. While CTRL.capture is
 clear, new records are discarded without being counted as dropped, and records already in the FIFO still leave.
 ``rec_valid`` is low during reset and in every cycle after one in which ``mbist_en`` is high at the pin, so a
