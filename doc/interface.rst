@@ -415,7 +415,7 @@ drives each partition's ``rst_n`` through one more register. The reset that acts
   with the other AXI-domain registers, so drops stop counting as partition errors.
 - **Both resets.** Once both synchronized resets have been asserted together for four cycles, the dividers are held,
   ``axi_clk`` high and ``axi_clk_out`` low. When either reset ends, the dividers restart, and the AXI domain stays in
-  reset for at least four ``axi_clk`` edges after the restart. From two cycles after both synchronized resets are
+  reset for at least four ``axi_clk`` edges after the restart. From three cycles after both synchronized resets are
   asserted, the output enable holds s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid,
   s_axi_bresp and s_axi_rresp low, whether or not the AXI registers have seen an ``axi_clk`` edge. At power-up they
   may not have, since the divider can be held from the first ``clk`` edge.
@@ -425,8 +425,8 @@ drives each partition's ``rst_n`` through one more register. The reset that acts
 A low pulse of one ``clk`` cycle or more on ``s_axi_aresetn`` resets the AXI domain. The AXI registers take their
 reset on ``axi_clk`` edges. When ``s_axi_aresetn`` falls at the pin, the reset reaches them at the third rising edge
 of ``axi_clk_out`` after the fall at the latest. s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid and
-s_axi_rvalid are low after that edge until the AXI domain leaves reset. The output enable changes on the same ``clk``
-edges as the AXI registers, those on which ``axi_clk`` rises.
+s_axi_rvalid are low after that edge until the AXI domain leaves reset. The output enable loads on the same ``clk``
+edges as the AXI registers, those on which ``axi_clk`` rises; the joint reset clears it on any edge.
 
 While a domain is in reset, no port in front of it accepts a transfer.
 

@@ -115,8 +115,9 @@ end of a complete run, one cycle before the code goes to done, so they never cha
 The divider register and the axi_clk_out register are clocked from a tap near the root of the clk trunk, early enough
 that the registers behind the divider, its buffer and the test clock mux land within 40 ps of the partitions' mean
 register arrival at SS and FF. The AXI outputs leave axi_clk registers, and the ready, valid and response outputs then
-pass an AND gate with the clk-domain output enable (see Resets). That enable changes only on the clk edges where
-axi_clk rises, so every AXI output is timed against axi_clk_out over the whole axi_clk cycle.
+pass an AND gate with the clk-domain output enable (see Resets). That enable loads only on the clk edges where
+axi_clk rises, so every AXI output is timed against axi_clk_out over the whole axi_clk cycle. The joint reset clears
+it on any edge.
 The divider is a clock generator and is exempt from the register skew rule.
 
 In shift and capture the test clock mux replaces axi_clk with clk, so the whole scan array runs on one clock, and
