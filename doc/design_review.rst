@@ -7,8 +7,8 @@ S1 to S5. Every finding below was worked through with a concrete case, and the p
 
 Later work found more faults in the architecture, the floorplan and the budgets. They are listed as L1 to L17, each
 with the run that showed it. The revision after release 1.0 was reviewed as V1 to V5, the metal-only ECO of
-release 1.2 as E1 to E5, the repairs of release 1.3 as F1 to F5, and those of release 1.4 as G1 to G4, of which G4
-is mended in release 1.5.
+release 1.2 as E1 to E5, the repairs of release 1.3 as F1 to F5, and those of release 1.4 as G1 to G5, of which G4
+is mended in release 1.5 and G5 in release 1.6.
 
 The last column names the run or check that covers each finding. Bench runs are written as ``part:NAME`` and
 ``top:NAME`` (the benches' own test names), the project's own checks by their make target, and flow runs by their name
@@ -520,7 +520,8 @@ Repairs of release 1.4
 
 Release 1.3 still broke the burst tracking rules in two cases, both in the tracker (G1, G2). The mend of G2 was
 read against the orphan rule and gave a third (G3). Release 1.4 mends all three and is laid out again at both
-levels. A randomized probe of the mended tracker then found a fourth (G4), which release 1.5 mends.
+levels. A randomized probe of the mended tracker then found a fourth (G4), which release 1.5 mends, and the orphan
+check of release 1.5 lost a burst with the tracker full (G5), which release 1.6 mends.
 
 .. list-table::
    :header-rows: 1
@@ -578,3 +579,15 @@ levels. A randomized probe of the mended tracker then found a fourth (G4), which
        windows and one UI later, and the eight alone), part:tracker
        (random episodes: eight misses that end in one cycle, from a quiet tracker and behind a capture, and fifteen
        misses that end in two cycles, each followed by a search whose only start lies after them)
+   * - G5
+     - medium
+     - A read matched 16 UI ahead of fifteen reads and writes without data whose E fill the 16 UI behind its burst
+       (two latency changes pack them), then a burst of no command one to three UI after the last window. The read's
+       record waits at the head for its signature, so all 16 places are still held when the orphan's preamble is
+       checked. The orphan check required a free place, and the burst gave neither a record nor a drop count.
+     - An orphan found while all 16 places are held is not captured, leaves B_end unchanged and is counted as one
+       dropped record (DROPS, evt_drop and the drops field of the next record). No command comes up in that cycle, so
+       the count stays within eight.
+     - part:tracker (48 cases over W 0 to 7, O 0, +5 and -6, D 0, +2 and -4, every CK slot and orphans one to three UI
+       after the last window, each giving its record or one counted drop, and nine without the leading read, which
+       must give the record)

@@ -6,7 +6,7 @@ burst with a CRC-32 and streams one 128-bit record per burst to a 512-bit trace 
 the ports and registers of the partition (``dbc_part``) and the top (``dbc_top``). It is written so that a testbench can
 be built from it alone. Every clock edge below is a rising edge of ``clk`` unless another clock is named.
 
-The page describes release 1.5.
+The page describes release 1.6.
 
 Conventions
 -----------

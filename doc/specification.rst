@@ -12,9 +12,10 @@ that holds the shared logic. Ports, registers, the record format and the exact b
 *Interface of Hazel-DBC*. This page gives the structure, clocking, test architecture, floorplan and budgets, and
 derives the main sizes.
 
-The page describes release 1.5, in which both levels are laid out whole from RTL that holds the record-drop
+The page describes release 1.6, in which both levels are laid out whole from RTL that holds the record-drop
 cross-trigger and the revision fields of release 1.2 (section Release 1.2) and the repairs listed in *Design
-review*, sections Repairs of release 1.3 and Repairs of release 1.4 (G4 is mended in release 1.5).
+review*, sections Repairs of release 1.3 and Repairs of release 1.4 (G4 is mended in release 1.5 and G5 in release
+1.6).
 
 Levels and units
 ----------------
@@ -32,9 +33,9 @@ The first plan counted 7,500 scan flip-flops and 18,500 other cells per partitio
 partition had 33,556 cells at DELAY_DEPTH 24, 32,087 at 20 and 36,503 at 32 (*Partition size against DELAY_DEPTH*).
 The delay lines and the tracker's half-burst registers hold more state than estimated, so no depth in the accepted
 range of 20 to 32 comes near 26,000. We build with DELAY_DEPTH 20, the nearest, and correct the planned size instead
-of cutting function. With the tracker's 16-entry command queue and the repairs of releases 1.3 to 1.5, the
-partition synthesizes to 42,198 cells besides its three macros and is routed as 47,563 placed instances, macros
-included. The whole design is routed as 8 x 47,563 + 31,471 = 411,975 placed instances.
+of cutting function. With the tracker's 16-entry command queue and the repairs of releases 1.3 to 1.6, the
+partition synthesizes to 42,389 cells besides its three macros and is routed as 47,768 placed instances, macros
+included. The whole design is routed as 8 x 47,768 + 32,443 = 414,587 placed instances.
 
 Partition i serves subchannel i, and DIMM channel k owns partitions 2k and 2k+1. The south row holds u_part0 to
 u_part3 from west to east, the north row u_part4 to u_part7.
@@ -359,9 +360,9 @@ die_area_um2              13,029.6                       148,024.6
   pairs), with the east margin at 24 um and the west at 12 um, so the width is 4 w + 66 um. The top's own logic
   (4,313 um2 with taps) does not set the outline. The macros counted for the top are the eight partitions.
 
-Release 1.5 keeps these rules with the repaired RTL, whose partition synthesizes to 42,198 cells besides its three
-macros, 7,119 um2 with them. At 54% its core is 127.01 x 116.10 um (55.3% at placement), its die
-128.09 x 117.18 um (15,009 um2), and the top's die 578.45 x 289.44 um (167,426 um2). Both dies are larger than the
+Release 1.6 keeps these rules with the repaired RTL, whose partition synthesizes to 42,389 cells besides its three
+macros. At 54% its core is 127.44 x 116.10 um (55.2% at placement), its die 128.52 x 117.18 um (15,060 um2), and
+the top's die 580.18 x 289.98 um (168,239 um2). Both dies are larger than the
 frozen outlines above and within the sign-off goals of 15,100 um2 and 169,100 um2.
 
 Spare cells
@@ -415,13 +416,13 @@ it is a single row along the middle of the spine.
 ========= ====== ======= ================ ===== ========== ========== ======
 Level     Groups Grid    Pitch (um)       Cells Area (um2) Cell area  Share
 ========= ====== ======= ================ ===== ========== ========== ======
-dbc_part  48     8 x 6   15.88 x 19.35    864   82.6       7,307 um2  1.13%
-dbc_top   25     25 x 1  23.09 x 47.52    450   43.0       4,265 um2  1.01%
+dbc_part  48     8 x 6   15.93 x 19.35    864   82.6       7,312 um2  1.13%
+dbc_top   25     25 x 1  23.16 x 48.06    450   43.0       4,260 um2  1.01%
 ========= ====== ======= ================ ===== ========== ========== ======
 
-The figures are those of the spares stage of the release 1.5 run, and the cell area is that of the placed cells
+The figures are those of the spares stage of the release 1.6 run, and the cell area is that of the placed cells
 without the spares. The cells lie on average 1.1 um (partition) and 0.7 um (top) from their grid point, and at most
-3.6 um.
+3.5 um.
 
 The spares need no entry in either sign-off configuration. Their inputs are driven by tie cells, their open outputs
 are on no net, and a flip-flop whose clock pin is held constant is not an unclocked register. The spare flip-flop has
@@ -459,7 +460,7 @@ M8, M9    1.6          6.25                           26%
 We sized the mesh at the planned 265 mW, with every partition at 30 mW and the top at 25 mW. At 0.63 V that is
 421 mA a net, 12.8 mA a bump, and the top alone dropped 8.7 mV (1.38%) on its grid and 10.5 mV (1.67%) at the
 partition instances, both on VSS at SS (*Static IR drop of the top*). The measured power is higher (see Budgets): at
-361.9 mW and 0.70 V each net carries 517 mA, 14.4 mA a bump.
+362.2 mW and 0.70 V each net carries 517 mA, 14.4 mA a bump.
 
 Sign-off reads the static drop of each level at TT (0.70 V), with the power of the sign-off workload and ideal
 supplies at the level's own sources: the partition's M6 pins, and the top's bumps. The top's run counts each
@@ -468,8 +469,8 @@ partition's power once the levels check ties that partition to its own sign-off 
 ========== ============= ======= ============================================================
 Level      Worst drop    Share   Run
 ========== ============= ======= ============================================================
-partition  0.355%        0.5%    release 1.5 run, partition sign-off, 43.7 mW
-top        1.588% (VSS)  1.9%    release 1.5 run, top sign-off, with the partitions' current (361.9 mW)
+partition  0.355%        0.5%    release 1.6 run, partition sign-off, 43.8 mW
+top        1.589% (VSS)  1.9%    release 1.6 run, top sign-off, with the partitions' current (362.2 mW)
 ========== ============= ======= ============================================================
 
 - The partition keeps 0.145 points of its 0.5% share, so its power can grow by about two fifths (0.5 / 0.355)
@@ -477,10 +478,10 @@ top        1.588% (VSS)  1.9%    release 1.5 run, top sign-off, with the partiti
   north-east corner, beside the FIFO column, and its worst VSS point the violation-log macro. The macros' power is an
   estimate (see Budgets), so this headroom is one too.
 - The top keeps 0.31 points of its 1.9% share with M7 straps at 2.7 um. Its worst point is VSS in u_part3, and VDD
-  reads 1.579% in u_part7. At 5.4 um, with 42.3 mW in every partition, the trial sign-off of top route 2 had read
+  reads 1.40% in u_part2. At 5.4 um, with 42.3 mW in every partition, the trial sign-off of top route 2 had read
   2.13% on VDD and 1.99% on VSS at the middle of a partition. Top route 3 read 0.374% only because its levels check
   failed and the partitions carried no power.
-- Both levels together drop 1.94% at peak (1.588 + 0.355) against 2.4%, so 2.4% at 1.25 times peak against the 3%
+- Both levels together drop 1.94% at peak (1.589 + 0.355) against 2.4%, so 2.4% at 1.25 times peak against the 3%
   limit.
 
 Clock tree
@@ -576,20 +577,21 @@ power is left out.
 ===================== ============ ============ ==============================================
 Power                 Planned      Measured     Run
 ===================== ============ ============ ==============================================
-partition             30 mW        43.7 mW      release 1.5 run, partition sign-off
-of it in macros       8 mW         24.5 mW      release 1.5 run, estimate
-top, its own logic    25 mW        11.9 mW      release 1.5 run, whole less 8 x 43.7
-whole design          265 mW       361.9 mW     release 1.5 run, top sign-off
+partition             30 mW        43.8 mW      release 1.6 run, partition sign-off
+of it in macros       8 mW         24.5 mW      release 1.6 run, estimate
+top, its own logic    25 mW        12.1 mW      release 1.6 run, whole less 8 x 43.76
+whole design          265 mW       362.2 mW     release 1.6 run, top sign-off
 ===================== ============ ============ ==============================================
 
-The run is recorded in *Release 1.5: the tracker's G4 mend laid out and checked in one run*.
+The run is recorded in *Release 1.6: an orphan that finds the tracker full is counted, laid out and checked in one
+run*.
 
 - The partition is 46% over its plan because of its register files, which drew 16.5 mW more than planned. The rest
   of the partition drew 19.2 mW (clock 4.7 mW, registers 8.3 mW, logic 6.2 mW) against 22 mW planned. The macros'
   figure rests on their single typical Liberty view, so it and everything derived from it are estimates.
-- The top's own logic draws less than half of its plan, and its clock tree takes 4.9 mW of the 11.9 mW.
-- On the die of 578.45 x 289.44 um the whole design is 2.2 W/mm2, and each of the 36 VDD bumps feeds about
-  4,650 um2.
+- The top's own logic draws less than half of its plan, and its clock tree takes 4.8 mW of the 12.1 mW.
+- On the die of 580.18 x 289.98 um the whole design is 2.2 W/mm2, and each of the 36 VDD bumps feeds about
+  4,670 um2.
 
 Hold repair
 ^^^^^^^^^^^
@@ -648,7 +650,7 @@ Release 1.2
 Release 1.2 was a metal-only change of the release 1.1 top (commit d52c3bd) on its spare cells, with the release 1.1
 partition. It made record drops a cross-trigger source behind XTRIG_STOP bit 16 and changed the revision fields to
 TOP_ID 0xDBC0_0701 and IDCODE 0x2DBC_0001. Those changes are part of the RTL, the reference model and the benches,
-and release 1.5 synthesizes them with the rest.
+and release 1.6 synthesizes them with the rest.
 
 The ECO's scripts and patches in eco/, its sign-off configuration dbc_top-eco1 (signoff/dbc_top_eco1.toml with
 designs/dbc_top_eco1.json) and its make targets run at commit 670455c and are outside the build and CI. Two rules
