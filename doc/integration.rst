@@ -1,26 +1,27 @@
 Integration of Hazel-DBC
 ========================
 
-Chip integration takes ``dbc_top`` as one hard block of 578.448 x 289.440 um. It holds eight instances of the hardened
+Chip integration takes ``dbc_top`` as one hard block of 580.176 x 289.980 um. It holds eight instances of the hardened
 partition ``dbc_part`` and the shared logic in the spine between them, and it is fed from bumps placed straight over
 it. The chip sees it through its pins on the four die edges, its bumps, one core clock, an AXI4-Lite port on a
 forwarded clock, a TAP and 36 scan chains. Ports and registers are specified in *Interface of Hazel-DBC*, and the
 budgets are derived in the specification.
 
-The figures below are those of the release 1.5 run, one ``make -j2 signoff`` of commit 9c19952, unless another run is
-named (``runs/release_1_5.rst``). The sign-off of each level on its databases ends SIGNOFF PASS, with the figures
-recorded from this run, the partition's die at 15,009 um2 against its outline goal of 15,100 um2 and the top's at
-167,426 um2 against 169,100 um2. Flat timing of both final netlists passes setup and hold in every mode at SS and
-FF, and skew through the hierarchy (35.4 ps at SS, 43.9 ps at FF). Figures that rest on the register files' single
+The figures below are those of the release 1.6 run, ``make -j2 route-part synth-top`` of commit c8dc1f9 and then
+``make -j2 signoff`` of 8d7238a in the same build, unless another run is named (``runs/release_1_6.rst``). The
+sign-off of each level on its databases ends SIGNOFF PASS, with the figures recorded from this run, the partition's
+die at 15,060 um2 against its outline goal of 15,100 um2 and the top's at 168,239 um2 against 169,100 um2. Flat
+timing of both final netlists passes setup and hold in every mode at SS and FF, and skew through the hierarchy
+(41.1 ps at SS, 43.7 ps at FF). Figures that rest on the register files' single
 typical model are marked as estimates.
 
 Against release 1.0, release 1.1 orders the chains by clock leaf after the tree, places a lockup latch behind the
 clock generators, adds spare cells, carries the register files to each corner by the kit's own ratios and needs far
 fewer hold cells. The pins, outline, bump map and port budgets are those of release 1.0.
 
-Release 1.5 lays out both levels from RTL that holds the record-drop cross-trigger and the revision fields of
-release 1.2 (see Revision fields below) and the repairs of releases 1.3 to 1.5. Its partition outline is
-128.09 x 117.18 um and its top 578.45 x 289.44 um, against 119.45 x 109.08 um and 543.89 x 272.16 um in release 1.1,
+Release 1.6 lays out both levels from RTL that holds the record-drop cross-trigger and the revision fields of
+release 1.2 (see Revision fields below) and the repairs of releases 1.3 to 1.6. Its partition outline is
+128.52 x 117.18 um and its top 580.18 x 289.98 um, against 119.45 x 109.08 um and 543.89 x 272.16 um in release 1.1,
 and the bump map has 36 bumps a net.
 
 Outline and placement
@@ -33,16 +34,16 @@ instance, in um from the block's origin.
 =================== ================== ================================== ============
 Object              Size (um)          Origin (um)                        Orientation
 =================== ================== ================================== ============
-``dbc_top`` die     578.448 x 289.440  0, 0                               R0
-u_part0 to u_part3  128.088 x 117.180  x 12.096, 149.904, 288.144,        R0
-                                       426.384; y 3.780
-u_part4 to u_part7  128.088 x 117.180  same x; y 168.480                  MX
+``dbc_top`` die     580.176 x 289.980  0, 0                               R0
+u_part0 to u_part3  128.520 x 117.180  x 12.096, 150.336, 289.008,        R0
+                                       427.680; y 3.780
+u_part4 to u_part7  128.520 x 117.180  same x; y 169.020                  MX
 =================== ================== ================================== ============
 
 The core is inset by 0.54 um on every side of each level for the end caps and pins.
 
 The channel between the two west columns is 9.72 um wide and the other two channels 10.15 um, and none holds cells.
-The spine is 47.52 um high, the west margin 12.1 um and the east margin 24.0 um, which holds the trace output stage.
+The spine is 48.06 um high, the west margin 12.1 um and the east margin 24.0 um, which holds the trace output stage.
 
 Signals use M1 to M7 in the top and M1 to M6 in the partitions. Over the partitions the top routes on M7 alone, which
 runs north and south, and the release 1.4 run put only 13 um of signal wire on it. M8 and M9 carry power only. The
@@ -89,9 +90,9 @@ The chip's bump plan must keep this map: a bump of the wrong net lands on no str
 the map off the built grid and writes sign-off's feed points, 12 a bump along its three M9 straps (432 a net), into
 signoff/dbc_top_power.toml.
 
-Power and static drop are given in the specification (Power grid, Budgets). In short, the whole block draws 361.9 mW
-on the workload at TT, with 43.7 mW in each partition (an estimate, because 24.5 mW of the partition's power is in the
-register files). The top's sign-off drop is 1.588%, read with the partitions' current, against the top's share of
+Power and static drop are given in the specification (Power grid, Budgets). In short, the whole block draws 362.2 mW
+on the workload at TT, with 43.8 mW in each partition (an estimate, because 24.5 mW of the partition's power is in the
+register files). The top's sign-off drop is 1.589%, read with the partitions' current, against the top's share of
 1.9%. The partition drops 0.355% against its 0.5%.
 
 Clock
@@ -102,19 +103,19 @@ scripted trunk along the spine taps each partition's clk pin and the top's own s
 and ``axi_clk_out`` hangs on a branch of its own off the trunk root.
 
 The partition's tree is balanced by delay at every leaf net. Behind its clk pin the registers are clocked at a mean
-of 254.6 ps at SS and 163.9 ps at FF, as the partition's views give them from the read-back SPEF. The top's
+of 255.0 ps at SS and 164.0 ps at FF, as the partition's views give them from the read-back SPEF. The top's
 leaves were balanced to the partitions' pins plus 1.05 times that mean at SS. After routing, the ECO stage balances
-the trunk again by threshold voltage, so the eight clk pins stand within 4.0 ps of each other at SS (208.4 to
-212.4 ps). It then moves the top's early leaves later by threshold voltage, and gives registers that stand far behind
+the trunk again by threshold voltage, so the eight clk pins stand within 3.4 ps of each other at SS (198.1 to
+201.5 ps). It then moves the top's early leaves later by threshold voltage, and gives registers that stand far behind
 a long leaf a short chain of delay stages of their own.
 
 =================================== =============== =============== =============== ==============================
 Figure                              dbc_part        dbc_top         Limit           Run
 =================================== =============== =============== =============== ==============================
-clock latency                       276.3 ps                        290 ps          partition sign-off
-clock skew                          37.2 ps                         50 ps           partition sign-off
-clock latency, skew                                 443.8, 294.2 ps                 top sign-off, dividers included
-clock pin slew                      31.4 ps         18.3 ps (TT)    60 ps           sign-off of both levels
+clock latency                       275.0 ps                        290 ps          partition sign-off
+clock skew                          31.9 ps                         50 ps           partition sign-off
+clock latency, skew                                 431.0, 304.3 ps                 top sign-off, dividers included
+clock pin slew                      30.1 ps         18.7 ps (TT)    60 ps           sign-off of both levels
 =================================== =============== =============== =============== ==============================
 
 Flat timing over both final netlists, functional mode (``make flat-timing``):
@@ -122,15 +123,15 @@ Flat timing over both final netlists, functional mode (``make flat-timing``):
 ================================================= ============= ============= ===============
 Figure                                            SS            FF            Limit
 ================================================= ============= ============= ===============
-latest register (insertion)                       499.7 ps      342.5 ps      595 ps
-partition registers                               470.5 to      308.9 to
-                                                  499.7 ps      342.5 ps
-mean of the partition registers                   480.6 ps      324.2 ps
-top registers on clk                              464.2 to      298.6 to
-                                                  486.9 ps      322.9 ps
-axi_clk registers from the partitions' mean       11.3 ps       18.0 ps       40 ps
-top registers from the partitions' mean, worst    16.4 ps       25.6 ps       40 ps
-skew through the hierarchy                        35.4 ps       43.9 ps       100 ps
+latest register (insertion)                       486.1 ps      332.0 ps      595 ps
+partition registers                               458.0 to      301.4 to
+                                                  486.1 ps      332.0 ps
+mean of the partition registers                   470.9 ps      317.9 ps
+top registers on clk                              444.9 to      288.3 to
+                                                  484.3 ps      316.1 ps
+axi_clk registers from the partitions' mean       13.0 ps       16.8 ps       40 ps
+top registers from the partitions' mean, worst    26.0 ps       29.5 ps       40 ps
+skew through the hierarchy                        41.1 ps       43.7 ps       100 ps
 ================================================= ============= ============= ===============
 
 On top route 3 the trunk had been balanced to a partition register mean of 169.4 ps at SS. That figure came from
@@ -139,8 +140,8 @@ short of the partition's registers with parasitics. Top route 4 balanced to the 
 to the partitions' mean, but on placement estimates, so its earliest registers reached 41.7 ps before that mean at
 FF. Since top route 5 the ECO stage balances them again on the routed parasitics.
 
-The partition registers spread 29.2 ps flat at SS and 33.6 ps at FF, against their 50 ps share and against 37.2 ps
-inside one partition in its own sign-off. The eight clk pins arrive up to 4.0 ps apart at SS. Why the flat spread at
+The partition registers spread 28.0 ps flat at SS and 30.6 ps at FF, against their 50 ps share and against 31.9 ps
+inside one partition in its own sign-off. The eight clk pins arrive up to 3.4 ps apart at SS. Why the flat spread at
 SS is smaller than the partition's own skew was not analysed. In release 1.0 the spread was 49.1 ps at SS.
 
 Port budgets
@@ -362,7 +363,7 @@ Chains      Through                      Flip-flops  Lockup latch (DLLx1)       
   in shift and capture. Its last two are the clock generators (u_clock_reset/axi_out_q_reg, then axi_div_q_reg),
   clocked about 250 ps ahead of the rest, and its last latch is clocked from their branch.
 - The chains are ordered by clock leaf after the tree (specification, Test architecture). The lengths are those of
-  the release 1.5 run's chain files.
+  the release 1.6 run's chain files.
 
 Chain definitions
 ^^^^^^^^^^^^^^^^^
@@ -458,7 +459,7 @@ partition ID    AXI4-Lite, 0x8000+0x1000p   0xDBC0_0100
 =============== =========================== ============
 
 Release 1.1 reads 0x1DBC_0001 and 0xDBC0_0700, so a tester tells it from later releases by the version field of the
-IDCODE (bits 31:28), and software by TOP_ID. Releases 1.2 to 1.4 read the same value in all three fields.
+IDCODE (bits 31:28), and software by TOP_ID. Releases 1.2, 1.3, 1.4, 1.5 and 1.6 read the values in the table.
 
 Open at hand-off
 ----------------

@@ -61,6 +61,8 @@ partition, G4 trial 2    placement     -73.2 / not read     -10,667 ps   +17.1 p
 partition, G4 trial 2    global route  +4.0 / not read      0            +13.2 ps  0 grt     none  59.7%  7,951      ``part_g4_trials.rst``
 partition, release 1.5   routed, GDS   +8.5 / +8.5 ps       0            +1.0 ps   0 grt     0     59.7%  7,951      ``release_1_5.rst``
 top, release 1.5         routed, GDS   +39.2 / +39.2 ps     0            +4.7 ps   0 grt     0     75.2%  4,914      ``release_1_5.rst``
+partition, release 1.6   routed, GDS   +20.1 / +20.1 ps     0            +5.5 ps   0 grt     0     59.4%  7,943      ``release_1_6.rst``
+top, release 1.6         routed, GDS   +5.8 / +5.8 ps       0            +7.1 ps   0 grt     0     75.1%  4,979      ``release_1_6.rst``
 ======================== ============= ==================== ============ ========= ========= ===== ====== ========== ======================
 
 The partition budgets that the constraints use are derived in ``budgets.rst``.
